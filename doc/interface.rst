@@ -1,0 +1,184 @@
+======================
+Tringa-TRU: interface
+======================
+
+This is what Tringa-TRU shows at its ports and registers. The number
+formats and the rules that decide which pair, window and slope a transfer
+belongs to are in the plan. A cycle is one period of ``clk``, and "the
+transfer in cycle c" means that the signals were sampled at the rising edge
+that ends cycle c.
+
+Ports
+=====
+
+========================= ===== ====== ==========================================
+Port                      Dir   Edge   Meaning
+========================= ===== ====== ==========================================
+clk                       in    west   core clock, at the southwest corner
+rst_n                     in    west   asynchronous reset, active low
+smp0_valid, smp1_valid    in    west   a sample of stream 0 or 1 in this cycle
+smp0_i, smp0_q [9:0]      in    west   stream 0 sample, I and Q
+smp1_i, smp1_q [9:0]      in    west   stream 1 sample, I and Q
+spec_valid                out   east   a bin pair in this cycle
+spec_bin [5:0]            out   east   bin index k
+spec_blk [2:0]            out   east   pair number mod 8
+spec_s0_i, spec_s0_q      out   east   stream 0 bin, 16-bit I and Q
+spec_s1_i, spec_s1_q      out   east   stream 1 bin, 16-bit I and Q
+dec_valid                 in    east   a decision pair in this cycle
+dec_first                 in    east   first pair of a window
+dec_blk [2:0]             in    east   pair number of the window, read with dec_first
+dec_s0_i, dec_s0_q [3:0]  in    east   stream 0 decision
+dec_s1_i, dec_s1_q [3:0]  in    east   stream 1 decision
+cfg_valid                 in    north  a configuration word is offered
+cfg_data [31:0]           in    north  configuration word
+cfg_ready                 out   north  a configuration word can be taken
+sts_valid                 out   north  a status word is offered
+sts_data [31:0]           out   north  status word
+sts_ready                 in    north  the status word can be taken
+scan_en                   in    south  scan shift enable, 0 in func mode
+scan_in [7:0]             in    south  scan chain inputs
+scan_out [7:0]            out   south  scan chain outputs
+========================= ===== ====== ==========================================
+
+Every input is captured by a register at its edge, and every output comes
+from a register, apart from ``sts_ready``, which feeds the status register's
+next state through one multiplexer, and ``cfg_valid``, which feeds the
+command register's enable.
+
+Samples
+-------
+
+A sample is taken in each cycle in which ``smpN_valid`` is high, the stream
+is enabled and the block is out of reset. The sample buses must carry at
+most 48 samples in any 128 consecutive cycles per stream. There is no
+back-pressure.
+
+Spectra
+-------
+
+A pair leaves as 64 beats on every second cycle (cycles c, c+2, ..., c+126)
+in bit-reversed bin order (``spec_bin`` is ``bitrev6(t)`` for beat t). The
+next pair starts at c+128 at the earliest. ``spec_blk`` is the same for all
+64 beats. While ``spec_valid`` is low, ``spec_bin``, ``spec_blk`` and the four
+lanes are zero. A lane of a disabled stream, or of a stream whose block
+missed the pair, is zero.
+
+Decisions
+---------
+
+A window is 64 pairs with ``dec_valid`` high on 64 consecutive cycles and
+``dec_first`` high on the first. ``dec_first`` without ``dec_valid`` is
+ignored. The plan gives the rules by which a window is used, dropped as
+early, gapped or late, and counted. ``dec_valid`` outside a window is
+ignored.
+
+Configuration and status
+========================
+
+Both streams are valid/ready: a word is transferred in a cycle in which
+valid and ready are both high. ``sts_valid`` and ``sts_data`` stay unchanged
+until the word is taken. ``sts_data`` is zero while ``sts_valid`` is low.
+
+A command is one 32-bit word:
+
+======== ===========================================
+Bits     Field
+======== ===========================================
+31:28    operation: 1 write, 2 read
+27:24    tag, returned in the status word
+23:16    register address
+15:0     data (ignored by a read)
+======== ===========================================
+
+Every command gets exactly one status word, in command order, with the
+same layout: the operation (1 or 2, or 15 for an error), the tag, the
+address and the register's value. A write returns the value that the
+register holds after it. An unknown operation, an unknown address or a
+write to a read-only register is an error: it changes nothing and returns
+value 0.
+
+For a command transferred in cycle c, a read returns the value that the
+register holds in cycle c+1, and a write changes the register at the end of
+cycle c+1, so that it holds the new value from cycle c+2. Its status word is
+offered from cycle c+3 when no earlier word waits. Up to four status words
+wait inside the block, and ``cfg_ready`` is low while the answers of the
+commands already taken would fill them. So with ``sts_ready`` held high,
+one command can be transferred in every cycle.
+
+Registers
+---------
+
+========= ============ ==== ======== ==================================================
+Address   Name         Acc  Reset    Contents
+========= ============ ==== ======== ==================================================
+0x00      ID           R    0x5452   block identifier
+0x01      CTRL         RW   0x0003   bit 0 EN0, bit 1 EN1 (stream enable), bit 2 FREEZE0, bit 3 FREEZE1
+0x02      GAIN0        RW   0x0802   bits 4:0 KP, bits 12:8 KI of stream 0
+0x03      GAIN1        RW   0x0802   the same for stream 1
+0x04      SLOPE0       RW   0x0000   slope of stream 0; a write overrides it
+0x05      SLOPE1       RW   0x0000   slope of stream 1
+0x06      INTEG0       R    0x0000   integrator of stream 0, bits 23:8
+0x07      INTEG1       R    0x0000   integrator of stream 1, bits 23:8
+0x08      ERROR0       R    0x0000   last error e of stream 0
+0x09      ERROR1       R    0x0000   last error e of stream 1
+0x10      MISS0        C    0x0000   pairs sent with stream 0 enabled and its block missing
+0x11      MISS1        C    0x0000   the same for stream 1
+0x12      OVERRUN0     C    0x0000   stream 0 blocks dropped because their slot was held
+0x13      OVERRUN1     C    0x0000   the same for stream 1
+0x14      WIN_OK0      C    0x0000   windows used by lane 0
+0x15      WIN_OK1      C    0x0000   windows used by lane 1
+0x16      WIN_LATE0    C    0x0000   windows refused by lane 0 (tag, deadline or repeat)
+0x17      WIN_LATE1    C    0x0000   the same for lane 1
+0x18      WIN_GAP      C    0x0000   gapped windows
+0x19      WIN_EARLY    C    0x0000   windows that started early
+0x1A      PAIRS        C    0x0000   pairs sent
+========= ============ ==== ======== ==================================================
+
+R is read-only, RW read and write, and C a counter. Counters are 16 bits
+and stop at 0xFFFF. A write of any value clears a counter.
+
+Where requests meet
+-------------------
+
+* A slope write and a loop update at the same clock edge: the write wins,
+  so ``acc = s * 256`` and ``integ = 0``, and that window's update is lost.
+  ``ERROR`` still takes the window's error.
+* A read of SLOPE, INTEG or ERROR at the edge of a loop update returns the
+  value from before the update.
+* A read of a counter in a cycle in which it counts returns the value from
+  before the count, and the count is kept.
+* A counter cleared at the edge of a count reads 1 afterwards.
+* A CTRL write that disables a stream: the stream takes no sample from the
+  next cycle on, withdraws a block that waits for the FFT and finishes a
+  read-out under way. Its lanes then carry zero in pairs that complete
+  later.
+* A CTRL write that enables a disabled stream restarts it (the plan, under
+  Reset). A write that leaves EN unchanged does not.
+* A GAIN or FREEZE change applies to the next loop update after it.
+* A window and the reuse of its slot: the cross-spectrum reads of a used
+  window always precede the writes that reuse the slot (the plan, under
+  Decision windows).
+
+Resets
+======
+
+========================= =============================================== ==================
+Reset                     Clears                                          Minimum length
+========================= =============================================== ==================
+``rst_n`` low             everything but SRAM contents and pipeline data  4 rising edges
+stream restart (EN 0->1)  that stream's sample counter, ring and idle     one write
+                          timer
+========================= =============================================== ==================
+
+After ``rst_n`` rises, the block takes its first sample, decision or
+command at the third rising edge. ``cfg_ready`` is low until then, and rises
+in the cycle after that edge. Every output is low while ``rst`` is high,
+and no port accepts a transfer.
+
+Scan
+====
+
+In shift mode (``scan_en`` high, ``rst_n`` high) each ``scan_in[i]`` shifts
+through chain i to ``scan_out[i]``, which is the complement of the bit that
+entered when the chain has an odd number of inverting flip-flops. The chain
+lengths are given in the README with the layout that they belong to.

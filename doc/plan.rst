@@ -1,0 +1,439 @@
+=====================================
+Tringa-TRU timing recovery unit: plan
+=====================================
+
+Tringa-TRU recovers the sampling delay of two spatial streams in the
+frequency domain. Each stream is cut into overlapping 64-sample blocks, the
+blocks go through one shared FFT, every bin is rotated by the stream's
+fractional-delay phase, and the corrected spectra leave for the equalizer
+with both streams' bin k side by side. When the equalizer's decisions for a
+block come back we transform them too, compare them bin by bin with the
+spectra we kept, measure the phase slope that is left and correct each
+stream's ramp slope with a proportional-integral loop.
+
+This page is the specification. The port, register and packet level is in
+the interface description (``doc/interface.rst``), which is written to be
+verified from. The reference model in ``model/`` follows this page bit for
+bit, and where the two disagree this page wins and the model is a bug.
+
+The block is closed flat on ASAP7 at 1.0625 GHz (941 ps), with one
+functional clock ``clk``, one level ``tru`` and six SRAM macros.
+
+Data path
+=========
+
+.. code-block:: text
+
+   smp0 -> u_ingest0 (2 x 64x21) \                            /-> spec ports
+                                  u_fft_sched -> u_fft -> u_ramp -> u_rotator -> u_specbuf (2 x 128x64)
+   smp1 -> u_ingest1 (2 x 64x21) /                                                   |  ^
+                                                                                     v  | held bins
+   dec ports -> u_dec_fft (lane 0, lane 1) -> u_xspec0/1 -> u_vector0/1 -> u_loop0/1 -+--> slope to u_ramp
+   cfg/sts ports <-> u_ctrl (registers, counters)
+
+We count time in frames of 128 cycles. A stream brings at most 48 samples in
+any 128 consecutive cycles (0.375 samples per cycle, 398 MS/s at 1.0625
+GHz), which is one new block per frame. The FFT takes one block in 64
+cycles, so the two streams use half a frame each. The output carries 64
+bin pairs a frame, one pair every second cycle.
+
+Number formats
+==============
+
+All values are two's complement. ``rnd(v, s)`` is ``floor((v + 2^(s-1)) /
+2^s)``, which rounds half up, and ``rnd(v, 0) = v``. ``sat_n(v)`` clips ``v``
+to ``[-2^(n-1), 2^(n-1)-1]``. ``floor`` shifts are arithmetic shifts right.
+
+Samples
+-------
+
+Samples are 10-bit I and Q. After a reset, and after a stream is enabled
+again, the stream's sample counter starts at 0. Block j holds samples
+``48j-16`` to ``48j+47`` in natural order. Samples with a negative index do
+not exist and are zero, so block 0 starts with 16 zeros. We do this because
+the ring words that they would come from were never written (review R6).
+
+Main FFT
+--------
+
+The FFT is a 64-point radix-2\ :sup:`2` decimation-in-frequency transform
+in six radix-2 stages with butterfly distances 32, 16, 8, 4, 2 and 1.
+Samples enter sign-extended to 14 bits and every value between stages is
+14-bit I and Q. The transform is defined on an array ``a[0..63]`` that
+holds the block in natural order:
+
+.. code-block:: text
+
+   for s = 1 .. 6
+       L = 64 >> s
+       for each group base b = 0, 2L, 4L, ...
+           for i = 0 .. L-1
+               u = a[b+i]
+               v = a[b+i+L]
+               if s is even and (b / 2L) is odd:  v = -j v     (vr + j vi -> vi - j vr)
+               a[b+i]   = u + v
+               a[b+i+L] = u - v
+       if s is 2, 4 or 6:  every a[p] = floor(a[p] / 2)        (main FFT only)
+       if s is 2:  a[p] = a[p] * W64^((p mod 16) * r(p >> 4))
+       if s is 4:  a[p] = a[p] * W16^((p mod 4) * r((p >> 2) mod 4))
+
+   r(0) = 0, r(1) = 2, r(2) = 1, r(3) = 3   (two bits reversed)
+
+Position ``p`` then holds bin ``bitrev6(p)``. The butterflies and the ``-j``
+products are exact. ``WN^e`` is ``exp(-2 pi j e / N)``, stored as 12-bit I
+and Q: ``Wr = sat12(round(2048 cos(2 pi e / N)))`` and ``Wi =
+sat12(round(-2048 sin(2 pi e / N)))``, with ``round`` to nearest, half away
+from zero (this only sets table contents). The product of ``x + jy`` and a
+twiddle is ``rnd(x Wr - y Wi, 11) + j rnd(x Wi + y Wr, 11)``. Exponent 0 is
+multiplied like any other, by 2047.
+
+Every value fits in 14 bits except the stage 6 butterfly output ahead of
+its shift, which needs a 15th bit: the bound of a full-scale input (512
+per component) is 5,793 in magnitude at stages 4 and 5 and 11,585 at the
+stage 6 butterfly. The FFT therefore never saturates. Output beat ``t`` (0
+to 63) carries the value at position ``t``, bin ``bitrev6(t)``, so beats
+``2m`` and ``2m+1`` carry bins ``b = bitrev6(2m)`` and ``b + 32``.
+
+The model's function ``fft64`` is this definition, for both the main FFT
+and the decision FFT.
+
+Ramp and rotation
+-----------------
+
+Each stream has a slope ``s`` (16-bit, in turns per bin, so 1,024 is one
+sample of delay). The ramp takes the stream's slope once, in the cycle of
+the first bin of the block (review R2). For bin ``k`` with signed index
+``ks = k`` for ``k < 32`` and ``k - 64`` otherwise, the phase is ``ph = (ks *
+s) mod 2^16``. The phase is rounded to 10 bits, ``p = floor((ph + 32) /
+64) mod 1024``, and cosine and sine come from a quarter-wave table of 257
+entries, ``T[i] = min(2047, round(2048 sin(pi i / 512)))``. With the quadrant
+``q = p >> 8`` and ``i = p mod 256``:
+
+== =============== ===============
+q  cosine          sine
+== =============== ===============
+0  ``T[256 - i]``  ``T[i]``
+1  ``-T[i]``       ``T[256 - i]``
+2  ``-T[256 - i]`` ``-T[i]``
+3  ``T[i]``        ``-T[256 - i]``
+== =============== ===============
+
+The rotated bin is ``Y = sat16(rnd(Xr C - Xi S, 10)) + j sat16(rnd(Xr S + Xi
+C, 10))``, which is ``2 X exp(j 2 pi ph / 2^16)``. A positive slope
+advances the stream, so a slope of ``1024 tau`` cancels a delay of ``tau``
+samples.
+
+Decision FFT
+------------
+
+Decisions are 4-bit I and Q (any value from -8 to 7). The decision FFT is
+``fft64`` with 11-bit values, no shifts after stages 2, 4 and 6, and the same
+twiddles and rounding. Decisions enter sign-extended to 11 bits. The
+largest component is 724 (64 x 8 x sqrt 2), so 11 bits hold every bin. The
+review's case R9 (levels of 7 whose signs follow the cosine and sine of an
+odd bin) gives a bin of about 570 and is in the testbench.
+
+Cross-spectrum
+--------------
+
+For each bin, ``P(k) = sat10(rnd(Xr Dr + Xi Di, 8)) + j sat10(rnd(Xi Dr - Xr
+Di, 8))``, which is ``X conj(D) / 256`` for the held bin ``X`` and the
+decision bin ``D``. The accumulated product of adjacent bins is
+
+``C = sum over k = 0..63, k != 31 of P((k+1) mod 64) conj(P(k))``,
+
+exactly, with no rounding (27-bit I and Q, which cannot overflow). Bins 31
+and 32 are the two ends of the band and are not adjacent. Even bins leave
+the decision FFT before odd ones, so the 32 even P values are kept, and
+both products of an odd bin ``k`` (with ``k-1`` and ``k+1``) are formed when
+it arrives (``k = 31`` has only the first).
+
+Vectoring
+---------
+
+The angle of ``C`` is found in three steps.
+
+1. Normalization: ``z`` is the number of redundant sign bits that ``Cr`` and
+   ``Ci`` have in common as 27-bit values (0 to 26). Both are shifted left by
+   ``z`` and the top 16 bits (26 down to 11) are kept, giving ``x0`` and
+   ``y0``. If ``C = 0`` the angle is 0.
+2. Pre-rotation: if ``x0 < 0`` then ``x = -x0``, ``y = -y0`` and ``a =
+   32768``, otherwise ``x = x0``, ``y = y0`` and ``a = 0``. ``x`` and ``y`` are
+   20-bit from here on.
+3. Sixteen CORDIC iterations, ``i = 0..15``: if ``y >= 0`` then ``x = x +
+   (y >> i)``, ``y = y - (x >> i)``, ``a = a + A[i]``, otherwise ``x = x - (y
+   >> i)``, ``y = y + (x >> i)``, ``a = a - A[i]``, where both shifts use the
+   old ``x`` and ``y``, and ``A[i] = round(65536 atan(2^-i) / (2 pi))`` (8192,
+   4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0).
+
+The error ``e`` is ``a mod 2^16`` read as a signed 16-bit angle in turns.
+
+Loop filter
+-----------
+
+With a residual delay of ``d`` samples the error is about ``-1024 d``. Each
+stream's filter keeps a 24-bit slope accumulator ``acc`` and a 24-bit
+integrator ``integ``, both with 8 fraction bits. The slope is ``acc >> 8``.
+For each accepted window, unless the stream is frozen:
+
+.. code-block:: text
+
+   u      = sat16(-e)
+   integ  = sat24(integ + rnd(u * 256, ki))
+   acc    = sat24(acc + rnd(u * 256, kp) + integ)
+
+``kp`` and ``ki`` are the configured gain shifts (0 to 31). The defaults are
+``kp = 2`` and ``ki = 8``. A frozen stream still computes ``e`` and records
+it, but keeps ``acc`` and ``integ``. A slope written by configuration sets
+``acc = s * 256`` and ``integ = 0``. The loop sees its own correction about
+four frames late, because the held bins were rotated with the slope in
+force at that time, and the defaults were chosen for that delay in the
+model (``model/loop_gains.py``).
+
+Units
+=====
+
+Cell counts are the planning estimates, to be replaced by the first
+synthesis.
+
+============= ===================== ========== ===============================================
+Module        Instances             Clock      Work
+============= ===================== ========== ===============================================
+tru           (top)                            ports, clock gates, wiring
+tru_ingest    u_ingest0, u_ingest1  own gate   port registers, ring in two 64x21 macros, block read-out
+tru_fft_sched u_fft_sched           free       grants the FFT, stream 0 first, FFT gate enable
+tru_fft       u_fft                 FFT gate   64-point radix-2\ :sup:`2` SDF, 14-bit
+tru_ramp      u_ramp                FFT gate   slope latch, phase, quarter-wave table
+tru_rotator   u_rotator             FFT gate   14 x 12 complex multiply, 16-bit output
+tru_specbuf   u_specbuf             free       two 128x64 macros, write queue, pairing, output, window checks
+tru_dec_fft   u_dec_fft             both       decision port, window framing, two lanes (tru_dec_fft_lane)
+tru_xspec     u_xspec0, u_xspec1    lane gate  P, even-bin store, adjacent products, C
+tru_vector    u_vector0, u_vector1  lane gate  normalization and CORDIC
+tru_loop      u_loop0, u_loop1      free       PI filter, slope, freeze, override
+tru_ctrl      u_ctrl                free       command and status words, registers, counters
+tru_mult      (in the multipliers)             radix-4 Booth, rows of 4-2 compressors
+============= ===================== ========== ===============================================
+
+The wrappers are ``tru_sram_64x21`` and ``tru_sram_128x64`` (the macros),
+``tru_clock_gate`` (an ICG cell, with a force input that ``rst`` drives and
+the test enable on ``scan_en``) and ``tru_reset_sync``. The complex
+multipliers of the FFT, the rotator and the cross-spectrum are built from
+``tru_mult``, a radix-4 Booth multiplier whose partial products are reduced
+by rows of 4-2 compressors (the thesis on key techniques of asynchronous
+multipliers, chapter 4), pipelined for 941 ps. Register-level clock gating
+follows the low-power microcontroller design of "VLSI Design and
+Implementation of a Low Power Microcontroller Using Asynchronous Logic"
+(section 4).
+
+Between units, a block travels as a stream of beats with ``valid``,
+``first`` (beat 0) and ``stream`` alongside the data, so a unit needs no
+fixed latency from its neighbours. Two interfaces have fixed timing:
+
+* A cross-spectrum read (``xs_read``, ``xs_slot``, ``xs_word``) returns the
+  64-bit word on ``xs_data`` exactly two cycles later. These reads have
+  priority, so they are never delayed.
+* A window start (``win_start``, ``win_blk``, from the decision front end in
+  the cycle after ``dec_first`` is in its port register) is answered in the
+  next cycle by the spectra buffer with ``win_accept`` and ``win_slot`` for
+  each lane. The decision front end reports ``win_used`` for a lane when the
+  window completed without a gap, which marks the lane's pair as answered.
+
+Events for the counters are one-cycle pulses into ``tru_ctrl``.
+
+Rates and schedule
+==================
+
+Ingest
+------
+
+Each stream's ring holds 128 samples in two 64x21 macros: sample ``n`` goes
+to the even macro for even ``n`` and to the odd one otherwise, at address
+``(n >> 1) mod 64``, as ``{1'b0, q, i}``. Block j is complete when sample
+``48j + 47`` is in the ring. A complete block asks the scheduler for the
+FFT, and once granted it is read out in natural order, one sample a cycle
+for 64 cycles, which reads the even and odd macros in turn. A sample that
+arrives for a macro that is being read in that cycle waits one cycle in a
+holding register, and since samples for one macro come at least two cycles
+apart that register is enough.
+
+The ring's slack: block j's oldest sample is overwritten by sample ``48j +
+112``, 65 samples after the block's last one. The bus rule puts the 48th
+of them at least 128 cycles and the 65th at least 145 cycles after the
+block is complete. The scheduler starts blocks only on 64-cycle
+boundaries, so a block waits at most 127 cycles (the other stream's block
+and the alignment), and its read-out starts at most 130 cycles after it
+is complete. Each later sample of the block is read one cycle after the
+one before, faster than the samples that overwrite them arrive, so the
+ring has 15 cycles of slack.
+
+FFT scheduler
+-------------
+
+The scheduler gives the FFT the next complete block, stream 0 first on a
+tie. It owns a free-running 64-cycle beat counter and starts a block only
+when its first sample reaches the FFT at beat 0, so the FFT's delay lines
+are controlled by the beat index alone and drain through idle cycles. A disabled stream
+withdraws its request, and a read-out that is under way when it is disabled
+is completed.
+
+Spectra buffer and pairing
+--------------------------
+
+The spectra buffer numbers pairs. A pair is both streams' blocks that are
+sent together, and its number mod 8 is ``spec_blk``. The rotated blocks
+arrive one at a time from the rotator. Each block joins the oldest pair that
+is not yet complete and has no block of that stream, or opens a new pair
+(review R4, and the second review's case 1). A pair is complete when every
+enabled stream's block is in its macro, or 128 cycles after its first block
+was, whichever comes first. Complete pairs leave in order, one at a time. A
+lane whose block is missing carries zeros and is counted in the stream's
+``MISS`` counter.
+
+Because a late block joins the pair that is open when it arrives, a stream
+that lags the other by more than 128 cycles loses one pair and then pairs
+again, at its new lag, with the next block of the other stream.
+
+A pair's block of stream ``s`` is written to macro ``s`` in slot ``pair mod
+4`` (addresses ``32 slot + m``), two bins a word: word ``m`` holds bin
+``bitrev6(2m)`` in bits 31 to 0 and bin ``bitrev6(2m) + 32`` in bits 63 to
+32, with I in the upper and Q in the lower half of each. A pair leaves as 64
+beats, one every second cycle, in bit-reversed bin order, so each macro is
+read once every four cycles. A block that arrives while its slot still
+holds a pair that has not left is dropped and counted in ``OVERRUN``. This
+cannot happen while the sample buses keep their rule.
+
+Each macro has three kinds of access: writes (one every second cycle while
+its stream's block arrives), output reads (one every fourth cycle) and
+cross-spectrum reads (one every second cycle for 64 cycles). Cross-spectrum
+reads come first because the loop latency depends on them, output reads
+come second because their rate is fixed, and writes wait in a queue shared
+by both macros. The queue depth is derived in ``model/queue_depth.py``
+from every phase of the three kinds of access, both macros and the
+pairing rules, and is stated below under Main sizes and margins.
+
+Decision windows
+----------------
+
+A window is 64 decision pairs on 64 consecutive cycles, with ``dec_first``
+on the first and ``dec_blk`` naming the pair. Windows start at least 128
+cycles apart, which is the sustained rate, because pairs leave at least 128
+cycles apart (review R1). The decision FFT takes a window and then 64
+zeros, which flush it in the gap before the next window.
+
+A window is used by lane ``s`` when all of these hold:
+
+* its ``dec_first`` comes at least 128 cycles after the last window start that
+  was taken, or it is the first one since reset (otherwise the window is
+  early: it is ignored and counted in ``WIN_EARLY``),
+* its 64 pairs come on 64 consecutive cycles (otherwise it is gapped:
+  counted in ``WIN_GAP`` and not used by either lane),
+* ``dec_blk`` equals the number of the last pair that has completely left,
+  ``dec_first`` comes 1 to 96 cycles after that pair's last beat, lane ``s``
+  of that pair carried a block, and no window has been used by lane ``s``
+  for that pair before (otherwise the lane counts ``WIN_LATE``).
+
+So the last decision of window j must come within 160 cycles of the last
+beat of pair j in every case, including a pair that left after a timeout
+(second review, case 2). A window four pairs late, or one sent twice, is
+dropped (review R5). A window that is used counts in ``WIN_OK`` of that
+lane and updates the slope.
+
+Cross-spectrum reads of slot j run in the same word order as the writes
+that later reuse it, and start at most 96 + 72 cycles after pair j's last
+beat. Pair j + 4 starts to arrive at least 192 cycles after that beat, so
+the reads stay ahead of the writes.
+
+Clock, reset and modes
+======================
+
+========= ============= ======= ====================
+Mode      clk           scan_en Purpose
+========= ============= ======= ====================
+func      941 ps        0       operation and capture
+shift     10 ns         1       scan shift
+========= ============= ======= ====================
+
+The clock pin is at the southwest corner, beside the chip's converter PLL.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. ``u_reset_sync`` turns it into the
+synchronous reset ``rst`` through two flip-flops that are reset
+asynchronously, because ASAP7's scan flip-flops have no asynchronous reset.
+Those two flip-flops stay off the scan chains, and ``rst_n`` is held high in
+shift mode. ``rst`` clears every control register, valid flag, counter and
+slot state, and the spectra and status outputs. SRAM contents and pipeline
+data are not reset. ``rst`` forces every clock gate open, so gated registers
+see it too (review R7).
+
+``rst_n`` must be low for at least 4 rising edges of ``clk``. ``rst`` rises
+asynchronously with ``rst_n`` and falls after the second rising edge after
+``rst_n`` rises. Each register is cleared at every edge while ``rst`` is
+high, clock gates included, which need the first of those edges to open.
+The logic runs from the third rising edge after ``rst_n`` rises. No port
+accepts a transfer while ``rst`` is high, and ``cfg_ready`` and every valid
+output are low then.
+
+A stream restart (a configuration write that enables a disabled stream) is
+the second reset. It clears the stream's sample counter, ring state and
+idle timer. It does not touch the other stream, the loop filter or the
+counters.
+
+Clock gating
+------------
+
+Clock gates are ASAP7 ICG cells behind ``tru_clock_gate``, with the test
+enable on ``scan_en``. Each stream has two gates:
+
+* The sample-side gate (the ring, its read-out and control in ``tru_ingest``)
+  is open while the stream is enabled and has had a sample within 256
+  cycles, while a block waits for the FFT or is being read out, or while a
+  captured sample waits to be written. The sample port registers are
+  outside this gate, so a captured ``smp_valid`` opens it (second review,
+  case 4).
+* The decision-side gate (the decision FFT lane, the cross-spectrum and the
+  vectoring stage) is open while a lane of the stream awaits decisions or a
+  window is in flight in the lane. When it reopens, the lane waits for the
+  next ``dec_first`` (review R3).
+
+The loop filter ``tru_loop`` is not gated, so a slope written to an idle
+stream applies from the stream's next block (second review, case 3). The
+FFT, ramp and rotator share one gate that is open while a block is in
+flight. Synthesis may add register-level gates, each for at least eight
+registers.
+
+Scan
+----
+
+Every register but the two synchronizer flip-flops is on one of eight scan
+chains, balanced to within one flip-flop and stitched in placement order.
+``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en`` are ports from the RTL
+on. The RTL ties ``scan_out`` low, and the flow connects the chains.
+
+Loop latency
+============
+
+The loop latency counts from the cycle in which the last decision of a
+window is at the ports to the first cycle in which the new slope is in the
+loop filter's slope register, which drives the ramp directly.
+
+===================================================== ======
+Step                                                  Cycles
+===================================================== ======
+Decision input register                               1
+Decision FFT flush (32+16+8+4+2+1) and its pipeline   63 + 8
+Held-bin read and P multiply                          4
+Adjacent products and accumulation                    3
+Normalization and CORDIC (two iterations a cycle)     10
+PI filter and slope register                          4
+Total                                                 93
+===================================================== ======
+
+The limit is 110 cycles. The measured figure is in the README.
+
+Main sizes and margins
+======================
+
+To be completed from the first synthesis: cells by unit, the queue depth,
+the outline and the port budgets.

@@ -113,8 +113,8 @@ Address   Name         Acc  Reset    Contents
 ========= ============ ==== ======== ==================================================
 0x00      ID           R    0x5452   block identifier
 0x01      CTRL         RW   0x0003   bit 0 EN0, bit 1 EN1 (stream enable), bit 2 FREEZE0, bit 3 FREEZE1
-0x02      GAIN0        RW   0x0802   bits 4:0 KP, bits 12:8 KI of stream 0
-0x03      GAIN1        RW   0x0802   the same for stream 1
+0x02      GAIN0        RW   0x0703   bits 4:0 KP, bits 12:8 KI of stream 0
+0x03      GAIN1        RW   0x0703   the same for stream 1
 0x04      SLOPE0       RW   0x0000   slope of stream 0; a write overrides it
 0x05      SLOPE1       RW   0x0000   slope of stream 1
 0x06      INTEG0       R    0x0000   integrator of stream 0, bits 23:8

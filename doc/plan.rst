@@ -88,9 +88,10 @@ twiddle is ``rnd(x Wr - y Wi, 11) + j rnd(x Wi + y Wr, 11)``. Exponent 0 is
 multiplied like any other, by 2047.
 
 Every value fits in 14 bits except the stage 6 butterfly output ahead of
-its shift, which needs a 15th bit: the bound of a full-scale input (512
-per component) is 5,793 in magnitude at stages 4 and 5 and 11,585 at the
-stage 6 butterfly. The FFT therefore never saturates. Output beat ``t`` (0
+its shift, which needs a 15th bit. With full-scale inputs (512 per
+component) built to drive each node to its extreme, the largest component
+is 5,789 at stage 5, 10,420 at the stage 6 butterfly and 5,210 at the
+output (``model/test_model.py``). The FFT therefore never saturates. Output beat ``t`` (0
 to 63) carries the value at position ``t``, bin ``bitrev6(t)``, so beats
 ``2m`` and ``2m+1`` carry bins ``b = bitrev6(2m)`` and ``b + 32``.
 
@@ -106,7 +107,8 @@ the first bin of the block (review R2). For bin ``k`` with signed index
 ``ks = k`` for ``k < 32`` and ``k - 64`` otherwise, the phase is ``ph = (ks *
 s) mod 2^16``. The phase is rounded to 10 bits, ``p = floor((ph + 32) /
 64) mod 1024``, and cosine and sine come from a quarter-wave table of 257
-entries, ``T[i] = min(2047, round(2048 sin(pi i / 512)))``. With the quadrant
+entries, ``T[i] = min(2047, round(2048 sin(pi i / 512)))`` (no entry falls on a
+tie). With the quadrant
 ``q = p >> 8`` and ``i = p mod 256``:
 
 == =============== ===============
@@ -129,9 +131,10 @@ Decision FFT
 Decisions are 4-bit I and Q (any value from -8 to 7). The decision FFT is
 ``fft64`` with 11-bit values, no shifts after stages 2, 4 and 6, and the same
 twiddles and rounding. Decisions enter sign-extended to 11 bits. The
-largest component is 724 (64 x 8 x sqrt 2), so 11 bits hold every bin. The
+magnitude bound is 724 (64 x 8 x sqrt 2), and the largest component that
+the model's extreme inputs reach is 651, so 11 bits hold every bin. The
 review's case R9 (levels of 7 whose signs follow the cosine and sine of an
-odd bin) gives a bin of about 570 and is in the testbench.
+odd bin) gives the bin (572, 0) and is in the testbench.
 
 Cross-spectrum
 --------------
@@ -183,7 +186,10 @@ For each accepted window, unless the stream is frozen:
    acc    = sat24(acc + rnd(u * 256, kp) + integ)
 
 ``kp`` and ``ki`` are the configured gain shifts (0 to 31). The defaults are
-``kp = 2`` and ``ki = 8``. A frozen stream still computes ``e`` and records
+``kp = 3`` and ``ki = 7``, the fastest stable pair in the model's scan
+(pole radius 0.907, a 0.3-sample step within 0.01 sample in 41 windows,
+41% overshoot). ``kp = 2`` and ``ki = 8`` are stable but slower (radius
+0.984), and ``kp = 1`` is unstable with this loop delay. A frozen stream still computes ``e`` and records
 it, but keeps ``acc`` and ``integ``. A slope written by configuration sets
 ``acc = s * 256`` and ``integ = 0``. The loop sees its own correction about
 four frames late, because the held bins were rotated with the slope in
@@ -225,9 +231,11 @@ follows the low-power microcontroller design of "VLSI Design and
 Implementation of a Low Power Microcontroller Using Asynchronous Logic"
 (section 4).
 
-Between units, a block travels as a stream of beats with ``valid``,
-``first`` (beat 0) and ``stream`` alongside the data, so a unit needs no
-fixed latency from its neighbours. Two interfaces have fixed timing:
+Between units, a block travels as 64 beats with ``valid``, the beat index
+(0 to 63) and ``stream`` alongside the data, so a unit needs no fixed
+latency from its neighbours. In the main FFT the beat index keeps counting
+through idle cycles, and every pipeline advances on every edge of its
+clock, with no stall. Two interfaces have fixed timing:
 
 * A cross-spectrum read (``xs_read``, ``xs_slot``, ``xs_word``) returns the
   64-bit word on ``xs_data`` exactly two cycles later. These reads have
@@ -285,7 +293,8 @@ arrive one at a time from the rotator. Each block joins the oldest pair that
 is not yet complete and has no block of that stream, or opens a new pair
 (review R4, and the second review's case 1). A pair is complete when every
 enabled stream's block is in its macro, or 128 cycles after its first block
-was, whichever comes first. Complete pairs leave in order, one at a time. A
+was, whichever comes first. A block whose last word reaches its macro in
+the cycle of the timeout joins the next pair. Complete pairs leave in order, one at a time. A
 lane whose block is missing carries zeros and is counted in the stream's
 ``MISS`` counter.
 
@@ -432,8 +441,93 @@ Total                                                 93
 
 The limit is 110 cycles. The measured figure is in the README.
 
+Floorplan
+=========
+
+Data flows from west to east, and the floorplan follows it.
+
+* The outline is a 1.4:1 rectangle, wider than tall, at 54% starting
+  utilization (cells, taps and macros over the core). Signals route on M1
+  to M7, and M8 and M9 carry power.
+* The four 64x21 macros stand in one column 20 um in from the west edge,
+  stream 0's pair above the middle and stream 1's below, mirrored (MY) so
+  that their pins face east toward the FFT. The sample port registers and
+  ring control fill the strip west of them.
+* The FFT takes the west half of the centre, the ramp and rotator the east
+  half.
+* The two 128x64 macros stand one above the other near the east edge,
+  unmirrored so that their pins face west toward the rotator and the
+  cross-spectrum, with a strip of at least 16 um to the east edge for the
+  output and decision registers. The rows beside a macro lose a 2 um halo,
+  and rows under 14 um get no taps (review R14).
+* The decision FFT and cross-spectrum lanes sit between the spectra macros
+  and the centre, the vectoring stages and loop filters just west of them,
+  so the slope has a short way back to the ramp. Control runs along the
+  north edge.
+* Channels beside macros are either zero or at least 14 um, so that every
+  row gets taps.
+
+Pins follow the interfaces: samples on the west edge, spectra and decisions
+on the east edge, configuration and status on the north edge, scan on the
+south edge, and ``clk`` and ``rst_n`` at the southwest corner.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner and runs on a planned trunk on M6
+and M7 to one tap at the centre. Below that tap the tree builder builds and
+balances the whole tree, clock gates included, because branches behind
+gates under a trunk of our own are not balanced (review R12). The macros'
+clock pins join the register tree after the tree is built. Insertion delay
+is at most 350 ps and skew at most 80 ps.
+
+Power grid
+----------
+
+M1 rails with M2 under them, straps on M5, M6 and M7 (M7 vertical, to reach
+the horizontal M8), and an M8 and M9 mesh with the block's supply pins on
+M9 (review R11). M8 and M9 get a ``set_layer_rc``, because the platform
+gives them no resistance. The vias between M6 and M7 and between M8 and M9
+use cut pitches that keep the deck's spacing. Signals use the M7 tracks
+between the straps. The static drop is at most 2% per rail, with 0.6 mW for
+each 64x21 macro and 1.8 mW for each 128x64 macro.
+
 Main sizes and margins
 ======================
 
-To be completed from the first synthesis: cells by unit, the queue depth,
-the outline and the port budgets.
+Outline
+-------
+
+The planning figures are about 8,500 flip-flops at 0.3645 um\ :sup:`2` a
+scan flip-flop, 43,500 other cells at 0.12 um\ :sup:`2`, 969 um\
+:sup:`2` of macros and 90 um\ :sup:`2` of taps, which at 54% gives a
+core near 17,600 um\ :sup:`2` (157 x 112 um). The outline is computed
+from the synthesized area at the floorplan stage, and fixed at RTL freeze.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers. Of the
+941 ps period, the 28 ps setup uncertainty and the register's own setup
+and clock-to-output time, an input at 425 ps (samples) leaves about 450 ps
+for the wire from the west edge to the capture register, and an output at
+470 ps (spectra) leaves about 400 ps from the register to the east edge.
+Every port therefore has its register right behind it, placed at its
+edge, and ``sts_ready`` alone passes one multiplexer on its way.
+
+Write queue
+-----------
+
+``model/queue_depth.py`` enumerates 2,048 phases of each schedule (the
+cross-spectrum burst starting at any of 128 cycles, each macro's output
+reads at any of four phases), the two-stream and the one-stream (timeout)
+schedules, and all 126 orders in which the scheduler can deliver eight
+blocks. The worst occupancy is 18 words (two stream 1 blocks back to back),
+and a word waits at most 34 cycles. The queue holds 20 words. A pair's
+second block is in its macro at most 97 cycles after the first, so pairs
+never time out on schedule.
+
+Sizes from the first synthesis
+------------------------------
+
+To be completed from the first synthesis: cells by unit and the outline.

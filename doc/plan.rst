@@ -431,15 +431,17 @@ loop filter's slope register, which drives the ramp directly.
 Step                                                  Cycles
 ===================================================== ======
 Decision input register                               1
-Decision FFT flush (32+16+8+4+2+1) and its pipeline   63 + 8
+Decision FFT flush (32+16+8+4+2+1) and its pipeline   63 + 13
 Held-bin read and P multiply                          4
 Adjacent products and accumulation                    3
 Normalization and CORDIC (two iterations a cycle)     10
 PI filter and slope register                          4
-Total                                                 93
+Total                                                 98
 ===================================================== ======
 
-The limit is 110 cycles. The measured figure is in the README.
+The decision FFT's pipeline is the input register, six stage registers and
+two twiddle multipliers of three cycles each. The limit is 110 cycles, and
+the measured figure is in the README.
 
 Floorplan
 =========

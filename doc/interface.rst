@@ -125,9 +125,9 @@ Address   Name         Acc  Reset    Contents
 0x11      MISS1        C    0x0000   the same for stream 1
 0x12      OVERRUN0     C    0x0000   stream 0 blocks dropped because their slot was held
 0x13      OVERRUN1     C    0x0000   the same for stream 1
-0x14      WIN_OK0      C    0x0000   windows used by lane 0
+0x14      WIN_OK0      C    0x0000   windows that updated lane 0
 0x15      WIN_OK1      C    0x0000   windows used by lane 1
-0x16      WIN_LATE0    C    0x0000   windows refused by lane 0 (tag, deadline or repeat)
+0x16      WIN_LATE0    C    0x0000   windows refused by lane 0 (tag, deadline, repeat or spoiled)
 0x17      WIN_LATE1    C    0x0000   the same for lane 1
 0x18      WIN_GAP      C    0x0000   gapped windows
 0x19      WIN_EARLY    C    0x0000   windows that started early

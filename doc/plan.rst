@@ -289,18 +289,22 @@ Spectra buffer and pairing
 
 The spectra buffer numbers pairs. A pair is both streams' blocks that are
 sent together, and its number mod 8 is ``spec_blk``. The rotated blocks
-arrive one at a time from the rotator. Each block joins the oldest pair that
-is not yet complete and has no block of that stream, or opens a new pair
-(review R4, and the second review's case 1). A pair is complete when every
-enabled stream's block is in its macro, or 128 cycles after its first block
-was, whichever comes first. A block whose last word reaches its macro in
-the cycle of the timeout joins the next pair. Complete pairs leave in order, one at a time. A
-lane whose block is missing carries zeros and is counted in the stream's
-``MISS`` counter.
+arrive one at a time from the rotator, in FFT slots of 64 cycles. A block
+whose first beat comes exactly 64 cycles after the first beat of the newest
+pair's block, and which is of the other stream, joins that pair. Every
+other block opens a new pair. A pair is complete when every enabled
+stream's block is in its macro, or, when no block joined it in the next
+slot, as soon as its own block is in its macro. Complete pairs leave in
+order, one at a time. A lane whose block is missing carries zeros and is
+counted in the stream's ``MISS`` counter, and a disabled stream's lane
+carries zeros without a count.
 
-Because a late block joins the pair that is open when it arrives, a stream
-that lags the other by more than 128 cycles loses one pair and then pairs
-again, at its new lag, with the next block of the other stream.
+So a stream that lags the other by any amount loses at most one pair and
+then pairs again, at its new lag, with the other stream's block in the
+slot before its own (review R4, and the second review's case 1). An
+earlier rule with a 128-cycle timeout failed here: a block that lagged by
+129 to 193 cycles joined the older pair just before the timeout and was
+cut off, in every frame.
 
 A pair's block of stream ``s`` is written to macro ``s`` in slot ``pair mod
 4`` (addresses ``32 slot + m``), two bins a word: word ``m`` holds bin
@@ -349,8 +353,13 @@ lane and updates the slope.
 
 Cross-spectrum reads of slot j run in the same word order as the writes
 that later reuse it, and start at most 96 + 72 cycles after pair j's last
-beat. Pair j + 4 starts to arrive at least 192 cycles after that beat, so
-the reads stay ahead of the writes.
+beat. On a steady schedule pair j + 4 starts to arrive 192 cycles after
+that beat, so the reads stay ahead of the writes. When pairs complete less
+than 128 cycles apart the output falls behind and stays behind, and the
+reuse can then come first. The spectra buffer therefore watches each lane's
+reads: if a block starts to be written into the slot that a lane is still
+reading for a used window, that window is spoiled, its update is dropped
+and it counts in the lane's ``WIN_LATE`` instead of ``WIN_OK``.
 
 Clock, reset and modes
 ======================
@@ -526,8 +535,7 @@ reads at any of four phases), the two-stream and the one-stream (timeout)
 schedules, and all 126 orders in which the scheduler can deliver eight
 blocks. The worst occupancy is 18 words (two stream 1 blocks back to back),
 and a word waits at most 34 cycles. The queue holds 20 words. A pair's
-second block is in its macro at most 97 cycles after the first, so pairs
-never time out on schedule.
+second block is in its macro at most 97 cycles after the first.
 
 Sizes from the first synthesis
 ------------------------------

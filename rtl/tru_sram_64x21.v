@@ -1,0 +1,20 @@
+// 64 x 21 single-port SRAM macro
+module tru_sram_64x21 (
+    input  wire        clk,
+    input  wire        ce,
+    input  wire        we,
+    input  wire [5:0]  addr,
+    input  wire [20:0] wdata,
+    output wire [20:0] rdata
+);
+
+    fakeram7_64x21 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule

@@ -170,9 +170,9 @@ stream restart (EN 0->1)  that stream's sample counter, ring and idle     one wr
                           timer
 ========================= =============================================== ==================
 
-After ``rst_n`` rises, the block takes its first sample, decision or
-command at the third rising edge. ``cfg_ready`` is low until then, and rises
-in the cycle after that edge. Every output is low while ``rst`` is high,
+After ``rst_n`` rises, the block takes its first sample or decision at the
+third rising edge. ``cfg_ready`` is low until then and rises in the cycle
+after that edge, so the first command is taken at the fourth. Every output is low while ``rst`` is high,
 and no port accepts a transfer.
 
 Scan

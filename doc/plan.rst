@@ -177,7 +177,7 @@ Loop filter
 With a residual delay of ``d`` samples the error is about ``-1024 d``. Each
 stream's filter keeps a 24-bit slope accumulator ``acc`` and a 24-bit
 integrator ``integ``, both with 8 fraction bits. The slope is ``acc >> 8``.
-For each accepted window, unless the stream is frozen:
+For each window that a lane uses, unless the stream is frozen:
 
 .. code-block:: text
 
@@ -191,7 +191,11 @@ For each accepted window, unless the stream is frozen:
 41% overshoot). ``kp = 2`` and ``ki = 8`` are stable but slower (radius
 0.984), and ``kp = 1`` is unstable with this loop delay. A frozen stream still computes ``e`` and records
 it, but keeps ``acc`` and ``integ``. A slope written by configuration sets
-``acc = s * 256`` and ``integ = 0``. The loop sees its own correction about
+``acc = s * 256`` and ``integ = 0``. The update is formed over two cycles
+from the state of the first. A slope write or gain change in the first of
+them starts the update again from the new state, so it lands one cycle
+later; a slope write at the landing edge itself wins, and that window's
+update is lost. The loop sees its own correction about
 four frames late, because the held bins were rotated with the slope in
 force at that time, and the defaults were chosen for that delay in the
 model (``model/loop_gains.py``).
@@ -439,17 +443,19 @@ loop filter's slope register, which drives the ramp directly.
 ===================================================== ======
 Step                                                  Cycles
 ===================================================== ======
-Decision input register                               1
+Decision port register                                1
+Window check by the spectra buffer                    2
+Lane input register                                   1
 Decision FFT flush (32+16+8+4+2+1) and its pipeline   63 + 13
-Held-bin read and P multiply                          4
-Adjacent products and accumulation                    3
+Held-bin read, P multiply, adjacent products, sum     8
 Normalization and CORDIC (two iterations a cycle)     10
-PI filter and slope register                          4
-Total                                                 98
+PI filter and slope register                          3
+Total                                                 101
 ===================================================== ======
 
 The decision FFT's pipeline is the input register, six stage registers and
-two twiddle multipliers of three cycles each. The limit is 110 cycles, and
+two twiddle multipliers of three cycles each. The lane starts only once the
+spectra buffer has accepted the window, which costs two cycles. The limit is 110 cycles, and
 the measured figure is in the README.
 
 Floorplan

@@ -1,0 +1,57 @@
+# Physical flow of tru through detailed placement
+# Each stage reads the stage before and writes $(PNR_DIR)/STAGE.odb, STAGE.def,
+# STAGE.log, the SLVT share STAGE.vt_share.txt and the picture STAGE.png.
+
+PNR ?= openroad
+OPENROAD ?= openroad
+PNR_DIR ?= build/pnr
+SYNTH_NETLIST ?= build/synth/tru.v
+FUNC_SDC ?= constraints/tru_func.sdc
+SLVT_MAX_PCT ?= 28
+export PNR_DIR SYNTH_NETLIST FUNC_SDC
+
+PNR_SCRIPTS = flow/common.tcl flow/settings.tcl
+
+# The stage's summary, then the SLVT share and a picture from the DEF, which
+# the viewer can read where it cannot read the database. A failed stage
+# loses its database, so that make runs it again.
+define pnr_stage
+$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: flow/$(2) $(3) $(PNR_SCRIPTS)
+	@mkdir -p $(PNR_DIR)
+	$(PNR) -no_init -exit flow/$(2) > $(PNR_DIR)/$(1).log 2>&1 || \
+		{ tail -n 30 $(PNR_DIR)/$(1).log; rm -f $(PNR_DIR)/$(1).odb; exit 1; }
+	@grep -h "^$(1):\|^floorplan:\|^scan " $(PNR_DIR)/$(1).log
+	@VT_INPUT=$(PNR_DIR)/$(1).def VT_REPORT=$(PNR_DIR)/$(1).vt_share.txt VT_SLVT_MAX=$(SLVT_MAX_PCT) \
+		$(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(PNR_DIR)/$(1).vt_share.log 2>&1; \
+		status=$$$$?; grep -h "^vt share" $(PNR_DIR)/$(1).vt_share.log || tail -n 5 $(PNR_DIR)/$(1).vt_share.log; \
+		if [ $$$$status -ne 0 ]; then rm -f $(PNR_DIR)/$(1).odb; exit 1; fi
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/$(1).def PICTURE_PNG=$(PNR_DIR)/$(1).png \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/$(1).picture.log 2>&1 || \
+		{ tail -n 5 $(PNR_DIR)/$(1).picture.log; rm -f $(PNR_DIR)/$(1).odb; exit 1; }
+	@echo "$(1): picture $(PNR_DIR)/$(1).png"
+endef
+
+$(eval $(call pnr_stage,2_floorplan,2_floorplan.tcl,$(SYNTH_NETLIST) $(FUNC_SDC)))
+$(eval $(call pnr_stage,3_pdn,3_pdn.tcl,$(PNR_DIR)/2_floorplan.odb))
+$(eval $(call pnr_stage,3_scan,3_scan_swap.tcl,$(PNR_DIR)/3_pdn.odb))
+$(eval $(call pnr_stage,4_gpl,4_global_place.tcl,$(PNR_DIR)/3_scan.odb))
+$(eval $(call pnr_stage,4_stitch,4_scan_stitch.tcl,$(PNR_DIR)/4_gpl.odb))
+$(eval $(call pnr_stage,4_dpl,4_detail_place.tcl,$(PNR_DIR)/4_stitch.odb))
+
+.PHONY: floorplan pdn scan-swap global-place scan-stitch detail-place check-floorplan clean-pnr
+floorplan: $(PNR_DIR)/2_floorplan.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+scan-swap: $(PNR_DIR)/3_scan.odb
+global-place: $(PNR_DIR)/4_gpl.odb
+scan-stitch: $(PNR_DIR)/4_stitch.odb
+detail-place: $(PNR_DIR)/4_dpl.odb
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PNR_DIR)/4_dpl.def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl
+	@CHECK_DEF=$(PNR_DIR)/4_dpl.def FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def \
+		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1; \
+		status=$$?; grep "FAIL\|passed" $(PNR_DIR)/check_floorplan.log || tail -n 10 $(PNR_DIR)/check_floorplan.log; \
+		exit $$status
+
+clean-pnr:
+	rm -rf $(PNR_DIR)

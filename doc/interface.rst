@@ -125,13 +125,15 @@ Address   Name         Acc  Reset    Contents
 0x11      MISS1        C    0x0000   the same for stream 1
 0x12      OVERRUN0     C    0x0000   stream 0 blocks dropped because their slot was held
 0x13      OVERRUN1     C    0x0000   the same for stream 1
-0x14      WIN_OK0      C    0x0000   windows that updated lane 0
+0x14      WIN_OK0      C    0x0000   windows whose error lane 0 took
 0x15      WIN_OK1      C    0x0000   windows used by lane 1
-0x16      WIN_LATE0    C    0x0000   windows refused by lane 0 (tag, deadline, repeat or spoiled)
+0x16      WIN_LATE0    C    0x0000   windows refused by lane 0 (tag, deadline or repeat)
 0x17      WIN_LATE1    C    0x0000   the same for lane 1
 0x18      WIN_GAP      C    0x0000   gapped windows
 0x19      WIN_EARLY    C    0x0000   windows that started early
 0x1A      PAIRS        C    0x0000   pairs sent
+0x1B      WIN_SPOIL0   C    0x0000   windows of lane 0 dropped because their slot was reused first
+0x1C      WIN_SPOIL1   C    0x0000   the same for lane 1
 ========= ============ ==== ======== ==================================================
 
 R is read-only, RW read and write, and C a counter. Counters are 16 bits
@@ -155,8 +157,11 @@ Where requests meet
 * A CTRL write that enables a disabled stream restarts it (the plan, under
   Reset). A write that leaves EN unchanged does not.
 * A GAIN or FREEZE change applies to the next loop update after it.
-* A window and the reuse of its slot: the cross-spectrum reads of a used
-  window always precede the writes that reuse the slot (the plan, under
+* A window and the reuse of its slot: when a block of pair j + 4 writes a
+  word of slot j before lane s has read it for window j, or already holds
+  the slot when the window is accepted, the window is spoiled for lane s.
+  Its error is dropped, and it counts in ``WIN_SPOIL`` instead of
+  ``WIN_OK``. On a steady schedule this does not happen (the plan, under
   Decision windows).
 
 Resets

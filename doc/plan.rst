@@ -350,7 +350,7 @@ A window is used by lane ``s`` when all of these hold:
   for that pair before (otherwise the lane counts ``WIN_LATE``).
 
 So the last decision of window j must come within 160 cycles of the last
-beat of pair j in every case, including a pair that left after a timeout
+beat of pair j in every case, including a pair that left with a lane missing
 (second review, case 2). A window four pairs late, or one sent twice, is
 dropped (review R5). A window that is used counts in ``WIN_OK`` of that
 lane and updates the slope.
@@ -360,10 +360,15 @@ that later reuse it, and start at most 96 + 72 cycles after pair j's last
 beat. On a steady schedule pair j + 4 starts to arrive 192 cycles after
 that beat, so the reads stay ahead of the writes. When pairs complete less
 than 128 cycles apart the output falls behind and stays behind, and the
-reuse can then come first. The spectra buffer therefore watches each lane's
-reads: if a block starts to be written into the slot that a lane is still
-reading for a used window, that window is spoiled, its update is dropped
-and it counts in the lane's ``WIN_LATE`` instead of ``WIN_OK``.
+reuse can then come first. The spectra buffer therefore compares each lane's
+reads with the writes, word by word: if a block writes a word of the slot
+before the lane has read it for a used window, or already holds the slot
+when the window is accepted, that window is spoiled, its update is dropped
+and it counts in the lane's ``WIN_SPOIL`` instead of ``WIN_OK``. A check at
+the block's first beat instead would spoil good windows, because on a
+steady schedule a lane's last read comes as late as 238 cycles after the
+pair's last beat while the reuse starts about 215 cycles after it, and
+only the word order keeps the reads ahead.
 
 Clock, reset and modes
 ======================
@@ -537,7 +542,7 @@ Write queue
 
 ``model/queue_depth.py`` enumerates 2,048 phases of each schedule (the
 cross-spectrum burst starting at any of 128 cycles, each macro's output
-reads at any of four phases), the two-stream and the one-stream (timeout)
+reads at any of four phases), the two-stream and the one-stream
 schedules, and all 126 orders in which the scheduler can deliver eight
 blocks. The worst occupancy is 18 words (two stream 1 blocks back to back),
 and a word waits at most 34 cycles. The queue holds 20 words. A pair's

@@ -84,6 +84,12 @@ module tru (
     wire ev_win_early;
     wire win_used0;
     wire win_used1;
+    wire spoil0;
+    wire spoil1;
+    wire ev_win_ok0;
+    wire ev_win_ok1;
+    wire ev_win_spoil0;
+    wire ev_win_spoil1;
 
     tru_ctrl u_ctrl (
         .clk          (clk),
@@ -115,13 +121,15 @@ module tru (
         .ev_miss1     (ev_miss1),
         .ev_overrun0  (ev_overrun0),
         .ev_overrun1  (ev_overrun1),
-        .ev_win_ok0   (win_used0),
-        .ev_win_ok1   (win_used1),
+        .ev_win_ok0   (ev_win_ok0),
+        .ev_win_ok1   (ev_win_ok1),
         .ev_win_late0 (ev_win_late0),
         .ev_win_late1 (ev_win_late1),
         .ev_win_gap   (ev_win_gap),
         .ev_win_early (ev_win_early),
-        .ev_pair      (ev_pair)
+        .ev_pair      (ev_pair),
+        .ev_win_spoil0 (ev_win_spoil0),
+        .ev_win_spoil1 (ev_win_spoil1)
     );
 
     // Sample ingest
@@ -336,7 +344,9 @@ module tru (
         .ev_overrun1  (ev_overrun1),
         .ev_pair      (ev_pair),
         .ev_win_late0 (ev_win_late0),
-        .ev_win_late1 (ev_win_late1)
+        .ev_win_late1 (ev_win_late1),
+        .spoil0       (spoil0),
+        .spoil1       (spoil1)
     );
 
     // Decision lane gates
@@ -466,6 +476,7 @@ module tru (
         .rst         (rst),
         .e_valid     (angle0_valid),
         .e           (angle0),
+        .spoil       (spoil0),
         .freeze      (freeze0),
         .kp          (kp0),
         .ki          (ki0),
@@ -473,7 +484,9 @@ module tru (
         .slope_wdata (slope_wdata),
         .slope       (slope0),
         .integ_hi    (integ0),
-        .error       (error0)
+        .error       (error0),
+        .ev_taken    (ev_win_ok0),
+        .ev_spoiled  (ev_win_spoil0)
     );
 
     // Cross-spectrum, vectoring and loop filter, stream 1
@@ -515,6 +528,7 @@ module tru (
         .rst         (rst),
         .e_valid     (angle1_valid),
         .e           (angle1),
+        .spoil       (spoil1),
         .freeze      (freeze1),
         .kp          (kp1),
         .ki          (ki1),
@@ -522,7 +536,9 @@ module tru (
         .slope_wdata (slope_wdata),
         .slope       (slope1),
         .integ_hi    (integ1),
-        .error       (error1)
+        .error       (error1),
+        .ev_taken    (ev_win_ok1),
+        .ev_spoiled  (ev_win_spoil1)
     );
 
 endmodule

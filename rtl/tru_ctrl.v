@@ -40,7 +40,9 @@ module tru_ctrl (
     input  wire        ev_win_late1,
     input  wire        ev_win_gap,
     input  wire        ev_win_early,
-    input  wire        ev_pair
+    input  wire        ev_pair,
+    input  wire        ev_win_spoil0,
+    input  wire        ev_win_spoil1
 );
 
     localparam [3:0] OP_WRITE = 4'd1;
@@ -58,10 +60,10 @@ module tru_ctrl (
     localparam [7:0] ADDR_ERROR0 = 8'h08;
     localparam [7:0] ADDR_ERROR1 = 8'h09;
     localparam [7:0] ADDR_COUNTER_FIRST = 8'h10;
-    localparam [7:0] ADDR_COUNTER_LAST = 8'h1A;
+    localparam [7:0] ADDR_COUNTER_LAST = 8'h1C;
 
     localparam [15:0] ID_VALUE = 16'h5452;
-    localparam COUNTERS = 11;
+    localparam COUNTERS = 13;
 
     // Command register
     reg        command_valid;
@@ -144,7 +146,7 @@ module tru_ctrl (
         if (rst)
             event_seen <= {COUNTERS{1'b0}};
         else
-            event_seen <= {ev_pair, ev_win_early, ev_win_gap, ev_win_late1, ev_win_late0, ev_win_ok1, ev_win_ok0,
+            event_seen <= {ev_win_spoil1, ev_win_spoil0, ev_pair, ev_win_early, ev_win_gap, ev_win_late1, ev_win_late0, ev_win_ok1, ev_win_ok0,
                            ev_overrun1, ev_overrun0, ev_miss1, ev_miss0};
     end
 

@@ -8,6 +8,7 @@ module tru_loop (
     input  wire        rst,
     input  wire        e_valid,
     input  wire [15:0] e,
+    input  wire        spoil,
     input  wire        freeze,
     input  wire [4:0]  kp,
     input  wire [4:0]  ki,
@@ -15,13 +16,39 @@ module tru_loop (
     input  wire [15:0] slope_wdata,
     output wire [15:0] slope,
     output wire [15:0] integ_hi,
-    output wire [15:0] error
+    output wire [15:0] error,
+    output wire        ev_taken,
+    output reg         ev_spoiled
 );
 
     localparam signed [24:0] INTEG_MAX = 25'sd8388607;
     localparam signed [24:0] INTEG_MIN = -25'sd8388608;
     localparam signed [25:0] ACC_MAX = 26'sd8388607;
     localparam signed [25:0] ACC_MIN = -26'sd8388608;
+
+    // A spoiled window's error is dropped. The spectra buffer reports the
+    // spoil before the window's error arrives, and the next window's error
+    // comes at least 128 cycles later.
+    reg  spoiled;
+    wire take = e_valid && !spoiled;
+
+    always @(posedge clk) begin
+        if (rst)
+            spoiled <= 1'b0;
+        else if (spoil)
+            spoiled <= 1'b1;
+        else if (e_valid)
+            spoiled <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            ev_spoiled <= 1'b0;
+        else
+            ev_spoiled <= e_valid && spoiled;
+    end
+
+    assign ev_taken = take;
 
     // Error register and u = sat16(-e)
     reg        step_valid;
@@ -33,14 +60,14 @@ module tru_loop (
             step_valid <= 1'b0;
             error_value <= 16'd0;
         end else begin
-            step_valid <= e_valid;
-            if (e_valid)
+            step_valid <= take;
+            if (take)
                 error_value <= e;
         end
     end
 
     always @(posedge clk) begin
-        if (e_valid)
+        if (take)
             step_u <= (e == 16'h8000) ? 16'h7FFF : (16'd0 - e);
     end
 

@@ -1,9 +1,11 @@
 // Spectra buffer. We pack each rotated block two bins a word and queue the
-// words for macro s (stream s), in the slot of the pair that the block joins.
-// A complete pair leaves as 64 beats on every second cycle, reading each macro
-// once every four cycles, and then serves the window checks until the next
-// pair has left. At each macro cross-spectrum reads come first, output reads
-// second, and the queue head takes the cycles that are left.
+// words for macro s (stream s), in the slot of its pair. A block joins the
+// newest pair when it is of the other stream and starts exactly one FFT slot
+// (64 cycles) after that pair's first block, and otherwise opens a pair of its
+// own. A complete pair leaves as 64 beats on every second cycle and then
+// serves the window checks until the next pair has left. At each macro
+// cross-spectrum reads come first, output reads second, and the queue head
+// takes the cycles that are left.
 module tru_specbuf #(
     parameter QUEUE_DEPTH = 20
 ) (
@@ -46,7 +48,9 @@ module tru_specbuf #(
     output reg         ev_overrun1,
     output reg         ev_pair,
     output reg         ev_win_late0,
-    output reg         ev_win_late1
+    output reg         ev_win_late1,
+    output reg         spoil0,
+    output reg         spoil1
 );
 
     // The last beat of a pair is at the port in cycle L and win_start comes
@@ -54,8 +58,12 @@ module tru_specbuf #(
     // 96 cycles from L to dec_first is 3 to 98 on the age counter.
     localparam [6:0] WINDOW_AGE_FIRST = 7'd3;
     localparam [6:0] WINDOW_AGE_LAST = 7'd98;
-    localparam [7:0] PAIR_TIMEOUT = 8'd128;
     localparam [6:0] OUTPUT_START = 7'd4;
+
+    // A block that starts JOIN_AGE cycles after the newest pair's first block
+    // can join it. The age counter stops at JOIN_PASSED.
+    localparam [6:0] JOIN_AGE = 7'd64;
+    localparam [6:0] JOIN_PASSED = 7'd65;
 
     // Input registers
     reg        beat_valid;
@@ -90,47 +98,45 @@ module tru_specbuf #(
     reg [3:0] slot_miss0;
     reg [3:0] slot_miss1;
     reg [3:0] slot_tag_high;
-    reg [7:0] slot_timer [0:3];
 
     reg [2:0] next_pair;
     reg [2:0] send_pair;
 
+    // Newest pair
+    reg [6:0] newest_age;
+    reg       newest_stream;
+    reg       newest_joined;
+
+    wire [1:0] newest_slot = next_pair[1:0] - 2'd1;
+    wire [3:0] newest_mask = 4'b0001 << newest_slot;
+    wire       newest_closed = newest_joined || (newest_age == JOIN_PASSED);
+
     // Block arrival
     wire       block_arrives = beat_valid && (beat_index == 6'd0);
-    wire [3:0] slot_has_stream = beat_stream ? slot_has1 : slot_has0;
-    wire [3:0] joinable = slot_open & ~slot_complete & ~slot_has_stream;
+    wire       block_joins = block_arrives && (newest_age == JOIN_AGE) && (beat_stream != newest_stream);
+    wire       open_blocked = slot_open[next_pair[1:0]];
+    wire       block_opens = block_arrives && !block_joins && !open_blocked;
+    wire       block_dropped = block_arrives && !block_joins && open_blocked;
+    wire [1:0] block_target = block_joins ? newest_slot : next_pair[1:0];
+    wire [3:0] join_mask = block_joins ? (4'b0001 << newest_slot) : 4'b0000;
+    wire [3:0] open_mask = block_opens ? (4'b0001 << next_pair[1:0]) : 4'b0000;
 
-    // Oldest joinable pair, counting from the next pair to send
-    wire [1:0] age0_slot = send_pair[1:0];
-    wire [1:0] age1_slot = send_pair[1:0] + 2'd1;
-    wire [1:0] age2_slot = send_pair[1:0] + 2'd2;
-    wire [1:0] age3_slot = send_pair[1:0] + 2'd3;
-
-    reg       join_found;
-    reg [1:0] join_slot;
-
-    always @(*) begin
-        join_found = 1'b1;
-        if (joinable[age0_slot])
-            join_slot = age0_slot;
-        else if (joinable[age1_slot])
-            join_slot = age1_slot;
-        else if (joinable[age2_slot])
-            join_slot = age2_slot;
-        else if (joinable[age3_slot])
-            join_slot = age3_slot;
-        else begin
-            join_found = 1'b0;
-            join_slot = next_pair[1:0];
+    always @(posedge clk) begin
+        if (rst) begin
+            newest_age <= JOIN_PASSED;
+            newest_stream <= 1'b0;
+            newest_joined <= 1'b0;
+        end else if (block_opens) begin
+            newest_age <= 7'd1;
+            newest_stream <= beat_stream;
+            newest_joined <= 1'b0;
+        end else begin
+            if (newest_age != JOIN_PASSED)
+                newest_age <= newest_age + 7'd1;
+            if (block_joins)
+                newest_joined <= 1'b1;
         end
     end
-
-    wire       open_blocked = slot_open[next_pair[1:0]];
-    wire       block_joins = block_arrives && join_found;
-    wire       block_opens = block_arrives && !join_found && !open_blocked;
-    wire       block_dropped = block_arrives && !join_found && open_blocked;
-    wire [3:0] join_mask = block_joins ? (4'b0001 << join_slot) : 4'b0000;
-    wire [3:0] open_mask = block_opens ? (4'b0001 << next_pair[1:0]) : 4'b0000;
 
     // Block being received
     reg        block_accepted;
@@ -149,7 +155,7 @@ module tru_specbuf #(
 
     always @(posedge clk) begin
         if (block_arrives) begin
-            block_slot <= join_slot;
+            block_slot <= block_target;
             block_stream <= beat_stream;
         end
     end
@@ -212,8 +218,9 @@ module tru_specbuf #(
 
     assign queue_pop = write0 || write1;
 
-    // A block cut off by a timeout still ends while its pair is held, as the
-    // queue wait is far shorter than a pair's output.
+    // A block of a stream disabled before its pair completes is still written
+    // out while the pair is held, as the queue wait is far shorter than a pair's
+    // output.
     wire       block_done0 = write0 && head_last;
     wire       block_done1 = write1 && head_last;
     wire [3:0] done_mask = 4'b0001 << head_slot;
@@ -262,18 +269,18 @@ module tru_specbuf #(
             xs1_data <= ram1_rdata;
     end
 
-    // Slot completion. A block that is still being written at the timeout
-    // is left out of its pair, whose lane is then sent as missing.
+    // Slot completion. Only the newest pair can still take a block, until its
+    // join cycle has passed. A disabled stream's block is never waited for.
     reg [3:0] slot_set_complete;
-    reg [3:0] slot_timeout;
 
     integer k;
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
-            slot_timeout[k] = (slot_timer[k] == PAIR_TIMEOUT);
             slot_set_complete[k] = slot_open[k] && !slot_complete[k]
-                && (((slot_done0[k] || !enable0) && (slot_done1[k] || !enable1)) || slot_timeout[k]);
+                && (newest_closed || !newest_mask[k])
+                && (slot_done0[k] || !slot_has0[k] || !enable0)
+                && (slot_done1[k] || !slot_has1[k] || !enable1);
         end
     end
 
@@ -332,17 +339,6 @@ module tru_specbuf #(
                     end
                 end
             end
-        end
-    end
-
-    // The timer reads n in the nth cycle after the first block is in its
-    // macro, so a pair times out 128 cycles after that.
-    always @(posedge clk) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            if (rst || open_mask[k])
-                slot_timer[k] <= 8'd0;
-            else if ((slot_done0[k] || slot_done1[k]) && !slot_complete[k] && !slot_timeout[k])
-                slot_timer[k] <= slot_timer[k] + 8'd1;
         end
     end
 
@@ -577,6 +573,140 @@ module tru_specbuf #(
         end
     end
 
+    // Spoiled windows. A write into slot r of a lane's macro spoils the lane's
+    // window for r only if it comes before the lane has read that word. We do
+    // not check at the new block's beat 0, because at full rate the reads of a
+    // late window still run when the block arrives but stay ahead of its
+    // writes word by word, so that check would spoil good windows.
+    wire [1:0] window_slot = last_tag[1:0];
+    wire [3:0] window_mask = 4'b0001 << window_slot;
+    wire [3:0] head_mask = 4'b0001 << head_slot;
+    wire       assign0 = (block_joins || block_opens) && !beat_stream;
+    wire       assign1 = (block_joins || block_opens) && beat_stream;
+    wire       accept_now0 = win_start && window_ok0;
+    wire       accept_now1 = win_start && window_ok1;
+
+    // A block that already holds the slot at acceptance spoils the window too.
+    wire       reused0 = (slot_open[window_slot] && slot_has0[window_slot]) || (assign0 && block_target == window_slot);
+    wire       reused1 = (slot_open[window_slot] && slot_has1[window_slot]) || (assign1 && block_target == window_slot);
+
+    // Words read so far in the lane's latest slot. A new window for that slot
+    // starts again from word 0.
+    reg [1:0] words_read_slot0;
+    reg [1:0] words_read_slot1;
+    reg [5:0] words_read0;
+    reg [5:0] words_read1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            words_read_slot0 <= 2'd0;
+            words_read0 <= 6'd0;
+        end else if (xs0_read) begin
+            words_read_slot0 <= xs0_slot;
+            words_read0 <= {1'b0, xs0_word} + 6'd1;
+        end else if (accept_now0 && words_read_slot0 == window_slot) begin
+            words_read0 <= 6'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            words_read_slot1 <= 2'd0;
+            words_read1 <= 6'd0;
+        end else if (xs1_read) begin
+            words_read_slot1 <= xs1_slot;
+            words_read1 <= {1'b0, xs1_word} + 6'd1;
+        end else if (accept_now1 && words_read_slot1 == window_slot) begin
+            words_read1 <= 6'd0;
+        end
+    end
+
+    // Reads pending by slot, up to word 31, the lane's last read. The reads of
+    // one window still run when the next is accepted, so each slot has a bit.
+    reg [3:0] reads_pending0;
+    reg [3:0] reads_pending1;
+    reg       verdict_wait0;
+    reg       verdict_wait1;
+    reg [1:0] verdict_slot0;
+    reg [1:0] verdict_slot1;
+    reg       verdict_spoiled0;
+    reg       verdict_spoiled1;
+
+    wire [5:0] head_read0 = (words_read_slot0 == head_slot) ? words_read0 : 6'd0;
+    wire [5:0] head_read1 = (words_read_slot1 == head_slot) ? words_read1 : 6'd0;
+    wire       hit0 = write0 && |(reads_pending0 & head_mask) && ({1'b0, head_word} >= head_read0);
+    wire       hit1 = write1 && |(reads_pending1 & head_mask) && ({1'b0, head_word} >= head_read1);
+    wire       hit_verdict0 = hit0 && verdict_wait0 && (verdict_slot0 == head_slot);
+    wire       hit_verdict1 = hit1 && verdict_wait1 && (verdict_slot1 == head_slot);
+
+    wire [3:0] reads_done0 = (xs0_read && xs0_word == 5'd31) ? (4'b0001 << xs0_slot) : 4'b0000;
+    wire [3:0] reads_done1 = (xs1_read && xs1_word == 5'd31) ? (4'b0001 << xs1_slot) : 4'b0000;
+    wire [3:0] gapped_mask0 = (win_start && verdict_wait0 && !win_used0) ? (4'b0001 << verdict_slot0) : 4'b0000;
+    wire [3:0] gapped_mask1 = (win_start && verdict_wait1 && !win_used1) ? (4'b0001 << verdict_slot1) : 4'b0000;
+    wire [3:0] spoiled_mask0 = hit0 ? head_mask : 4'b0000;
+    wire [3:0] spoiled_mask1 = hit1 ? head_mask : 4'b0000;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reads_pending0 <= 4'd0;
+            reads_pending1 <= 4'd0;
+        end else begin
+            reads_pending0 <= (reads_pending0 & ~reads_done0 & ~spoiled_mask0 & ~gapped_mask0)
+                | ((accept_now0 && !reused0) ? window_mask : 4'b0000);
+            reads_pending1 <= (reads_pending1 & ~reads_done1 & ~spoiled_mask1 & ~gapped_mask1)
+                | ((accept_now1 && !reused1) ? window_mask : 4'b0000);
+        end
+    end
+
+    // A spoil waits for win_used. A window still waiting at the next win_start
+    // was gapped, so its spoil is dropped.
+    always @(posedge clk) begin
+        if (rst) begin
+            verdict_wait0 <= 1'b0;
+            verdict_spoiled0 <= 1'b0;
+        end else if (accept_now0) begin
+            verdict_wait0 <= 1'b1;
+            verdict_spoiled0 <= reused0;
+        end else if (win_used0 || win_start) begin
+            verdict_wait0 <= 1'b0;
+            verdict_spoiled0 <= 1'b0;
+        end else if (hit_verdict0) begin
+            verdict_spoiled0 <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            verdict_wait1 <= 1'b0;
+            verdict_spoiled1 <= 1'b0;
+        end else if (accept_now1) begin
+            verdict_wait1 <= 1'b1;
+            verdict_spoiled1 <= reused1;
+        end else if (win_used1 || win_start) begin
+            verdict_wait1 <= 1'b0;
+            verdict_spoiled1 <= 1'b0;
+        end else if (hit_verdict1) begin
+            verdict_spoiled1 <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept_now0)
+            verdict_slot0 <= window_slot;
+        if (accept_now1)
+            verdict_slot1 <= window_slot;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            spoil0 <= 1'b0;
+            spoil1 <= 1'b0;
+        end else begin
+            spoil0 <= (hit0 && !hit_verdict0) || (win_used0 && verdict_wait0 && (verdict_spoiled0 || hit_verdict0));
+            spoil1 <= (hit1 && !hit_verdict1) || (win_used1 && verdict_wait1 && (verdict_spoiled1 || hit_verdict1));
+        end
+    end
+
     // Lane gate requests
     wire last_answerable = last_valid && (last_age <= WINDOW_AGE_LAST);
 
@@ -606,6 +736,10 @@ module tru_specbuf #(
             ev_overrun1 <= block_dropped && beat_stream;
         end
     end
+
+    // A pair can only be joined while it is open and incomplete.
+    join_open_pair: assert property (@(posedge clk) disable iff (rst)
+        !(block_joins && !(slot_open[newest_slot] && !slot_complete[newest_slot])));
 
     // Word m of a lane must be read by step 4m + 3 to reach the output in time.
     output_read_in_time0: assert property (@(posedge clk) disable iff (rst)

@@ -5,7 +5,7 @@ module tru_ctrl_tb;
 
     // Cycles from an event pulse at the input to the edge that counts it
     localparam int EVENT_DELAY = 1;
-    localparam int COUNTERS = 11;
+    localparam int COUNTERS = 13;
 
     logic clk = 1'b0;
     always #1 clk = ~clk;
@@ -69,7 +69,9 @@ module tru_ctrl_tb;
         .ev_win_late1 (events[7]),
         .ev_win_gap   (events[8]),
         .ev_win_early (events[9]),
-        .ev_pair      (events[10])
+        .ev_pair      (events[10]),
+        .ev_win_spoil0 (events[11]),
+        .ev_win_spoil1 (events[12])
     );
 
     // Model registers
@@ -80,11 +82,11 @@ module tru_ctrl_tb;
     logic [COUNTERS-1:0] events_seen [EVENT_DELAY];
 
     function automatic logic known_read(logic [7:0] address);
-        return address <= 8'h09 || (address >= 8'h10 && address <= 8'h1A);
+        return address <= 8'h09 || (address >= 8'h10 && address <= 8'h1C);
     endfunction
 
     function automatic logic known_write(logic [7:0] address);
-        return (address >= 8'h01 && address <= 8'h05) || (address >= 8'h10 && address <= 8'h1A);
+        return (address >= 8'h01 && address <= 8'h05) || (address >= 8'h10 && address <= 8'h1C);
     endfunction
 
     function automatic logic [15:0] model_value(logic [7:0] address);
@@ -100,7 +102,7 @@ module tru_ctrl_tb;
             8'h08: return error[0];
             8'h09: return error[1];
             default: begin
-                if (address >= 8'h10 && address <= 8'h1A)
+                if (address >= 8'h10 && address <= 8'h1C)
                     return m_counter[address - 8'h10];
                 return 16'd0;
             end
@@ -273,7 +275,7 @@ module tru_ctrl_tb;
                 answer.pending_write = 1'b0;
                 if (op == 4'd2 && known_read(address)) begin
                     answer.word = {4'd2, stage1_word[27:16], model_value(address)};
-                    if (address >= 8'h10 && address <= 8'h1A && counting[address - 8'h10])
+                    if (address >= 8'h10 && address <= 8'h1C && counting[address - 8'h10])
                         hits_read_during_count++;
                 end else if (op == 4'd1 && known_write(address)) begin
                     answer.word = {4'd1, stage1_word[27:16], 16'd0};

@@ -19,12 +19,18 @@ module tru_loop_tb;
     logic [15:0] slope;
     logic [15:0] integ_hi;
     logic [15:0] error;
+    logic        spoil;
+    logic        ev_taken;
+    logic        ev_spoiled;
+    int          spoiled_windows;
+    int          taken_windows;
 
     tru_loop dut (
         .clk         (clk),
         .rst         (rst),
         .e_valid     (e_valid),
         .e           (e),
+        .spoil       (spoil),
         .freeze      (freeze),
         .kp          (kp),
         .ki          (ki),
@@ -32,8 +38,18 @@ module tru_loop_tb;
         .slope_wdata (slope_wdata),
         .slope       (slope),
         .integ_hi    (integ_hi),
-        .error       (error)
+        .error       (error),
+        .ev_taken    (ev_taken),
+        .ev_spoiled  (ev_spoiled)
     );
+
+    // event pulses, counted as they come
+    always @(posedge clk) begin
+        if (!rst && ev_taken)
+            taken_windows++;
+        if (!rst && ev_spoiled)
+            spoiled_windows++;
+    end
 
     logic [63:0] vectors [1+FIELDS*MAX_STEPS];
     int steps;
@@ -62,7 +78,10 @@ module tru_loop_tb;
             $fatal(1, "BENCH FAIL %0d steps in %s", steps, path);
 
         errors = 0;
+        spoiled_windows = 0;
+        taken_windows = 0;
         rst = 1'b1;
+        spoil = 1'b0;
         e_valid = 1'b0;
         e = '0;
         freeze = 1'b0;
@@ -157,6 +176,34 @@ module tru_loop_tb;
                 check("slope held", slope, field(step, 9)[15:0], step);
                 check("integ held", integ_hi, field(step, 10)[15:0], step);
             end
+
+            // a spoiled window between two steps changes nothing
+            if (step % 5 == 2) begin
+                spoil = 1'b1;
+                @(negedge clk);
+                spoil = 1'b0;
+                repeat ($urandom % 4) @(negedge clk);
+                e_valid = 1'b1;
+                e = $urandom;
+                kp = field(step, 1)[4:0];
+                ki = field(step, 2)[4:0];
+                freeze = 1'b0;
+                @(negedge clk);
+                e_valid = 1'b0;
+                repeat (4) begin
+                    @(negedge clk);
+                    check("slope after a spoiled window", slope, field(step, 9)[15:0], step);
+                    check("integ after a spoiled window", integ_hi, field(step, 10)[15:0], step);
+                    check("error after a spoiled window", error, field(step, 11)[15:0], step);
+                end
+            end
+        end
+
+        @(negedge clk);
+        if (taken_windows != steps || spoiled_windows != (steps + 2) / 5) begin
+            $display("BENCH FAIL %0d windows taken and %0d spoiled, expected %0d and %0d",
+                     taken_windows, spoiled_windows, steps, (steps + 2) / 5);
+            errors++;
         end
 
         $display("loop: %0d steps checked, %0d errors", steps, errors);

@@ -1,0 +1,2 @@
+# Four-state simulator for the bench
+SIM4 = poppy sim

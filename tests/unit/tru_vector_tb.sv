@@ -1,4 +1,4 @@
-// tru_vector against the model's angles, one C a cycle and with gaps
+// tru_vector against the model's angles, one C every LATENCY cycles and with longer gaps
 module tru_vector_tb;
 
     localparam int FIELDS = 3;
@@ -80,7 +80,8 @@ module tru_vector_tb;
         repeat (4) @(posedge clk);
         #0.5 rst = 1'b0;
 
-        // the first half back to back, the rest with random gaps
+        // The unit takes a new C in the cycle its last result is out, so the
+        // first half comes at that spacing and the rest with random gaps.
         for (int index = 0; index < cases; index++) begin
             @(negedge clk);
             in_valid = 1'b1;
@@ -88,12 +89,13 @@ module tru_vector_tb;
             in_q = vectors[2+FIELDS*index][26:0];
             expected_angle.push_back(int'(vectors[3+FIELDS*index][15:0]));
             expected_cycle.push_back(cycle);
-            if (index > cases / 2 && ($urandom % 3) == 0) begin
-                @(negedge clk);
-                in_valid = 1'b0;
-                in_i = 'x;
-                in_q = 'x;
-            end
+            @(negedge clk);
+            in_valid = 1'b0;
+            in_i = 'x;
+            in_q = 'x;
+            repeat (LATENCY - 2) @(negedge clk);
+            if (index > cases / 2)
+                repeat ($urandom % 8) @(negedge clk);
         end
         @(negedge clk);
         in_valid = 1'b0;

@@ -97,9 +97,12 @@ proc build_floorplan {core_width core_height} {
     place_ram $ingest_even1 $x [expr {$middle - $pitch}] MY
     place_ram $ingest_odd1 $x [expr {$middle - 2 * $pitch}] MY
 
-    # Spectra buffers near the east edge, pins facing west
+    # Spectra buffers near the east edge, pins facing west. Their height is
+    # a whole number of grid steps, so one more step keeps them apart: the
+    # router could not reach the lowest pin of the upper macro where the two
+    # touched. The gap lies inside both halos and costs no row.
     set x [expr {$core_margin + [snap [expr {$core_width - $specbuf_ram_east - [macro_width $specbuf_upper]}] $site_width]}]
-    set pitch [expr {ceil([macro_height $specbuf_upper] / $macro_grid) * $macro_grid}]
+    set pitch [expr {ceil([macro_height $specbuf_upper] / $macro_grid + 0.5) * $macro_grid}]
     place_ram $specbuf_upper $x $middle R0
     place_ram $specbuf_lower $x [expr {$middle - $pitch}] R0
 

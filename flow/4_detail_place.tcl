@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 4_stitch
 
+# Port buffers
+# Every port that switches gets a buffer of its own at its pin, so the
+# register behind it sees one small load from the outside.
+buffer_ports
+
 # Repair
 # Pin swaps rebuild logic cones, which slows the equivalence proof of the
 # placed netlist, so timing is repaired by sizing and buffering alone.

@@ -1,0 +1,127 @@
+# Tringa-TRU build, checks and CI
+#
+# Hand-over between synthesis, the physical flow and the checks. These names
+# and paths stay fixed:
+#   SYNTH_NETLIST = build/synth/tru.v           synthesized netlist (make synth)
+#   FUNC_SDC      = constraints/tru_func.sdc    func mode, 941 ps
+#   SHIFT_SDC     = constraints/tru_shift.sdc   shift mode, 10 ns
+#   PNR_DIR       = build/pnr                   each physical stage writes $(PNR_DIR)/STAGE.odb
+#                                               and $(PNR_DIR)/STAGE.def
+#   stages: 2_floorplan 3_pdn 3_scan 4_gpl 4_stitch 4_dpl
+# flow/flow.mk makes $(PNR_DIR)/STAGE.odb and STAGE.def for each stage, and has
+# the target check-floorplan (scripts/check_floorplan.tcl on the placed design).
+# tb/bench.mk and tools/sim.mk hold the testbench targets.
+
+SHELL = /bin/bash
+.DEFAULT_GOAL = synth
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/tru.v
+FUNC_SDC = constraints/tru_func.sdc
+SHIFT_SDC = constraints/tru_shift.sdc
+COMMON_SDC = constraints/tru_common.sdc
+PNR_DIR = build/pnr
+export SYNTH_NETLIST FUNC_SDC SHIFT_SDC PNR_DIR
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Slow-corner Liberty of the platform
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+cell_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(LIB_DIR)/fakeram7_64x21.lib $(LIB_DIR)/fakeram7_128x64.lib
+SLOW_LIBS = $(call cell_libs,RVT LVT SLVT) $(MACRO_LIBS)
+
+# SLVT joins only if RVT and LVT miss the clock
+SYNTH_VT ?= RVT LVT
+SYNTH_LIBS = $(call cell_libs,$(SYNTH_VT)) $(MACRO_LIBS)
+SLVT_MAX_PCT = 28
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/backend.mk
+include tb/bench.mk
+include tools/sim.mk
+
+# Synthesis
+.PHONY: synth synth-checks vt-share
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) design.json
+	$(run_synth)
+
+synth-checks: $(SYNTH_NETLIST)
+	@NETLIST_INPUT=$(SYNTH_NETLIST) $(OPENROAD) -no_init -exit scripts/check_netlist.tcl \
+		> $(SYNTH_DIR)/check_netlist.log 2>&1; status=$$?; grep "^netlist check" $(SYNTH_DIR)/check_netlist.log; exit $$status
+
+vt-share: $(SYNTH_NETLIST)
+	@VT_INPUT=$(SYNTH_NETLIST) VT_REPORT=$(SYNTH_DIR)/vt_share.txt VT_SLVT_MAX=$(SLVT_MAX_PCT) \
+		$(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(SYNTH_DIR)/vt_share.log 2>&1; \
+		status=$$?; grep "^vt share" $(SYNTH_DIR)/vt_share.log; exit $$status
+
+# Placed design
+PLACED_STAGE = 4_dpl
+PLACED_DEF = $(PNR_DIR)/$(PLACED_STAGE).def
+.PHONY: place
+place: $(PLACED_DEF)
+
+# Equivalence of the placed, stitched netlist with the RTL
+EQUIV_DIR = build/equiv
+EQUIV_DEF = $(PLACED_DEF)
+EQUIV_NETLIST = $(EQUIV_DIR)/placed.v
+.PHONY: equiv equiv-synth
+equiv: $(EQUIV_DIR)/ref/ref.v $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	$(run_equiv)
+
+equiv-synth: EQUIV_NETLIST = $(SYNTH_NETLIST)
+equiv-synth: $(EQUIV_DIR)/ref/ref.v $(SYNTH_NETLIST)
+	$(run_equiv)
+
+$(EQUIV_DIR)/ref/ref.v: $(RTL_FILES) design.json
+	$(run_equiv_reference)
+
+$(EQUIV_DIR)/placed.v: $(EQUIV_DEF)
+	@mkdir -p $(EQUIV_DIR)
+	$(run_netlist_from_def)
+
+# Sign-off runs, each in a folder of its own
+SIGNOFF_CONFIG = signoff/tru.toml
+SIGNOFF_RUNS = build/signoff_runs
+.PHONY: signoff-design signoff-early signoff-placed
+signoff-design:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_RUNS)/design
+
+signoff-early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_RUNS)/early
+
+signoff-placed: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PLACED_STAGE) --out $(SIGNOFF_RUNS)/placed
+
+# CI: every step runs, and the last line counts them
+CI_STEPS = signoff-design synth synth-checks vt-share place signoff-placed equiv signoff-early \
+	check-floorplan
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(SIGNOFF_RUNS)

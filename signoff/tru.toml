@@ -1,0 +1,93 @@
+include = "signoff/tru.limits.toml"
+design = "design.json"
+
+# The final layout, unless -D layout=STAGE names a placed stage as in CI
+[vars]
+layout = "7_final"
+
+[files]
+synth = "build/synth/tru.v"
+def = "build/pnr/$layout.def"
+gds = "build/pnr/$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tru_shift.sdc"]
+
+# The kit's 64x21 with our corrected model, and the 128x64, which ships a stub
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in the scan flops after the floorplan and stitches eight chains after global placement, and the RTL ties scan_out low"
+
+# Neighbours on the chip, as the SDC sets them
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports in func mode
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+# Shift mode, with the scan ports at a fifth of the 10 ns period and the
+# other ports as in func
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["smp*"]
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["dec*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["spec*"]
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["cfg*", "sts*"]
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous, and u_reset_sync clears on it and releases rst on clk through two flip-flops"
+
+# Shift mode needs no entry, because sign-off does not search a mode that
+# only shifts the chains, and an entry for it would match nothing.

@@ -35,19 +35,34 @@
     "rtl/tru.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tru_tb",
-    "files": ["tb/tru_tb_pkg.sv", "tb/tru_tb.sv"],
+    "files": [
+      "tb/tru_tb_pkg.sv",
+      "tb/tru_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=delay_step",
       "+test=cfg_sts",
-      "+test=resets +seed=7",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=restart",
       "+test=windows",
       "+test=pause",
@@ -59,9 +74,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/tru_model.py",
-  "macros": ["fakeram7_64x21", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_64x21",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/tru_func.sdc"]},
-  "goal": {"figure": "bench_pairs_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tru_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pairs_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

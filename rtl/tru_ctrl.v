@@ -105,10 +105,10 @@ module tru_ctrl (
     always @(posedge clk) begin
         if (rst) begin
             control <= 4'b0011;
-            gain_kp0 <= 5'd2;
-            gain_ki0 <= 5'd8;
-            gain_kp1 <= 5'd2;
-            gain_ki1 <= 5'd8;
+            gain_kp0 <= 5'd3;
+            gain_ki0 <= 5'd7;
+            gain_kp1 <= 5'd3;
+            gain_ki1 <= 5'd7;
         end else if (write_strobe) begin
             if (command_address == ADDR_CTRL)
                 control <= command_data[3:0];

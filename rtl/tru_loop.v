@@ -71,7 +71,6 @@ module tru_loop (
             step_u <= (e == 16'h8000) ? 16'h7FFF : (16'd0 - e);
     end
 
-    assign error = error_value;
 
     // rnd(u * 256, k), with the round bit shifted in below the result
     wire signed [32:0] scaled = {{8{step_u[15]}}, step_u, 9'd0};
@@ -142,6 +141,19 @@ module tru_loop (
         end
     end
 
+    // The error shows at the edge at which its update lands, with the slope
+    // and integrator, also when a slope write or freeze keeps them.
+    reg [15:0] error_shown;
+    wire land = update_ready && !stale;
+
+    always @(posedge clk) begin
+        if (rst)
+            error_shown <= 16'd0;
+        else if (land)
+            error_shown <= error_value;
+    end
+
+    assign error = error_shown;
     assign slope = acc[23:8];
     assign integ_hi = integ[23:8];
 

@@ -185,10 +185,10 @@ module tru_ctrl_tb;
 
         if (rst) begin
             m_control = 4'b0011;
-            m_kp[0] = 5'd2;
-            m_ki[0] = 5'd8;
-            m_kp[1] = 5'd2;
-            m_ki[1] = 5'd8;
+            m_kp[0] = 5'd3;
+            m_ki[0] = 5'd7;
+            m_kp[1] = 5'd3;
+            m_ki[1] = 5'd7;
             for (int index = 0; index < COUNTERS; index++)
                 m_counter[index] = 16'd0;
             for (int index = 0; index < EVENT_DELAY; index++)
@@ -479,8 +479,8 @@ module tru_ctrl_tb;
 
         // back to reset values of the registers, then read them all again
         send({4'd1, 4'd1, 8'h01, 16'h0003});
-        send({4'd1, 4'd2, 8'h02, 16'h0802});
-        send({4'd1, 4'd3, 8'h03, 16'h0802});
+        send({4'd1, 4'd2, 8'h02, 16'h0703});
+        send({4'd1, 4'd3, 8'h03, 16'h0703});
         full_rate(27, 1'b1);
         drain();
 

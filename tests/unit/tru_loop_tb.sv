@@ -126,7 +126,7 @@ module tru_loop_tb;
             @(negedge clk);
             e_valid = 1'b0;
             e = $urandom;
-            check("error after one edge", error, field(step, 11)[15:0], step);
+            check("error held until the update lands", error, (step == 0) ? 16'h0000 : field(step - 1, 11)[15:0], step);
             freeze = $urandom;
             if (mode == 3 || mode == 4) begin
                 slope_write = 1'b1;

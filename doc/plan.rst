@@ -148,8 +148,11 @@ decision bin ``D``. The accumulated product of adjacent bins is
 exactly, with no rounding (27-bit I and Q, which cannot overflow). Bins 31
 and 32 are the two ends of the band and are not adjacent. Even bins leave
 the decision FFT before odd ones, so the 32 even P values are kept, and
-both products of an odd bin ``k`` (with ``k-1`` and ``k+1``) are formed when
-it arrives (``k = 31`` has only the first).
+the two terms of an odd bin ``k`` (with ``k-1`` and ``k+1``) are formed when
+it arrives (``k = 31`` has only the first). Their sum is
+``conj(P(k)) (P(k+1)) + P(k) conj(P(k-1))``, which takes four real products
+on the neighbours' sums and differences in place of eight, with the same
+exact result.
 
 Vectoring
 ---------
@@ -227,8 +230,9 @@ tru_mult      (in the multipliers)             radix-4 Booth, rows of 4-2 compre
 The wrappers are ``tru_sram_64x21`` and ``tru_sram_128x64`` (the macros),
 ``tru_clock_gate`` (an ICG cell, with a force input that ``rst`` drives and
 the test enable on ``scan_en``) and ``tru_reset_sync``. The complex
-multipliers of the FFT, the rotator and the cross-spectrum are built from
-``tru_mult``, a radix-4 Booth multiplier whose partial products are reduced
+multipliers of the FFT, the rotator and the cross-spectrum are
+``tru_cmult``, which forms a complex product from three real products on
+pre-added operands, each a ``tru_mult``, a radix-4 Booth multiplier whose partial products are reduced
 by rows of 4-2 compressors (the thesis on key techniques of asynchronous
 multipliers, chapter 4), pipelined for 941 ps. Register-level clock gating
 follows the low-power microcontroller design of "VLSI Design and

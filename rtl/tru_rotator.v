@@ -18,17 +18,21 @@ module tru_rotator (
 
     localparam LATENCY = 4;
 
-    // input register
-    reg [13:0] i_reg;
-    reg [13:0] q_reg;
+    // input register, which also holds the pre-adds
     reg [11:0] cos_reg;
     reg [11:0] sin_reg;
+    reg [12:0] cos_sin_reg;
+    reg [13:0] i_reg;
+    reg [14:0] i_plus_q_reg;
+    reg [14:0] i_minus_q_reg;
 
     always @(posedge clk) begin
-        i_reg <= in_i;
-        q_reg <= in_q;
         cos_reg <= in_cos;
         sin_reg <= in_sin;
+        cos_sin_reg <= {in_cos[11], in_cos} + {in_sin[11], in_sin};
+        i_reg <= in_i;
+        i_plus_q_reg <= {in_i[13], in_i} + {in_q[13], in_q};
+        i_minus_q_reg <= {in_i[13], in_i} - {in_q[13], in_q};
     end
 
     // flags, the first word is the input register
@@ -50,59 +54,32 @@ module tru_rotator (
     end
 
     // products
-    wire [25:0] i_by_cos;
-    wire [25:0] q_by_sin;
-    wire [25:0] i_by_sin;
-    wire [25:0] q_by_cos;
+    wire [26:0] product_r;
+    wire [26:0] product_i;
 
-    tru_mult #(
-        .A_WIDTH(14),
-        .B_WIDTH(12)
-    ) u_i_by_cos (
+    tru_cmult #(
+        .A_WIDTH(12),
+        .B_WIDTH(14)
+    ) u_product (
         .clk(clk),
-        .a(i_reg),
-        .b(cos_reg),
-        .product(i_by_cos)
+        .a_r(cos_reg),
+        .a_i(sin_reg),
+        .a_sum(cos_sin_reg),
+        .b_r(i_reg),
+        .b_sum(i_plus_q_reg),
+        .b_diff(i_minus_q_reg),
+        .p_r(product_r),
+        .p_i(product_i)
     );
 
-    tru_mult #(
-        .A_WIDTH(14),
-        .B_WIDTH(12)
-    ) u_q_by_sin (
-        .clk(clk),
-        .a(q_reg),
-        .b(sin_reg),
-        .product(q_by_sin)
-    );
-
-    tru_mult #(
-        .A_WIDTH(14),
-        .B_WIDTH(12)
-    ) u_i_by_sin (
-        .clk(clk),
-        .a(i_reg),
-        .b(sin_reg),
-        .product(i_by_sin)
-    );
-
-    tru_mult #(
-        .A_WIDTH(14),
-        .B_WIDTH(12)
-    ) u_q_by_cos (
-        .clk(clk),
-        .a(q_reg),
-        .b(cos_reg),
-        .product(q_by_cos)
-    );
-
-    // sums rounded half up at bit 10
+    // rounded half up at bit 10
     wire [26:0] real_sum;
     wire [26:0] imag_sum;
     wire [16:0] real_round;
     wire [16:0] imag_round;
 
-    assign real_sum = {i_by_cos[25], i_by_cos} - {q_by_sin[25], q_by_sin} + 27'd512;
-    assign imag_sum = {i_by_sin[25], i_by_sin} + {q_by_cos[25], q_by_cos} + 27'd512;
+    assign real_sum = product_r + 27'd512;
+    assign imag_sum = product_i + 27'd512;
     assign real_round = real_sum[26:10];
     assign imag_round = imag_sum[26:10];
 

@@ -1,8 +1,11 @@
 // Complex multiply by a 12-bit twiddle, rnd(x Wr - y Wi, 11) + j rnd(x Wi + y Wr, 11)
-// The four products take two cycles and the sums with their rounding a
-// third. OUT_WIDTH bits of the result are kept, which must hold every value.
-// Where a table's Wi values are all multiples of 2^IMAG_SKIP, those low bits
-// are left out of the Wi products, so that no register of theirs is constant.
+// The three products of tru_cmult take two cycles and the rounding a third.
+// OUT_WIDTH bits of the result are kept, which must hold every value. The
+// pre-adds sit in front of the multipliers, and one operand needs one of them
+// while the other needs two. We give the single one to whichever side leaves
+// the smaller multipliers. Where a table's Wi values are all multiples of
+// 2^IMAG_SKIP and the twiddle takes the single pre-add, those low bits are
+// left out of the Wi product.
 module tru_twiddle_mult #(
     parameter IN_WIDTH = 13,
     parameter OUT_WIDTH = 14,
@@ -21,64 +24,84 @@ module tru_twiddle_mult #(
 
     localparam LATENCY = 3;
     localparam PRODUCT = IN_WIDTH + 12;
-    localparam SHORT = PRODUCT - IMAG_SKIP;
     localparam [PRODUCT:0] HALF = 1 << 10;
 
-    wire [PRODUCT-1:0] i_by_r;
-    wire [SHORT-1:0] q_by_i;
-    wire [SHORT-1:0] i_by_i;
-    wire [PRODUCT-1:0] q_by_r;
+    // Booth rows times row width, as a measure of a multiplier's size
+    function integer mult_size;
+        input integer a_width;
+        input integer b_width;
+        begin
+            if (a_width < b_width)
+                mult_size = ((a_width + 1) / 2) * (b_width + 1);
+            else
+                mult_size = ((b_width + 1) / 2) * (a_width + 1);
+        end
+    endfunction
 
-    tru_mult #(
-        .A_WIDTH(IN_WIDTH),
-        .B_WIDTH(12)
-    ) u_i_by_r (
-        .clk(clk),
-        .a(in_i),
-        .b(w_r),
-        .product(i_by_r)
-    );
+    localparam DATA_SIZE = mult_size(IN_WIDTH + 1, 12) + 2 * mult_size(IN_WIDTH, 13);
+    localparam TWIDDLE_SIZE = mult_size(13, IN_WIDTH) + mult_size(12, IN_WIDTH + 1) + mult_size(12 - IMAG_SKIP, IN_WIDTH + 1);
+    localparam TWIDDLE_SINGLE = (TWIDDLE_SIZE < DATA_SIZE) ? 1 : 0;
 
-    tru_mult #(
-        .A_WIDTH(IN_WIDTH),
-        .B_WIDTH(12 - IMAG_SKIP)
-    ) u_q_by_i (
-        .clk(clk),
-        .a(in_q),
-        .b(w_i[11:IMAG_SKIP]),
-        .product(q_by_i)
-    );
+    wire [PRODUCT:0] product_r;
+    wire [PRODUCT:0] product_i;
 
-    tru_mult #(
-        .A_WIDTH(IN_WIDTH),
-        .B_WIDTH(12 - IMAG_SKIP)
-    ) u_i_by_i (
-        .clk(clk),
-        .a(in_i),
-        .b(w_i[11:IMAG_SKIP]),
-        .product(i_by_i)
-    );
+    generate
+        if (TWIDDLE_SINGLE) begin : twiddle_first
+            wire [12:0] twiddle_sum;
+            wire [IN_WIDTH:0] data_sum;
+            wire [IN_WIDTH:0] data_diff;
 
-    tru_mult #(
-        .A_WIDTH(IN_WIDTH),
-        .B_WIDTH(12)
-    ) u_q_by_r (
-        .clk(clk),
-        .a(in_q),
-        .b(w_r),
-        .product(q_by_r)
-    );
+            assign twiddle_sum = {w_r[11], w_r} + {w_i[11], w_i};
+            assign data_sum = {in_i[IN_WIDTH-1], in_i} + {in_q[IN_WIDTH-1], in_q};
+            assign data_diff = {in_i[IN_WIDTH-1], in_i} - {in_q[IN_WIDTH-1], in_q};
 
-    // sums one bit wider than a product, rounded half up
-    wire [PRODUCT:0] q_by_i_full;
-    wire [PRODUCT:0] i_by_i_full;
+            tru_cmult #(
+                .A_WIDTH(12),
+                .B_WIDTH(IN_WIDTH),
+                .A_IMAG_SKIP(IMAG_SKIP)
+            ) u_product (
+                .clk(clk),
+                .a_r(w_r),
+                .a_i(w_i),
+                .a_sum(twiddle_sum),
+                .b_r(in_i),
+                .b_sum(data_sum),
+                .b_diff(data_diff),
+                .p_r(product_r),
+                .p_i(product_i)
+            );
+        end else begin : data_first
+            wire [IN_WIDTH:0] data_sum;
+            wire [12:0] twiddle_sum;
+            wire [12:0] twiddle_diff;
+
+            assign data_sum = {in_i[IN_WIDTH-1], in_i} + {in_q[IN_WIDTH-1], in_q};
+            assign twiddle_sum = {w_r[11], w_r} + {w_i[11], w_i};
+            assign twiddle_diff = {w_r[11], w_r} - {w_i[11], w_i};
+
+            tru_cmult #(
+                .A_WIDTH(IN_WIDTH),
+                .B_WIDTH(12)
+            ) u_product (
+                .clk(clk),
+                .a_r(in_i),
+                .a_i(in_q),
+                .a_sum(data_sum),
+                .b_r(w_r),
+                .b_sum(twiddle_sum),
+                .b_diff(twiddle_diff),
+                .p_r(product_r),
+                .p_i(product_i)
+            );
+        end
+    endgenerate
+
+    // rounded half up
     wire [PRODUCT:0] real_sum;
     wire [PRODUCT:0] imag_sum;
 
-    assign q_by_i_full = {{(IMAG_SKIP + 1){q_by_i[SHORT-1]}}, q_by_i} << IMAG_SKIP;
-    assign i_by_i_full = {{(IMAG_SKIP + 1){i_by_i[SHORT-1]}}, i_by_i} << IMAG_SKIP;
-    assign real_sum = {i_by_r[PRODUCT-1], i_by_r} - q_by_i_full + HALF;
-    assign imag_sum = i_by_i_full + {q_by_r[PRODUCT-1], q_by_r} + HALF;
+    assign real_sum = product_r + HALF;
+    assign imag_sum = product_i + HALF;
 
     reg [OUT_WIDTH-1:0] out_i_reg;
     reg [OUT_WIDTH-1:0] out_q_reg;

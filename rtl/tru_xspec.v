@@ -1,8 +1,9 @@
 // Cross-spectrum of one lane. Each even beat reads the word of held bins that
 // serves it and the next beat, and every bin is multiplied with its decision
-// bin into a 10-bit P. The even bins come first and are kept, and each odd
-// bin then meets its two neighbours in two complex multipliers. Their
-// products are summed into C, which is complete with the last odd bin.
+// bin into a 10-bit P. The even bins come first and are kept. Each odd bin then
+// meets its two neighbours, and as only the sum of its two products counts, it
+// takes four real multipliers. The sums are accumulated into C, which is
+// complete with the last odd bin.
 module tru_xspec (
     input  wire        clk,
     input  wire        rst,
@@ -32,7 +33,7 @@ module tru_xspec (
     assign xs_slot = in_slot;
     assign xs_word = in_beat[5:1];
 
-    // Decision bins wait for the read
+    // Decision bins wait for the read, pre-added for the P multiplier
     reg        read_valid;
     reg [5:0]  read_beat;
     reg [10:0] read_i;
@@ -40,7 +41,8 @@ module tru_xspec (
     reg        held_valid;
     reg [5:0]  held_beat;
     reg [10:0] held_i;
-    reg [10:0] held_q;
+    reg [11:0] held_sum;
+    reg [11:0] held_diff;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -58,7 +60,8 @@ module tru_xspec (
         read_q <= in_q;
         held_beat <= read_beat;
         held_i <= read_i;
-        held_q <= read_q;
+        held_sum <= {read_i[10], read_i} + {read_q[10], read_q};
+        held_diff <= {read_i[10], read_i} - {read_q[10], read_q};
     end
 
     // The word arrives with the even beat, and its upper half is kept for the
@@ -74,16 +77,26 @@ module tru_xspec (
     wire [15:0] x_i = held_bin[31:16];
     wire [15:0] x_q = held_bin[15:0];
 
-    // P multipliers
-    wire [26:0] product_ii;
-    wire [26:0] product_qq;
-    wire [26:0] product_qi;
-    wire [26:0] product_iq;
+    // P multiplier, X conj(D)
+    wire [16:0] x_sum = {x_i[15], x_i} + {x_q[15], x_q};
+    wire [27:0] product_r;
+    wire [27:0] product_i;
 
-    tru_mult #(.A_WIDTH(16), .B_WIDTH(11)) u_mult_ii (.clk(clk), .a(x_i), .b(held_i), .product(product_ii));
-    tru_mult #(.A_WIDTH(16), .B_WIDTH(11)) u_mult_qq (.clk(clk), .a(x_q), .b(held_q), .product(product_qq));
-    tru_mult #(.A_WIDTH(16), .B_WIDTH(11)) u_mult_qi (.clk(clk), .a(x_q), .b(held_i), .product(product_qi));
-    tru_mult #(.A_WIDTH(16), .B_WIDTH(11)) u_mult_iq (.clk(clk), .a(x_i), .b(held_q), .product(product_iq));
+    tru_cmult #(
+        .A_WIDTH(16),
+        .B_WIDTH(11),
+        .CONJ(1)
+    ) u_p (
+        .clk(clk),
+        .a_r(x_i),
+        .a_i(x_q),
+        .a_sum(x_sum),
+        .b_r(held_i),
+        .b_sum(held_sum),
+        .b_diff(held_diff),
+        .p_r(product_r),
+        .p_i(product_i)
+    );
 
     reg       mult_valid;
     reg       product_valid;
@@ -106,8 +119,8 @@ module tru_xspec (
     end
 
     // P = sat10(rnd(X conj(D), 8))
-    wire signed [27:0] real_sum = {product_ii[26], product_ii} + {product_qq[26], product_qq} + 28'd128;
-    wire signed [27:0] imag_sum = {product_qi[26], product_qi} - {product_iq[26], product_iq} + 28'd128;
+    wire signed [27:0] real_sum = product_r + 28'd128;
+    wire signed [27:0] imag_sum = product_i + 28'd128;
     wire signed [19:0] real_round = real_sum[27:8];
     wire signed [19:0] imag_round = imag_sum[27:8];
     wire [9:0] p_i = (real_round > 20'sd511) ? 10'h1FF : (real_round < -20'sd512) ? 10'h200 : real_round[9:0];
@@ -125,14 +138,14 @@ module tru_xspec (
             even_store[bin_half] <= {p_i, p_q};
     end
 
-    reg       pair_valid;
-    reg       pair_last;
-    reg [9:0] own_i;
-    reg [9:0] own_q;
-    reg [9:0] below_i;
-    reg [9:0] below_q;
-    reg [9:0] above_i;
-    reg [9:0] above_q;
+    reg        pair_valid;
+    reg        pair_last;
+    reg [9:0]  own_i;
+    reg [9:0]  own_q;
+    reg [10:0] real_by_i;
+    reg [10:0] real_by_q;
+    reg [10:0] imag_by_i;
+    reg [10:0] imag_by_q;
 
     always @(posedge clk) begin
         if (rst)
@@ -142,35 +155,38 @@ module tru_xspec (
     end
 
     // Bin 31 has no neighbour above it.
+    wire [9:0] below_i;
+    wire [9:0] below_q;
+    wire [9:0] above_i;
+    wire [9:0] above_q;
+
+    assign {below_i, below_q} = even_store[bin_half];
+    assign {above_i, above_q} = (product_beat == BEAT_BIN31) ? 20'd0 : even_store[next_half];
+
+    // Only the sum of the two products of an odd bin is needed, and both hold
+    // P(k), so with L and U the bins below and above it the sum is
+    // Pi (Li + Ui) + Pq (Lq + Uq) + j (Pi (Uq - Lq) + Pq (Li - Ui)).
+    // The neighbour sums are registered in place of the neighbours.
     always @(posedge clk) begin
         pair_last <= (product_beat == BEAT_LAST);
         own_i <= p_i;
         own_q <= p_q;
-        {below_i, below_q} <= even_store[bin_half];
-        if (product_beat == BEAT_BIN31)
-            {above_i, above_q} <= 20'd0;
-        else
-            {above_i, above_q} <= even_store[next_half];
+        real_by_i <= {below_i[9], below_i} + {above_i[9], above_i};
+        real_by_q <= {below_q[9], below_q} + {above_q[9], above_q};
+        imag_by_i <= {above_q[9], above_q} - {below_q[9], below_q};
+        imag_by_q <= {below_i[9], below_i} - {above_i[9], above_i};
     end
 
-    // Neighbour products P(k) conj(P(k-1)) and P(k+1) conj(P(k))
-    wire [19:0] below_ii;
-    wire [19:0] below_qq;
-    wire [19:0] below_qi;
-    wire [19:0] below_iq;
-    wire [19:0] above_ii;
-    wire [19:0] above_qq;
-    wire [19:0] above_qi;
-    wire [19:0] above_iq;
+    // Neighbour products
+    wire [20:0] real_i;
+    wire [20:0] real_q;
+    wire [20:0] imag_i;
+    wire [20:0] imag_q;
 
-    tru_mult #(.A_WIDTH(10), .B_WIDTH(10)) u_below_ii (.clk(clk), .a(own_i), .b(below_i), .product(below_ii));
-    tru_mult #(.A_WIDTH(10), .B_WIDTH(10)) u_below_qq (.clk(clk), .a(own_q), .b(below_q), .product(below_qq));
-    tru_mult #(.A_WIDTH(10), .B_WIDTH(10)) u_below_qi (.clk(clk), .a(own_q), .b(below_i), .product(below_qi));
-    tru_mult #(.A_WIDTH(10), .B_WIDTH(10)) u_below_iq (.clk(clk), .a(own_i), .b(below_q), .product(below_iq));
-    tru_mult #(.A_WIDTH(10), .B_WIDTH(10)) u_above_ii (.clk(clk), .a(above_i), .b(own_i), .product(above_ii));
-    tru_mult #(.A_WIDTH(10), .B_WIDTH(10)) u_above_qq (.clk(clk), .a(above_q), .b(own_q), .product(above_qq));
-    tru_mult #(.A_WIDTH(10), .B_WIDTH(10)) u_above_qi (.clk(clk), .a(above_q), .b(own_i), .product(above_qi));
-    tru_mult #(.A_WIDTH(10), .B_WIDTH(10)) u_above_iq (.clk(clk), .a(above_i), .b(own_q), .product(above_iq));
+    tru_mult #(.A_WIDTH(11), .B_WIDTH(10)) u_real_i (.clk(clk), .a(real_by_i), .b(own_i), .product(real_i));
+    tru_mult #(.A_WIDTH(11), .B_WIDTH(10)) u_real_q (.clk(clk), .a(real_by_q), .b(own_q), .product(real_q));
+    tru_mult #(.A_WIDTH(11), .B_WIDTH(10)) u_imag_i (.clk(clk), .a(imag_by_i), .b(own_i), .product(imag_i));
+    tru_mult #(.A_WIDTH(11), .B_WIDTH(10)) u_imag_q (.clk(clk), .a(imag_by_q), .b(own_q), .product(imag_q));
 
     reg [1:0] sum_valid;
     reg [1:0] sum_last;
@@ -192,10 +208,8 @@ module tru_xspec (
     end
 
     // Accumulation
-    wire [26:0] term_i = {{7{below_ii[19]}}, below_ii} + {{7{below_qq[19]}}, below_qq}
-                       + {{7{above_ii[19]}}, above_ii} + {{7{above_qq[19]}}, above_qq};
-    wire [26:0] term_q = {{7{below_qi[19]}}, below_qi} - {{7{below_iq[19]}}, below_iq}
-                       + {{7{above_qi[19]}}, above_qi} - {{7{above_iq[19]}}, above_iq};
+    wire [26:0] term_i = {{6{real_i[20]}}, real_i} + {{6{real_q[20]}}, real_q};
+    wire [26:0] term_q = {{6{imag_i[20]}}, imag_i} + {{6{imag_q[20]}}, imag_q};
 
     always @(posedge clk) begin
         if (sum_valid[1]) begin

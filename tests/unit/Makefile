@@ -7,7 +7,7 @@ VERILATOR := verilator
 VFLAGS := --binary --timing -j 4 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM
 PYTHON := python3
 
-MULT_RTL := $(RTL)/tru_mult.v $(RTL)/tru_booth_row.v $(RTL)/tru_compressor_row.v $(RTL)/tru_compressor_4to2.v $(RTL)/tru_prefix_adder.v
+MULT_RTL := $(RTL)/tru_mult.v $(RTL)/tru_booth_row.v $(RTL)/tru_compressor_row.v $(RTL)/tru_compressor_4to2.v $(RTL)/tru_prefix_adder.v $(RTL)/tru_cmult.v
 FFT_RTL := $(MULT_RTL) $(RTL)/tru_sdf_stage.v $(RTL)/tru_twiddle_mult.v $(RTL)/tru_twiddle_w64.v $(RTL)/tru_twiddle_w16.v
 
 .PHONY: all tru_mult tru_fft tru_dec_fft_lane tru_ramp tru_rotator

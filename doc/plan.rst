@@ -524,11 +524,14 @@ Main sizes and margins
 Outline
 -------
 
-The planning figures are about 8,500 flip-flops at 0.3645 um\ :sup:`2` a
+The planning figures were about 8,500 flip-flops at 0.3645 um\ :sup:`2` a
 scan flip-flop, 43,500 other cells at 0.12 um\ :sup:`2`, 969 um\
 :sup:`2` of macros and 90 um\ :sup:`2` of taps, which at 54% gives a
-core near 17,600 um\ :sup:`2` (157 x 112 um). The outline is computed
-from the synthesized area at the floorplan stage, and fixed at RTL freeze.
+core near 17,600 um\ :sup:`2` (157 x 112 um). Synthesis gives more
+flip-flops (12,456, most of them in the FFTs' delay lines and the valid and
+beat lines beside them) but smaller other cells, so the core came out at
+16,300 um\ :sup:`2`. The outline is computed from the synthesized area at
+the floorplan stage, and fixed at RTL freeze.
 
 Port budgets
 ------------
@@ -552,7 +555,36 @@ blocks. The worst occupancy is 18 words (two stream 1 blocks back to back),
 and a word waits at most 34 cycles. The queue holds 20 words. A pair's
 second block is in its macro at most 97 cycles after the first.
 
-Sizes from the first synthesis
-------------------------------
+Sizes from synthesis
+--------------------
 
-To be completed from the first synthesis: cells by unit and the outline.
+The first synthesis of the whole RTL at BLOCK_LEN = 64 gave 60,998 cells,
+24% over the requirements' estimate of 49,000. Two changes that keep every
+result bit for bit brought it to 51,756 cells (12,456 registers, 8,672 um\
+:sup:`2`): the CORDIC runs on one datapath eight times in a row, since one
+C comes per window, and complex products take three real multiplications
+(35 multipliers in place of 52). BLOCK_LEN = 32 was not synthesized. Scaled
+from the cells by unit (the two FFTs and the even-bin stores halve), it
+would give about 42,000 cells, 7,000 under the estimate against 2,800 over
+for 64, so BLOCK_LEN stays 64 and the planned size is 52,000 synthesized
+cells. The run record in ``runs/`` has the counts by unit.
+
+============= ====== ============= ======
+Unit          Cells  Unit          Cells
+============= ====== ============= ======
+u_dec_fft     10,469 u_ramp        1,253
+u_fft         9,421  u_loop0/1     870, 889
+u_xspec0/1    7,111, u_ingest0/1   526, 520
+              7,126
+u_specbuf     4,288  top, gates,   581
+                     reset, sched
+u_rotator     2,280
+u_vector0/1   2,012,
+              2,318
+u_ctrl        2,092  total         51,756
+============= ====== ============= ======
+
+The floorplan script computes the outline from that netlist: a core of
+151.0 x 108.0 um (1.398:1) inside a die of 155.4 x 112.3 um, at 54.0%
+starting utilization with 2,493 taps. Scan flip-flops, port buffers and
+repair bring placement to 60.2%. These figures become fixed at RTL freeze.

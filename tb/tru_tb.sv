@@ -2035,11 +2035,13 @@ module tru_tb;
         write_reg(A_SLOPE1, 16'hff00);
         read_loop_registers(0);
         read_loop_registers(1);
+        // Clearing one counter leaves the others as they are
         /* verilator unroll_disable */
-        for (int addr = A_MISS0; addr <= A_LAST_COUNTER; addr++)
+        for (int addr = A_MISS0; addr <= A_LAST_COUNTER; addr++) begin
             write_reg(addr, 16'hffff);
-        read_all();
-        wait_commands();
+            read_all();
+            wait_commands();
+        end
         write_reg(A_GAIN0, 16'h0703);
         write_reg(A_GAIN1, 16'h0703);
 
@@ -2085,15 +2087,18 @@ module tru_tb;
         if (commands_done < 24)
             fail("bench: back-to-back commands lost");
 
-        // Slope write one edge before, at and one edge after a loop update
+        // Slope write one edge before, at and one edge after a loop update,
+        // on each stream
         /* verilator unroll_disable */
-        for (int k = -1; k <= 1; k++) begin
-            next_flight(0, last);
+        for (int k = -1; k <= 3; k++) begin
+            int ws;
+            ws = (k <= 1) ? 0 : 1;
+            next_flight(ws, last);
             at_edge = last + lat - 1;
-            write_at(A_SLOPE0, 16'h0040 + 16'h0010 * (k + 1), at_edge + k - 1);
-            read_at(A_SLOPE0, at_edge + 3);
-            read_at(A_INTEG0, at_edge + 4);
-            read_at(A_ERROR0, at_edge + 5);
+            write_at(A_SLOPE0 + ws, 16'h0040 + 16'h0010 * (k + 1), at_edge + ((k <= 1) ? k : k - 3) - 1);
+            read_at(A_SLOPE0 + ws, at_edge + 3);
+            read_at(A_INTEG0 + ws, at_edge + 4);
+            read_at(A_ERROR0 + ws, at_edge + 5);
             wait_cycle(at_edge + 10);
             wait_commands();
         end

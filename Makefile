@@ -97,7 +97,7 @@ SIGNOFF_CONFIG = signoff/tru.toml
 SIGNOFF_RUNS = build/signoff_runs
 .PHONY: signoff-design signoff-early signoff-placed
 signoff-design:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_RUNS)/design
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/design
 
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_RUNS)/early
@@ -106,8 +106,22 @@ signoff-placed: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PLACED_STAGE) --out $(SIGNOFF_RUNS)/placed
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = signoff-design synth synth-checks vt-share place signoff-placed equiv signoff-early \
+CI_STEPS = model-check signoff-design synth synth-checks vt-share place signoff-placed equiv signoff-early \
 	check-floorplan
+.PHONY: model-check unit
+# The reference model against floating point and its bounds, and the
+# derived queue depth and loop gains
+model-check:
+	cd model && python3 -m pytest -q test_model.py
+	cd model && python3 queue_depth.py | tail -n 1
+	cd model && python3 loop_gains.py | tail -n 1
+
+# Unit benches of the RTL
+unit:
+	$(MAKE) -C tests/unit all
+	$(MAKE) -f tests/unit/sample_side.mk all
+	$(MAKE) -f tests/unit/decision.mk all
+
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \

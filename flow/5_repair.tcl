@@ -26,9 +26,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 estimate_parasitics -placement
 report_corners 5_repair_before
 
-repair_design -max_utilization $repair_max_utilization
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_utilization $repair_max_utilization
 
 # Legal placement
 detailed_placement

@@ -39,8 +39,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 global_route -start_incremental
-repair_design -max_utilization $repair_max_utilization
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_utilization $repair_max_utilization
 repair_timing -setup_margin $repair_setup_margin -hold_margin $hold_margin -max_utilization $repair_max_utilization
+# Timing repair's new buffers get their slew checked again; one of them
+# drove eight loads at 330 ps against the library's 320 ps at sign-off.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/6_grt_congestion_repair.rpt

@@ -70,3 +70,10 @@ signoff-final: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
 .PHONY: clean-backend
 clean-backend:
 	rm -f $(foreach stage,5_cts 5_repair 6_grt 6_drt 6_fill 7_final,$(PNR_DIR)/$(stage).* $(PNR_DIR)/$(stage)_*.rpt)
+
+# Layout picture of the final stage for the README, small enough to commit
+.PHONY: picture
+picture: $(PNR_DIR)/7_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=600 PICTURE_DEF=$(PNR_DIR)/7_final.def PICTURE_PNG=doc/img/layout.png \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/7_final.picture.log 2>&1 || \
+		{ tail -n 5 $(PNR_DIR)/7_final.picture.log; exit 1; }

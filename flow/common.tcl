@@ -36,6 +36,10 @@ proc read_timing {} {
         read_liberty $lib
     }
     read_sdc $::env(FUNC_SDC)
+    # The SDC holds scan_en at 0, and repair leaves constant nets alone. The
+    # flow frees it, so that the scan enable tree is sized for slew and the
+    # shift paths get hold repair; sign-off times each mode with its own SDC.
+    unset_case_analysis [get_ports scan_en]
     source $::platform_dir/setRC.tcl
     # The platform gives M8 and M9 no resistance, so the grid's own drop
     # analysis stops there. These are the extraction rules' values.

@@ -25,7 +25,7 @@ $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: flow/$(2) $(3) $(PNR_SCRIPTS)
 		$(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(PNR_DIR)/$(1).vt_share.log 2>&1; \
 		status=$$$$?; grep -h "^vt share" $(PNR_DIR)/$(1).vt_share.log || tail -n 5 $(PNR_DIR)/$(1).vt_share.log; \
 		if [ $$$$status -ne 0 ]; then rm -f $(PNR_DIR)/$(1).odb; exit 1; fi
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/$(1).def PICTURE_PNG=$(PNR_DIR)/$(1).png \
+	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=2000 PICTURE_DEF=$(PNR_DIR)/$(1).def PICTURE_PNG=$(PNR_DIR)/$(1).png \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/$(1).picture.log 2>&1 || \
 		{ tail -n 5 $(PNR_DIR)/$(1).picture.log; rm -f $(PNR_DIR)/$(1).odb; exit 1; }
 	@echo "$(1): picture $(PNR_DIR)/$(1).png"

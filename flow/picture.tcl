@@ -6,7 +6,7 @@ read_lefs
 read_def $::env(PICTURE_DEF)
 
 # The supply grid would hide the cells
-save_image -width 2000 \
+save_image -width $::env(PICTURE_WIDTH) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)

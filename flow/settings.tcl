@@ -52,3 +52,9 @@ set place_padding 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG*}
 set repair_setup_margin 20
 set repair_max_utilization 72
+
+# Slew and capacitance repair keeps 15% in hand, because routed wires come
+# out longer than the placed estimate (the scan enable tree's leaves reached
+# 353 ps against the library's 320 ps at sign-off with no margin).
+set repair_slew_margin 15
+set repair_cap_margin 15

@@ -202,11 +202,13 @@ def scan():
 def main():
     print("Step %.2f samples, drift %.0f ppm (%.4f samples a block), loop delay %d blocks"
           % (STEP, DRIFT * 1e6, DRIFT * m.HOP, m.LOOP_DELAY))
-    ok, step_settle, drift_settle = report(2, 8)
+
+    # The defaults of the interface's GAIN registers
+    ok, step_settle, drift_settle = report(3, 7)
     best_kp, best_ki = scan()
-    if (best_kp, best_ki) != (2, 8):
+    if (best_kp, best_ki) != (3, 7):
         report(best_kp, best_ki)
-    print("LOOP kp=2 ki=8 %s step=%s drift=%s proposed kp=%d ki=%d"
+    print("LOOP kp=3 ki=7 %s step=%s drift=%s fastest kp=%d ki=%d"
           % ("stable" if ok else "UNSTABLE", step_settle, drift_settle,
              best_kp, best_ki))
     return 0 if ok else 1

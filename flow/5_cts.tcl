@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. scripts clock_check.tcl]
 set start [clock seconds]
 read_db $pnr_dir/4_dpl.odb
 read_corners
-read_sdc $::env(FUNC_SDC)
+read_func_sdc
 
 set block [ord::get_db_block]
 

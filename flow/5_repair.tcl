@@ -9,7 +9,7 @@ read_corners
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_func_sdc
 
 # Hold margins
 # The SRAM inputs get 50 ps of hold on top of the SDC's 8 ps, which the

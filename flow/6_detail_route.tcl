@@ -7,7 +7,7 @@ set start [clock seconds]
 read_db $pnr_dir/6_grt.odb
 read_corners
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_func_sdc
 
 set drc_report $pnr_dir/6_drt_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

@@ -7,7 +7,7 @@ set start [clock seconds]
 read_db $pnr_dir/5_repair.odb
 read_corners
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_func_sdc
 
 set clock_trunk_nets {}
 foreach inst [[ord::get_db_block] getInsts] {

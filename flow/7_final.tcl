@@ -7,7 +7,7 @@ set start [clock seconds]
 read_db $pnr_dir/6_fill.odb
 read_corners
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_func_sdc
 
 check_placement
 write_db $pnr_dir/7_final.odb

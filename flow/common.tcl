@@ -23,6 +23,15 @@ foreach ram $ram_masters {
     lappend slow_libs $lib_dir/$ram.lib
 }
 
+# The func SDC holds scan_en at 0, and repair leaves constant nets alone.
+# The flow frees it each time it reads the SDC, so that the scan enable tree
+# is sized for slew and the shift paths get hold repair; sign-off times each
+# mode with its own SDC.
+proc read_func_sdc {} {
+    read_sdc $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
+}
+
 proc read_lefs {} {
     read_lef $::tech_lef
     foreach lef [concat $::cell_lefs $::ram_lefs] {
@@ -35,11 +44,7 @@ proc read_timing {} {
     foreach lib $::slow_libs {
         read_liberty $lib
     }
-    read_sdc $::env(FUNC_SDC)
-    # The SDC holds scan_en at 0, and repair leaves constant nets alone. The
-    # flow frees it, so that the scan enable tree is sized for slew and the
-    # shift paths get hold repair; sign-off times each mode with its own SDC.
-    unset_case_analysis [get_ports scan_en]
+    read_func_sdc
     source $::platform_dir/setRC.tcl
     # The platform gives M8 and M9 no resistance, so the grid's own drop
     # analysis stops there. These are the extraction rules' values.

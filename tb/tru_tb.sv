@@ -1715,6 +1715,15 @@ module tru_tb;
         wait_edges(1500);
         read_all();
         wait_commands();
+
+        // With the traffic stopped, clearing one counter leaves every other
+        // one as it was
+        /* verilator unroll_disable */
+        for (int addr = A_LAST_COUNTER; addr >= A_MISS0; addr--) begin
+            write_reg(addr, 16'h0000);
+            read_all();
+            wait_commands();
+        end
         wait_edges(400);
         finished = 1'b1;
         /* verilator unroll_disable */
@@ -2454,6 +2463,18 @@ module tru_tb;
         smp_stop[1] = SAMPLES;
         wait_more_pairs(8);
         expect_zero_lanes(1, missed + 1, "pause one sample short of a block");
+        read_all();
+
+        // Stream 0 pauses for 200 cycles too, so that MISS0 counts
+        forbid_zero[0] = 1'b0;
+        missed = zero_lanes[0];
+        smp_stop[0] = 48 * (blocks_done(0) + 1);
+        wait_block_done(0, smp_stop[0]);
+        t = cyc;
+        smp_resume[0] = t + 200;
+        smp_stop[0] = SAMPLES;
+        wait_more_pairs(8);
+        expect_zero_lanes(0, missed + 1, "200-cycle pause of stream 0");
         read_all();
 
         stop_both();

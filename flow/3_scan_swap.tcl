@@ -54,6 +54,36 @@ foreach inst [$block getInsts] {
     [$flop findITerm SI] connect $output
     dict incr swapped "$master -> [$twin getName]"
 }
+
+# Clock gates that synthesis added have their test enable tied low, which
+# would stop their registers' clocks in shift and break the chains, so every
+# gate takes scan_en. Tie cells left with no load go.
+set retied 0
+set old_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    $pin disconnect
+    $pin connect $scan_enable
+    incr retied
+    if {$net ne "NULL"} {
+        lappend old_nets $net
+    }
+}
+foreach net [lsort -unique $old_nets] {
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [[$pins getMTerm] getIoType] eq "OUTPUT"} {
+        odb::dbInst_destroy [$pins getInst]
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan swap: $retied clock gates take scan_en"
 global_connect
 
 dict for {swap count} $swapped {

@@ -466,6 +466,8 @@ check scan:list [expr {$mismatches == 0}] "$mismatches chains differ from scan_c
 set enable_pins 0
 set inverted_pins 0
 set enable_repeaters 0
+set gate_pins 0
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : ""}}] ?*]
 set todo [list [[$block findBTerm scan_en] getNet] 0]
 while {[llength $todo] > 0} {
     set todo [lassign $todo net parity]
@@ -480,6 +482,12 @@ while {[llength $todo] > 0} {
             } else {
                 incr enable_pins
             }
+        } elseif {[[$pin getMTerm] getName] eq "SE" && [string match ICG* [[$inst getMaster] getName]]} {
+            if {$parity} {
+                incr inverted_pins
+            } else {
+                incr gate_pins
+            }
         } elseif {[is_repeater $inst]} {
             incr enable_repeaters
             foreach out [$inst getITerms] {
@@ -492,5 +500,10 @@ while {[llength $todo] > 0} {
 }
 check scan:enable [expr {$enable_pins == [llength $scan_flops] && $inverted_pins == 0}] \
     "$enable_pins of [llength $scan_flops] SE pins behind scan_en, $inverted_pins inverted, $enable_repeaters repeaters"
+
+# A clock gate whose test enable is not scan_en stops its registers' clock
+# in shift mode and breaks their chains.
+check scan:gates [expr {$gate_pins == [llength $gates]}] \
+    "$gate_pins of [llength $gates] clock gates take scan_en as their test enable"
 
 finish

@@ -49,6 +49,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include tb/bench.mk
+include scripts/signoff.mk
 include tools/sim.mk
 
 # Synthesis

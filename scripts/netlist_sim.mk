@@ -1,0 +1,108 @@
+# Gate-level runs of the final netlist in Verilator, and the loop latency on both views
+
+OWN_DIR = build/own
+FINAL_NETLIST = $(PNR_DIR)/7_final.v
+SCAN_CHAIN_LIST = $(PNR_DIR)/scan_chains.txt
+NETLIST_CELL_SOURCES = tests/scan/cell_library.py $(wildcard tests/scan/cells/*.v)
+MACRO_MODELS = tb/models/fakeram7_64x21.v tb/models/fakeram7_128x64.v
+LOOP_LATENCY_MAX = 110
+
+.PHONY: scan-shift scan-shift-fails loop-latency-rtl loop-latency-netlist loop-latency-fails vt-share-final
+
+# Scan shift
+SCAN_DIR = $(OWN_DIR)/scan
+SCAN_SOURCES = scripts/scan_shift.py tests/scan/scan_shift_tb.sv tests/scan/scan_vectors.py $(NETLIST_CELL_SOURCES)
+
+scan-shift: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SOURCES)
+	@$(PYTHON_EXE) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_LIST) --models $(MACRO_MODELS) \
+		--work $(SCAN_DIR)
+
+# Each faulty copy (kind:chain:flop) must fail on the chain that was changed.
+# A drop changes only the chain list, so it reuses the testbench of scan-shift.
+SCAN_MUTANTS = cut:1:700 swap:0:400 invert:1:900 drop:0:10
+
+scan-shift-fails: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SOURCES) tests/scan/mutate.py
+	@status=0; \
+	for mutant in $(SCAN_MUTANTS); do \
+		IFS=: read kind chain flop <<< "$$mutant"; \
+		dir=$(SCAN_DIR)/mutant_$$kind; \
+		if [ $$kind = drop ]; then \
+			out=$$dir/scan_chains.txt; args="--netlist $(FINAL_NETLIST) --chains $$out"; \
+			if [ -x $(SCAN_DIR)/obj/Vscan_shift_tb ]; then args="$$args --binary $(SCAN_DIR)/obj/Vscan_shift_tb"; fi; \
+		else \
+			out=$$dir/tru.v; args="--netlist $$out --chains $(SCAN_CHAIN_LIST)"; \
+		fi; \
+		$(PYTHON_EXE) tests/scan/mutate.py $$kind --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+			--chain $$chain --position $$flop --out $$out || { status=1; continue; }; \
+		$(PYTHON_EXE) scripts/scan_shift.py $$args --work $$dir > $$dir/driver.log 2>&1; \
+		result=$$?; \
+		grep "^scan shift: chain $$chain " $$dir/driver.log || tail -n 5 $$dir/driver.log; \
+		if [ $$result -ne 0 ] && grep -q "^scan shift: chain $$chain FAIL" $$dir/driver.log; then \
+			echo "scan shift fails on the $$kind copy, as it must"; \
+		else \
+			echo "scan shift did not fail on the $$kind copy"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# Loop latency: the bench's run on the RTL and on the final netlist
+LATENCY_DIR = $(OWN_DIR)/latency
+LATENCY_BENCH = $(LATENCY_DIR)/obj/Vtru_tb
+LATENCY_SOURCES = $(filter tb/%,$(BENCH_SOURCES))
+
+$(LATENCY_DIR)/cells.v: $(FINAL_NETLIST) $(NETLIST_CELL_SOURCES)
+	@mkdir -p $(LATENCY_DIR)
+	@$(PYTHON_EXE) tests/scan/cell_library.py --netlist $< --out $@ > $(LATENCY_DIR)/cells.log 2>&1 || \
+		{ cat $(LATENCY_DIR)/cells.log; exit 1; }
+
+# Registers start at random values, so the netlist's reset is exercised too
+$(LATENCY_BENCH): $(FINAL_NETLIST) $(LATENCY_DIR)/cells.v $(LATENCY_SOURCES) tb/tru_tb.f
+	@echo "loop latency: building the netlist bench, log in $(LATENCY_DIR)/build.log"
+	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+		--timescale 1ns/1ps --top-module tru_tb -Mdir $(LATENCY_DIR)/obj -o Vtru_tb \
+		$(LATENCY_SOURCES) $(FINAL_NETLIST) $(LATENCY_DIR)/cells.v > $(LATENCY_DIR)/build.log 2>&1 || \
+		{ grep -A3 '%Error' $(LATENCY_DIR)/build.log | head -40; rm -f $@; exit 1; }
+
+# Runs the loop_latency test of bench $(1) with arguments $(3) into log $(2),
+# and holds the figure to limit $(5)
+define check_latency
+	mkdir -p $(dir $(2)); \
+	$(1) +test=loop_latency $(BENCH_PERIOD) $(3) > $(2) 2>&1; \
+	status=$$?; \
+	figure=$$(sed -n 's/^FIGURE loop_latency_cycles \([0-9][0-9]*\)$$/\1/p' $(2) | tail -n 1); \
+	verdict=$$(grep -v '^- ' $(2) | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+		echo "loop latency $(4): FAIL, the bench run failed (log $(2))"; grep "BENCH FAIL" $(2) | head -5; exit 1; \
+	elif [ -z "$$figure" ]; then \
+		echo "loop latency $(4): FAIL, the bench printed no figure (log $(2))"; exit 1; \
+	elif [ $$figure -gt $(5) ]; then \
+		echo "loop latency $(4): FAIL, $$figure cycles (limit $(5))"; exit 1; \
+	else \
+		echo "loop latency $(4): pass, $$figure cycles (limit $(5))"; \
+	fi
+endef
+
+loop-latency-rtl: $(BENCH_BIN)
+	@$(call check_latency,$(BENCH_BIN),$(OWN_DIR)/loop_latency_rtl.log,,RTL,$(LOOP_LATENCY_MAX))
+
+loop-latency-netlist: $(LATENCY_BENCH)
+	@$(call check_latency,$(LATENCY_BENCH),$(LATENCY_DIR)/loop_latency.log,+verilator+rand+reset+2 +verilator+seed+1,netlist,$(LOOP_LATENCY_MAX))
+
+# The figure check must fail under a limit below the measured latency
+loop-latency-fails: $(BENCH_BIN)
+	@output=$$( ( $(call check_latency,$(BENCH_BIN),$(OWN_DIR)/loop_latency_fails.log,,RTL,100) ) ); \
+	status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q "FAIL, [0-9]* cycles (limit 100)"; then \
+		echo "loop latency fails under a limit of 100 cycles, as it must"; \
+	else \
+		echo "loop latency did not fail under a limit of 100 cycles"; exit 1; \
+	fi
+
+# SLVT share of the final layout
+vt-share-final: $(PNR_DIR)/7_final.def
+	@mkdir -p $(OWN_DIR)
+	@VT_INPUT=$< VT_REPORT=$(OWN_DIR)/vt_share_final.txt VT_SLVT_MAX=$(SLVT_MAX_PCT) \
+		$(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(OWN_DIR)/vt_share_final.log 2>&1; \
+		status=$$?; grep "^vt share" $(OWN_DIR)/vt_share_final.log || tail -n 5 $(OWN_DIR)/vt_share_final.log; \
+		exit $$status

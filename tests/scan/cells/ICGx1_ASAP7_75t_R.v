@@ -1,0 +1,14 @@
+// Clock gate as the kit's ICGx1: enable latched while CLK is low
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+
+    reg open;
+
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            open = ENA | SE;
+
+    assign GCLK = CLK & open;
+
+endmodule

@@ -453,6 +453,7 @@ module tru_tb;
     int     smp_stop [2];
     longint smp_resume [2];
     int     smp_phase [2];
+    bit     smp_every_cycle [2];
     bit     smp_junk = 1'b0;
 
     int     ep_cur [2];
@@ -598,6 +599,16 @@ module tru_tb;
     int     capture_addr = -1;
     longint capture_cycle [$];
     int     capture_value [$];
+
+    // Counter answers taken as they come, while the counter model is not judged
+    typedef struct {
+        int addr;
+        int value;
+    } raw_t;
+
+    bit   counters_judged = 1'b1;
+    bit   spectra_judged = 1'b1;
+    raw_t raw_answers [$];
 
     // Reset of the bench models, at the fall of rst_n
 
@@ -821,6 +832,13 @@ module tru_tb;
         if (op == OP_READ && addr == capture_addr) begin
             capture_cycle.push_back(a.taken);
             capture_value.push_back(value);
+        end
+        if (!counters_judged && addr >= A_MISS0 && addr <= A_LAST_COUNTER) begin
+            raw_t r;
+            r.addr = addr;
+            r.value = value;
+            raw_answers.push_back(r);
+            return;
         end
         if (addr == A_ID) begin
             if (value != 16'h5452)
@@ -1180,6 +1198,10 @@ module tru_tb;
         bit matched;
         bit steady;
         slot = pairs_seen % RING;
+        if (!spectra_judged) begin
+            raw_pair();
+            return;
+        end
         pr_num[slot] = pairs_seen;
         pr_first[slot] = cur_first;
         pr_last[slot] = last;
@@ -1250,6 +1272,23 @@ module tru_tb;
         pairs_seen++;
         if (auto_on)
             answer_pair(slot);
+    endfunction
+
+    // Only the framing and the lanes of disabled streams are known
+    function automatic void raw_pair();
+        /* verilator unroll_disable */
+        for (int s = 0; s < 2; s++) begin
+            if (stream_enabled(s, cur_first) || disable_edge[s] == NEVER || cur_first <= disable_edge[s] + 400)
+                continue;
+            /* verilator unroll_disable */
+            for (int t = 0; t < 64; t++) begin
+                if (cur_lane[s][t] != 0) begin
+                    fail($sformatf("pair %0d: lane of disabled stream %0d is not zero", pairs_seen, s));
+                    break;
+                end
+            end
+        end
+        pairs_seen++;
     endfunction
 
     function automatic void spectra_monitor();
@@ -1622,7 +1661,7 @@ module tru_tb;
         /* verilator unroll_disable */
         for (int s = 0; s < 2; s++) begin
             send = smp_on[s] && next >= smp_resume[s] && smp_idx[s] < smp_stop[s] && smp_idx[s] < SAMPLES &&
-                   pattern_hit(s, next) && rst_n && live + 1 >= 3;
+                   (smp_every_cycle[s] || pattern_hit(s, next)) && rst_n && live + 1 >= 3;
             word = send ? case_sample(s, smp_idx[s]) : 20'($urandom);
             if (!send && smp_junk && (!rst_n || live + 1 < 3))
                 send = 1'($urandom);
@@ -1710,8 +1749,8 @@ module tru_tb;
         drive_commands(cyc + 1);
     end
 
-    // End of a run: every register read once more, the last deferred checks and the verdict
-    task automatic finish_run();
+    // End of a run: every register read once more and the last deferred checks
+    task automatic close_run();
         wait_edges(1500);
         read_all();
         wait_commands();
@@ -1739,11 +1778,19 @@ module tru_tb;
                        total_events(C_WIN_LATE0), total_events(C_WIN_LATE1), total_events(C_WIN_GAP),
                        total_events(C_WIN_EARLY), total_events(C_PAIRS), total_events(C_WIN_SPOIL0),
                        total_events(C_WIN_SPOIL1)));
+    endtask
+
+    task automatic verdict();
         if (errors == 0)
             $display("BENCH PASS");
         else
             $display("BENCH FAIL: %0d errors", errors);
         $finish;
+    endtask
+
+    task automatic finish_run();
+        close_run();
+        verdict();
     endtask
 
     task automatic expect_delivered(int s);
@@ -2479,7 +2526,66 @@ module tru_tb;
 
         stop_both();
         wait_more_pairs(3);
-        finish_run();
+        close_run();
+        overrun_segment();
+        verdict();
+    endtask
+
+    // Stream 1 sends a sample in every cycle, against the bus rule, with stream 0
+    // disabled. Its blocks then open pairs faster than pairs leave, so some are
+    // dropped. The spectra are not defined here, so only their framing is checked,
+    // and the counters are read without the model.
+    task automatic overrun_segment();
+        int pairs_before;
+        int blocks_before;
+        int blocks;
+        int pairs;
+        int overruns;
+        finished = 1'b0;
+        watchdog_cycles = cyc + 8000;
+        counters_judged = 1'b0;
+        spectra_judged = 1'b0;
+        write_reg(A_CTRL, 16'h0002);
+        wait_commands();
+        wait_edges(500);
+
+        pairs_before = pairs_seen;
+        blocks_before = blocks_done(1);
+        smp_every_cycle[1] = 1'b1;
+        smp_stop[1] = smp_idx[1] + 1200;
+        wait_block_done(1, smp_stop[1]);
+        smp_every_cycle[1] = 1'b0;
+        wait_edges(1000);
+        blocks = blocks_done(1) - blocks_before;
+        pairs = pairs_seen - pairs_before;
+
+        // Clearing WIN_SPOIL0 leaves OVERRUN1, clearing OVERRUN1 zeroes it
+        raw_answers.delete();
+        read_reg(A_OVERRUN1);
+        read_reg(A_OVERRUN0);
+        write_reg(A_WIN_SPOIL0, 16'h0000);
+        read_reg(A_OVERRUN1);
+        write_reg(A_OVERRUN1, 16'h0000);
+        read_reg(A_OVERRUN1);
+        wait_commands();
+        if (raw_answers.size() != 6) begin
+            fail($sformatf("bench: %0d counter answers in the overrun check, expected 6", raw_answers.size()));
+        end else begin
+            overruns = raw_answers[0].value;
+            note($sformatf("one sample a cycle on stream 1: %0d blocks, %0d pairs, OVERRUN1 %0d", blocks, pairs, overruns));
+            if (overruns == 0)
+                fail("OVERRUN1 did not count with stream 1 over the bus rule");
+            if (pairs + overruns > blocks)
+                fail($sformatf("%0d pairs and %0d dropped blocks from %0d complete blocks", pairs, overruns, blocks));
+            if (raw_answers[1].value != 0)
+                fail($sformatf("OVERRUN0 is %0d with stream 0 disabled", raw_answers[1].value));
+            if (raw_answers[3].value != overruns)
+                fail($sformatf("OVERRUN1 went from %0d to %0d on a clear of WIN_SPOIL0", overruns, raw_answers[3].value));
+            if (raw_answers[4].value != 0 || raw_answers[5].value != 0)
+                fail($sformatf("OVERRUN1 reads %0d after its clear", raw_answers[5].value));
+        end
+        wait_edges(100);
+        finished = 1'b1;
     endtask
 
     // 8 missing
@@ -2674,6 +2780,7 @@ module tru_tb;
             smp_stop[s] = SAMPLES;
             smp_resume[s] = 0;
             smp_phase[s] = 0;
+            smp_every_cycle[s] = 1'b0;
             ep_cur[s] = 0;
             ep_old[s] = 0;
             zero_lanes[s] = 0;

@@ -321,7 +321,10 @@ A pair's block of stream ``s`` is written to macro ``s`` in slot ``pair mod
 beats, one every second cycle, in bit-reversed bin order, so each macro is
 read once every four cycles. A block that arrives while its slot still
 holds a pair that has not left is dropped and counted in ``OVERRUN``. This
-cannot happen while the sample buses keep their rule.
+cannot happen while the sample buses keep their rule. When a bus breaks
+the rule, pairs still leave as 64 beats in order, a dropped block takes no
+pair number, and a disabled stream's lane stays zero; which blocks are
+dropped, and so the count, depends on the timing.
 
 Each macro has three kinds of access: writes (one every second cycle while
 its stream's block arrives), output reads (one every fourth cycle) and

@@ -136,7 +136,8 @@ Address   Name         Acc  Reset    Contents
 0x1C      WIN_SPOIL1   C    0x0000   the same for lane 1
 ========= ============ ==== ======== ==================================================
 
-R is read-only, RW read and write, and C a counter. Counters are 16 bits
+R is read-only, RW read and write, and C a counter. Unused bits read as 0
+and are ignored by a write. Counters are 16 bits
 and stop at 0xFFFF. A write of any value clears a counter.
 
 Where requests meet

@@ -347,7 +347,8 @@ zeros, which flush it in the gap before the next window.
 A window is used by lane ``s`` when all of these hold:
 
 * its ``dec_first`` comes at least 128 cycles after the last window start that
-  was taken, or it is the first one since reset (otherwise the window is
+  was taken (a gapped window's start counts), or it is the first one since
+  reset (otherwise the window is
   early: it is ignored and counted in ``WIN_EARLY``),
 * its 64 pairs come on 64 consecutive cycles (otherwise it is gapped:
   counted in ``WIN_GAP`` and not used by either lane),
@@ -590,4 +591,14 @@ u_ctrl        2,092  total         51,756
 The floorplan script computes the outline from that netlist: a core of
 151.0 x 108.0 um (1.398:1) inside a die of 155.4 x 112.3 um, at 54.0%
 starting utilization with 2,493 taps. Scan flip-flops, port buffers and
-repair bring placement to 60.2%. These figures become fixed at RTL freeze.
+repair bring placement to 60.2%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 72c3d8b (``rtl/`` has not changed since). Its
+synthesis gives 51,750 cells as sign-off counts them, 8,672 um\ :sup:`2`
+and 12,456 flip-flops. The outline is fixed at a die of 155.358 x 112.320
+um and a core of 151.038 x 108.000 um (2.160 um margin), 54.0% starting
+utilization at 1.40:1. A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit.

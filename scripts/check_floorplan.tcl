@@ -122,6 +122,18 @@ set core [$block getCoreArea]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 check outline:aspect [expr {abs($aspect - $target_aspect) <= $target_aspect * $aspect_tolerance}] \
     [format "core %.3f x %.3f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
+
+# The outline is fixed at RTL freeze: die 155.358 x 112.320 um, core
+# 151.038 x 108.000 um.
+set frozen_outline {155.358 112.320 151.038 108.000}
+set outline [list [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+set outline_moved 0
+foreach have $outline want $frozen_outline {
+    if {abs($have - $want) > 0.0005} {
+        set outline_moved 1
+    }
+}
+check outline:frozen [expr {!$outline_moved}] [format "die %.3f x %.3f um, core %.3f x %.3f um" {*}$outline]
 set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
 set core_y0 [um [$core yMin]]

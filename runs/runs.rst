@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+One row per run that decided something. Setup is the worst slack at the
+slow corner (SS) and hold at the fast corner (FF), in ps; a run that did
+not reach the clock tree has ideal clocks. Overflow is global routing's,
+DRC counts router violations and sign-off's DRC markers beyond the stock
+ones. Area is the placed standard-cell area without fill.
+
+===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
+Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     Area (um2)  Record
+===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
+1     3631468  4_dpl            +30.1      0         ideal    --       --      10,134 (1)  ``01_first_synthesis.rst``
+      (before)
+2     24d458f  7_final          +33.7      0         +4.2     0        0       --          ``02_abutted_macros.rst``
+      (trial)
+3     72c3d8b  sign-off         +41.8      0         +7.8     0        0 / 0   9,183       ``03_first_signoff.rst``
+4     45556fd  sign-off         +45.4      0         +7.7     0        0 / 0   9,163       ``04_slew_and_scan_enable.rst``
+5     6b54a58  sign-off         +45.4      0         +8.0     0        0 / 0   9,143       ``04_slew_and_scan_enable.rst``
+6     94e3b2f  sign-off (PASS)  +48.2      0         +7.4     0        0 / 0   9,117       ``05_broken_chains.rst``
+7     b71a115  sign-off (PASS)  +48.2      0         +7.4     0        0 / 0   9,117       ``06_release_signoff.rst``
+===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
+
+(1) synthesized area, before placement.
+
+Run 2 ran the flow of commit 24d458f without its floorplan change first,
+which stopped in detailed routing with one violation; the table gives the
+repeat with the gap between the spectra macros.

@@ -1,0 +1,16 @@
+name,figure,value
+tru,bench_loop_latency_cycles,101
+tru,bench_pairs_per_kcycle,500
+tru,cell_area_um2,9117.19
+tru,core_area_um2,16312.1
+tru,die_area_um2,17449.8
+tru,excepted_endpoints,4
+tru,exceptions,5
+tru,hold_slack_ns,0.007433
+tru,max_delays_ns,0.941
+tru,period_ns,0.941
+tru,power_mw,40.2199
+tru,setup_slack_ns,0.048197
+tru,synth_cells,51750
+tru,timed_endpoints,50744
+tru,wire_length_um,210255

@@ -40,13 +40,6 @@ set ingest_odd1 [find_macro u_ingest1*u_ram_odd*]
 set specbuf_upper [find_macro u_specbuf*u_ram0*]
 set specbuf_lower [find_macro u_specbuf*u_ram1*]
 
-# Synthesized area
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
     if {$found ne "NULL"} {
@@ -110,34 +103,12 @@ proc build_floorplan {core_width core_height} {
         -halo_width_x $macro_halo -halo_width_y $macro_halo
 }
 
-proc core_size {area} {
-    global core_utilization core_aspect site_width row_height
-    set height [expr {sqrt($area / $core_utilization / $core_aspect)}]
-    list [snap [expr {$height * $core_aspect}] $site_width] [snap $height $row_height]
+# Outline
+if {abs($core_width + 2 * $core_margin - $die_width) > 1e-6
+    || abs($core_height + 2 * $core_margin - $die_height) > 1e-6} {
+    error "settings: core $core_width x $core_height um with margin $core_margin does not fit die $die_width x $die_height um"
 }
-
-proc tap_area {} {
-    set area 0.0
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE_WELLTAP"} {
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        }
-    }
-    return $area
-}
-
-# The taps depend on the outline, so the core is sized once without them
-# and again with the taps that the first outline took.
-build_floorplan {*}[core_size $cell_area]
-set taps [tap_area]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-        odb::dbInst_destroy $inst
-    }
-}
-build_floorplan {*}[core_size [expr {$cell_area + $taps}]]
+build_floorplan $core_width $core_height
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -145,7 +116,6 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f)
     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] \
     [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
-puts [format "floorplan: cells and macros %.1f um2, taps %.1f um2" $cell_area [tap_area]]
 
 # Pins
 proc port_bits {pattern} {

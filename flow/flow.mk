@@ -46,12 +46,44 @@ global-place: $(PNR_DIR)/4_gpl.odb
 scan-stitch: $(PNR_DIR)/4_stitch.odb
 detail-place: $(PNR_DIR)/4_dpl.odb
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(PNR_DIR)/4_dpl.def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl
-	@CHECK_DEF=$(PNR_DIR)/4_dpl.def FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def \
-		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1; \
-		status=$$?; grep "FAIL\|passed" $(PNR_DIR)/check_floorplan.log || tail -n 10 $(PNR_DIR)/check_floorplan.log; \
+# Floorplan and scan targets on the placed design, or on a final layout
+# (make check-floorplan FLOORPLAN_STAGE=8_eco)
+FLOORPLAN_STAGE ?= 4_dpl
+check-floorplan: $(PNR_DIR)/$(FLOORPLAN_STAGE).def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl
+	@CHECK_DEF=$< FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def \
+		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.$(FLOORPLAN_STAGE).log 2>&1; \
+		status=$$?; grep "FAIL\|passed" $(PNR_DIR)/check_floorplan.$(FLOORPLAN_STAGE).log || \
+		tail -n 10 $(PNR_DIR)/check_floorplan.$(FLOORPLAN_STAGE).log; \
 		exit $$status
+
+# Each fault is planted in a copy of the placed DEF and must fail its item:
+# a die 5.4 um wider than the frozen outline, and a sample macro turned so
+# that its pins face west.
+FLOORPLAN_FAULT_DIR = $(PNR_DIR)/faults
+FLOORPLAN_FAULTS = outline:frozen macro:u_ingest0.u_ram_even.u_macro:orientation
+
+.PHONY: check-floorplan-fails
+check-floorplan-fails: $(PNR_DIR)/4_dpl.def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl
+	@mkdir -p $(FLOORPLAN_FAULT_DIR); \
+	status=0; \
+	for item in $(FLOORPLAN_FAULTS); do \
+		name=$${item%%:*}; copy=$(FLOORPLAN_FAULT_DIR)/$$name.def; \
+		case $$name in \
+			outline) sed 's/^DIEAREA ( 0 0 ) ( 155358 112320 ) ;$$/DIEAREA ( 0 0 ) ( 160758 112320 ) ;/' $< > $$copy ;; \
+			macro) sed 's/^\(    - u_ingest0.u_ram_even.u_macro fakeram7_64x21 + FIXED ( [0-9]* [0-9]* )\) FN ;$$/\1 N ;/' $< > $$copy ;; \
+		esac; \
+		if cmp -s $< $$copy; then echo "check floorplan: the $$name fault was not planted"; status=1; continue; fi; \
+		CHECK_DEF=$$copy FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def \
+			$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/$$name.log 2>&1; \
+		result=$$?; \
+		line=$$(grep "FAIL $$item " $(FLOORPLAN_FAULT_DIR)/$$name.log); \
+		if [ $$result -ne 0 ] && [ -n "$$line" ]; then \
+			echo "$$line"; echo "check floorplan fails on the $$name copy, as it must"; \
+		else \
+			echo "check floorplan did not fail $$item on the $$name copy"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

@@ -8,6 +8,12 @@ set ram_masters {fakeram7_64x21 fakeram7_128x64}
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # Floorplan
+# The outline was fixed at RTL freeze from the frozen netlist at 54%
+# starting utilization and a 1.4:1 core, so a later netlist cannot move it.
+set die_width 155.358
+set die_height 112.320
+set core_width 151.038
+set core_height 108.000
 set core_utilization 0.54
 set core_aspect 1.4
 set macro_halo 2.0
@@ -17,7 +23,7 @@ set tap_distance 25
 # (0.048) coincide, so that every macro pin lands on a track. The core
 # margin is one step of that grid.
 set macro_grid 2.16
-set core_margin 2.16
+set core_margin 2.160
 set ingest_ram_west 20.0
 
 # The east strip keeps 16 um of rows for the output and decision registers

@@ -54,6 +54,18 @@ foreach file [list $placed_def $floorplan_def $pnr_dir/scan_chains.txt] {
 }
 
 # Flow settings
+set frozen_outline {155.358 112.320 151.038 108.000}
+set frozen_margin 2.160
+
+proc outline_moved {outline} {
+    foreach have $outline want $::frozen_outline {
+        if {abs($have - $want) > 0.0005} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc layer_number {layer} {
     if {![regexp {^M([0-9])$} $layer -> number]} {
         return 99
@@ -78,11 +90,19 @@ check settings:pin_layers [expr {$pin_hor_layer eq [dict get $side_pin_layers we
 check settings:power_pins [expr {$power_pin_layer eq $supply_pin_layer}] "supply pins on $power_pin_layer"
 check settings:chains [expr {$scan_chains == $target_chains}] "scan_chains $scan_chains"
 
-# Starting utilization, from the floorplan stage
+set settings_outline [list $die_width $die_height $core_width $core_height]
+check settings:outline [expr {![outline_moved $settings_outline] && abs($core_margin - $frozen_margin) < 0.0005}] \
+    [format "die %.3f x %.3f um, core %.3f x %.3f um, margin %.3f um" {*}$settings_outline $core_margin]
+
+# Starting utilization, from the floorplan stage. Fillers of a final
+# layout only fill the gaps and are left out.
 proc instance_area {block} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+            continue
+        }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     return $area
@@ -123,17 +143,8 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 check outline:aspect [expr {abs($aspect - $target_aspect) <= $target_aspect * $aspect_tolerance}] \
     [format "core %.3f x %.3f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
 
-# The outline is fixed at RTL freeze: die 155.358 x 112.320 um, core
-# 151.038 x 108.000 um.
-set frozen_outline {155.358 112.320 151.038 108.000}
 set outline [list [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
-set outline_moved 0
-foreach have $outline want $frozen_outline {
-    if {abs($have - $want) > 0.0005} {
-        set outline_moved 1
-    }
-}
-check outline:frozen [expr {!$outline_moved}] [format "die %.3f x %.3f um, core %.3f x %.3f um" {*}$outline]
+check outline:frozen [expr {![outline_moved $outline]}] [format "die %.3f x %.3f um, core %.3f x %.3f um" {*}$outline]
 set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
 set core_y0 [um [$core yMin]]

@@ -64,3 +64,10 @@ min = 500
 [[goal]]
 figure = "macro_area_um2"
 min = 969
+
+# outline fixed at RTL freeze: die 155.358 x 112.320 um (core 151.038 x
+# 108.000 um, 1.4:1 at 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 17445
+max = 17455

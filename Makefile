@@ -45,12 +45,19 @@ SYNTH_VT ?= RVT LVT
 SYNTH_LIBS = $(call cell_libs,$(SYNTH_VT)) $(MACRO_LIBS)
 SLVT_MAX_PCT = 28
 
+# The closed database, its Vt recovery ECO, and the layout that the own
+# checks read (make scan-shift OWN_STAGE=8_eco, for example)
+FINAL_STAGE = 7_final
+ECO_STAGE = 8_eco
+OWN_STAGE ?= $(FINAL_STAGE)
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include tb/bench.mk
 include scripts/signoff.mk
 include tools/sim.mk
+include flow/views.mk
 
 # Synthesis
 .PHONY: synth synth-checks vt-share

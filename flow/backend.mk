@@ -9,7 +9,6 @@ PYTHON_EXE ?= python3
 export CTS_ARGS PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL
 
 BACKEND_COMMON = flow/common.tcl flow/settings.tcl scripts/clock_check.tcl $(FUNC_SDC) $(COMMON_SDC)
-FINAL_STAGE = 7_final
 
 # One stage and the summary lines of its log. A failed stage loses its
 # database, so that make runs it again.
@@ -35,6 +34,22 @@ $(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_final.def flow/gds.py
 		{ tail -n 20 $(PNR_DIR)/7_final.gds.log; rm -f $@; exit 1; }
 	@grep "^gds:" $(PNR_DIR)/7_final.gds.log
 
+# Vt recovery ECO on the closed database, and its GDS
+$(PNR_DIR)/$(ECO_STAGE).odb $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).v $(PNR_DIR)/$(ECO_STAGE).spef &: \
+		flow/8_eco.tcl $(PNR_DIR)/$(FINAL_STAGE).odb $(PNR_DIR)/$(FINAL_STAGE).spef $(BACKEND_COMMON)
+	ECO_START=$(FINAL_STAGE) $(PNR) -no_init -exit flow/8_eco.tcl > $(PNR_DIR)/$(ECO_STAGE).log 2>&1 || \
+		{ tail -n 30 $(PNR_DIR)/$(ECO_STAGE).log; rm -f $(PNR_DIR)/$(ECO_STAGE).odb; exit 1; }
+	@grep -h "^clock check\|^$(ECO_STAGE)[ _:]" $(PNR_DIR)/$(ECO_STAGE).log
+
+$(PNR_DIR)/$(ECO_STAGE).gds: $(PNR_DIR)/$(ECO_STAGE).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ > $(PNR_DIR)/$(ECO_STAGE).gds.log 2>&1 || \
+		{ tail -n 20 $(PNR_DIR)/$(ECO_STAGE).gds.log; rm -f $@; exit 1; }
+	@grep "^gds:" $(PNR_DIR)/$(ECO_STAGE).gds.log
+
+.PHONY: eco eco-gds
+eco: $(PNR_DIR)/$(ECO_STAGE).odb
+eco-gds: $(PNR_DIR)/$(ECO_STAGE).gds
+
 .PHONY: cts route final gds backend
 cts: $(PNR_DIR)/5_repair.odb
 route: $(PNR_DIR)/6_drt.odb
@@ -43,7 +58,7 @@ gds: $(PNR_DIR)/7_final.gds
 backend: gds
 
 # Own clock measurement on a stage's layout, in each mode
-CLOCK_CHECK_STAGE ?= $(FINAL_STAGE)
+CLOCK_CHECK_STAGE ?= $(OWN_STAGE)
 .PHONY: check-clocks check-clocks-fails
 check-clocks: $(PNR_DIR)/$(CLOCK_CHECK_STAGE).odb
 	@status=0; \
@@ -54,13 +69,26 @@ check-clocks: $(PNR_DIR)/$(CLOCK_CHECK_STAGE).odb
 	done; \
 	exit $$status
 
-# The check must fail on the placed layout, which has no tree yet
-check-clocks-fails: $(PNR_DIR)/4_dpl.odb
-	@log=$(PNR_DIR)/4_dpl.clock_check.log; \
-	if CLOCK_CHECK_LAYOUT=$< $(PNR) -no_init -exit scripts/clock_check.tcl > $$log 2>&1; then \
-		echo "clock check passed a layout without a tree"; exit 1; \
+# The check must fail on a copy of the final layout with three delay cells
+# ahead of one register's clock pin
+CLOCK_FAULT_DIR = $(PNR_DIR)/faults
+CLOCK_FAULT_SINK = u_ctrl.gain_ki1[1]$$_DFFE_PP_
+check-clocks-fails: $(PNR_DIR)/$(FINAL_STAGE).odb tests/faults/clock_delay.tcl
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@FAULT_INPUT=$< FAULT_OUTPUT=$(CLOCK_FAULT_DIR)/clock_delay.odb FAULT_SINK='$(CLOCK_FAULT_SINK)' \
+		$(PNR) -no_init -exit tests/faults/clock_delay.tcl > $(CLOCK_FAULT_DIR)/clock_delay.log 2>&1 || \
+		{ tail -n 5 $(CLOCK_FAULT_DIR)/clock_delay.log; exit 1; }
+	@grep "^clock fault" $(CLOCK_FAULT_DIR)/clock_delay.log
+	@log=$(CLOCK_FAULT_DIR)/clock_delay.clock_check.log; \
+	if CLOCK_CHECK_LAYOUT=$(CLOCK_FAULT_DIR)/clock_delay.odb $(PNR) -no_init -exit scripts/clock_check.tcl > $$log 2>&1; then \
+		grep "^clock check" $$log; echo "clock check passed the copy with a delayed clock pin"; exit 1; \
 	fi; \
-	grep "^clock check" $$log; echo "clock check fails on 4_dpl, as it must"
+	grep "^clock check" $$log; \
+	if grep -q "^clock check clock_delay ss: FAIL, insertion" $$log; then \
+		echo "clock check fails on the delayed copy, as it must"; \
+	else \
+		echo "clock check failed on the delayed copy, but not on insertion or skew"; exit 1; \
+	fi
 
 # Sign-off of the final layout
 .PHONY: signoff-final
@@ -69,11 +97,11 @@ signoff-final: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
 
 .PHONY: clean-backend
 clean-backend:
-	rm -f $(foreach stage,5_cts 5_repair 6_grt 6_drt 6_fill 7_final,$(PNR_DIR)/$(stage).* $(PNR_DIR)/$(stage)_*.rpt)
+	rm -f $(foreach stage,5_cts 5_repair 6_grt 6_drt 6_fill 7_final 8_eco,$(PNR_DIR)/$(stage).* $(PNR_DIR)/$(stage)_*.rpt)
 
-# Layout picture of the final stage for the README, small enough to commit
+# Layout picture of the ECO'd block for the README, small enough to commit
 .PHONY: picture
-picture: $(PNR_DIR)/7_final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=600 PICTURE_DEF=$(PNR_DIR)/7_final.def PICTURE_PNG=doc/img/layout.png \
-		$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/7_final.picture.log 2>&1 || \
-		{ tail -n 5 $(PNR_DIR)/7_final.picture.log; exit 1; }
+picture: $(PNR_DIR)/$(ECO_STAGE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=600 PICTURE_DEF=$< PICTURE_PNG=doc/img/layout.png \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/$(ECO_STAGE).picture.log 2>&1 || \
+		{ tail -n 5 $(PNR_DIR)/$(ECO_STAGE).picture.log; exit 1; }

@@ -1,7 +1,7 @@
 # Gate-level runs of the final netlist in Verilator, and the loop latency on both views
 
 OWN_DIR = build/own
-FINAL_NETLIST = $(PNR_DIR)/7_final.v
+FINAL_NETLIST = $(PNR_DIR)/$(OWN_STAGE).v
 SCAN_CHAIN_LIST = $(PNR_DIR)/scan_chains.txt
 NETLIST_CELL_SOURCES = tests/scan/cell_library.py $(wildcard tests/scan/cells/*.v)
 MACRO_MODELS = tb/models/fakeram7_64x21.v tb/models/fakeram7_128x64.v
@@ -10,7 +10,7 @@ LOOP_LATENCY_MAX = 110
 .PHONY: scan-shift scan-shift-fails loop-latency-rtl loop-latency-netlist loop-latency-fails vt-share-final
 
 # Scan shift
-SCAN_DIR = $(OWN_DIR)/scan
+SCAN_DIR = $(OWN_DIR)/$(OWN_STAGE)/scan
 SCAN_SOURCES = scripts/scan_shift.py tests/scan/scan_shift_tb.sv tests/scan/scan_vectors.py $(NETLIST_CELL_SOURCES)
 
 scan-shift: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SOURCES)
@@ -46,7 +46,7 @@ scan-shift-fails: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SOURCES) tests/scan
 	exit $$status
 
 # Loop latency: the bench's run on the RTL and on the final netlist
-LATENCY_DIR = $(OWN_DIR)/latency
+LATENCY_DIR = $(OWN_DIR)/$(OWN_STAGE)/latency
 LATENCY_BENCH = $(LATENCY_DIR)/obj/Vtru_tb
 LATENCY_SOURCES = $(filter tb/%,$(BENCH_SOURCES))
 
@@ -99,10 +99,27 @@ loop-latency-fails: $(BENCH_BIN)
 		echo "loop latency did not fail under a limit of 100 cycles"; exit 1; \
 	fi
 
-# SLVT share of the final layout
-vt-share-final: $(PNR_DIR)/7_final.def
-	@mkdir -p $(OWN_DIR)
-	@VT_INPUT=$< VT_REPORT=$(OWN_DIR)/vt_share_final.txt VT_SLVT_MAX=$(SLVT_MAX_PCT) \
-		$(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(OWN_DIR)/vt_share_final.log 2>&1; \
-		status=$$?; grep "^vt share" $(OWN_DIR)/vt_share_final.log || tail -n 5 $(OWN_DIR)/vt_share_final.log; \
+# Vt shares of the final layout. The RVT floor holds after the ECO.
+RVT_MIN_PCT = $(if $(filter $(ECO_STAGE),$(OWN_STAGE)),30,0)
+vt-share-final: $(PNR_DIR)/$(OWN_STAGE).def
+	@mkdir -p $(OWN_DIR)/$(OWN_STAGE)
+	@VT_INPUT=$< VT_REPORT=$(OWN_DIR)/$(OWN_STAGE)/vt_share.txt VT_SLVT_MAX=$(SLVT_MAX_PCT) VT_RVT_MIN=$(RVT_MIN_PCT) \
+		$(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(OWN_DIR)/$(OWN_STAGE)/vt_share.log 2>&1; \
+		status=$$?; grep "^vt share" $(OWN_DIR)/$(OWN_STAGE)/vt_share.log || tail -n 5 $(OWN_DIR)/$(OWN_STAGE)/vt_share.log; \
 		exit $$status
+
+# The check must fail on a copy of the final layout with every RVT cell
+# turned SLVT
+VT_FAULT_DIR = $(OWN_DIR)/vt_fault
+.PHONY: vt-share-fails
+vt-share-fails: $(PNR_DIR)/$(FINAL_STAGE).def
+	@mkdir -p $(VT_FAULT_DIR)
+	@sed 's/^\(    - [^ ]* [A-Za-z0-9_]*_ASAP7_75t_\)R /\1SL /' $< > $(VT_FAULT_DIR)/layout.def
+	@VT_INPUT=$(VT_FAULT_DIR)/layout.def VT_REPORT=$(VT_FAULT_DIR)/vt_share.txt VT_SLVT_MAX=$(SLVT_MAX_PCT) \
+		$(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(VT_FAULT_DIR)/vt_share.log 2>&1; \
+		status=$$?; grep "^vt share" $(VT_FAULT_DIR)/vt_share.log || tail -n 5 $(VT_FAULT_DIR)/vt_share.log; \
+		if [ $$status -ne 0 ] && grep -q "^vt share: FAIL, SLVT is over" $(VT_FAULT_DIR)/vt_share.log; then \
+			echo "vt share fails on the SLVT copy, as it must"; \
+		else \
+			echo "vt share did not fail on the SLVT copy"; exit 1; \
+		fi

@@ -1,44 +1,95 @@
-# Whole sign-off: the sign-off command on the final layout, then our own checks
+# Whole sign-off: the sign-off command on the closed layout and on the ECO's,
+# then our own checks
 
 include scripts/netlist_sim.mk
 
 SIGNOFF_FULL_DIR = $(SIGNOFF_RUNS)/full
+SIGNOFF_ECO_DIR = $(SIGNOFF_RUNS)/eco
+SIGNOFF_ECO_CONFIG = signoff/tru_eco.toml
 SIGNOFF_JOBS = 8
-SIGNOFF_ARGS = -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL_DIR)
-SIGNOFF_LOGS = $(OWN_DIR)/signoff
-SIGNOFF_CHECKS = signoff-command scan-shift bench4 check-clocks loop-latency-rtl loop-latency-netlist \
-	vt-share-final check-floorplan
 
-.PHONY: signoff signoff-command
+# A release run holds every check to the release bars, where nothing may be
+# open. make signoff SIGNOFF_FLAGS= runs without them.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_LOGS = $(OWN_DIR)/signoff
+
+# Own checks, each on the closed layout and on the ECO's (CHECK@STAGE), then
+# those that read no layout, and the planted faults that each check must
+# catch
+LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan
+SIGNOFF_CHECKS = signoff-command signoff-eco \
+	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
+	bench4 loop-latency-rtl own-check-faults
+OWN_CHECK_FAULTS = scan-shift-fails check-clocks-fails loop-latency-fails vt-share-fails check-floorplan-fails \
+	bench4-fails
+
+.PHONY: signoff signoff-command signoff-eco own-check-faults
 signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL_DIR) $(SIGNOFF_FLAGS)
+
+signoff-eco: $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).gds $(PNR_DIR)/$(FINAL_STAGE).def
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_DIR) $(SIGNOFF_FLAGS)
+
+own-check-faults:
+	@failed=0; \
+	for target in $(OWN_CHECK_FAULTS); do \
+		if $(MAKE) --no-print-directory $$target; then echo "=== $$target passed"; \
+		else echo "=== $$target FAILED"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # Every check runs, whatever the one before it gave. The line of a check is
 # its first failure, or else its last result line.
-signoff: gds
+signoff: gds eco-gds
 	@mkdir -p $(SIGNOFF_LOGS); \
 	passed=0; failed=0; \
-	for check in $(SIGNOFF_CHECKS); do \
-		log=$(SIGNOFF_LOGS)/$$check.log; \
+	for entry in $(SIGNOFF_CHECKS); do \
+		check=$${entry%@*}; stage=$${entry#*@}; \
+		args=""; \
+		if [ "$$stage" != "$$entry" ]; then \
+			args="OWN_STAGE=$$stage CLOCK_CHECK_STAGE=$$stage FLOORPLAN_STAGE=$$stage"; \
+		fi; \
+		log=$(SIGNOFF_LOGS)/$$(echo $$entry | tr @ .).log; \
 		start=$$(date +%s); \
-		$(MAKE) --no-print-directory $$check > $$log 2>&1; \
+		$(MAKE) --no-print-directory $$check $$args > $$log 2>&1; \
 		status=$$?; \
 		seconds=$$(( $$(date +%s) - start )); \
 		case $$check in \
-			signoff-command) pattern='^SIGNOFF ' ;; \
+			signoff-command|signoff-eco) pattern='^SIGNOFF ' ;; \
 			check-clocks) pattern='^clock check .*: (pass|FAIL)' ;; \
 			check-floorplan) pattern='^check floorplan: [0-9]+ passed' ;; \
+			own-check-faults) pattern='^=== ' ;; \
 			*) pattern='[^[:space:]]' ;; \
 		esac; \
 		if [ $$status -eq 0 ]; then \
 			passed=$$((passed + 1)); result=pass; \
 			line=$$(grep -E "$$pattern" $$log | tail -n 1); \
+			if [ $$check = own-check-faults ]; then line="$$(grep -c '^=== .* passed' $$log) faults caught"; fi; \
 		else \
 			failed=$$((failed + 1)); result=FAIL; \
 			line=$$(grep -E "$$pattern" $$log | grep "SIGNOFF\|FAIL" | tail -n 1); \
 			if [ -z "$$line" ]; then line=$$(grep -m 1 "FAIL" $$log || grep -E '[^[:space:]]' $$log | tail -n 1); fi; \
 		fi; \
-		printf "%-21s %-4s %5d s  %s\n" $$check $$result $$seconds "$$(echo "$$line" | cut -c 1-150)"; \
+		printf "%-30s %-4s %5d s  %s\n" $$entry $$result $$seconds "$$(echo "$$line" | cut -c 1-140)"; \
 	done; \
 	echo "$$passed passed, $$failed failed (logs in $(SIGNOFF_LOGS))"; \
 	test $$failed -eq 0
+
+# Worst paths of each mode at SS, and worst slacks at SS and FF, on a
+# stage's layout and parasitics. The database is not a prerequisite, so that
+# a report never starts the back end again.
+TIMING_STAGE ?= $(FINAL_STAGE)
+TIMING_PATHS_DIR = $(OWN_DIR)/timing_paths
+.PHONY: timing-paths
+timing-paths:
+	@mkdir -p $(TIMING_PATHS_DIR); status=0; \
+	summary=$(TIMING_PATHS_DIR)/$(TIMING_STAGE).txt; rm -f $$summary; \
+	for mode in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
+		for corner in ss ff; do \
+			log=$(TIMING_PATHS_DIR)/$(TIMING_STAGE).$${mode%%:*}.$$corner.log; \
+			TIMING_STAGE=$(TIMING_STAGE) TIMING_MODE=$${mode%%:*} TIMING_SDC=$${mode#*:} TIMING_CORNER=$$corner \
+				$(PNR) -no_init -exit scripts/timing_paths.tcl > $$log 2>&1 || { tail -n 3 $$log; status=1; }; \
+			grep "^timing paths" $$log | tee -a $$summary; \
+		done; \
+	done; \
+	exit $$status

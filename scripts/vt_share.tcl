@@ -79,8 +79,15 @@ if {$other > 0} {
     puts "vt share: $other cells of no known flavour"
     exit 1
 }
+set failed 0
 if {$slvt > $slvt_limit} {
     puts "vt share: FAIL, SLVT is over $slvt_limit%"
-    exit 1
+    set failed 1
 }
-exit 0
+
+# The RVT floor holds after the recovery ECO only
+if {[info exists ::env(VT_RVT_MIN)] && [dict get $shares RVT] < $::env(VT_RVT_MIN)} {
+    puts "vt share: FAIL, RVT is under $::env(VT_RVT_MIN)%"
+    set failed 1
+}
+exit $failed

@@ -63,6 +63,7 @@
       "+test=delay_step",
       "+test=cfg_sts",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +seed=3 +verilator+rand+reset+0",
       "+test=restart",
       "+test=windows",
       "+test=pause",

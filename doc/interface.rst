@@ -63,6 +63,17 @@ next pair starts at c+128 at the earliest. ``spec_blk`` is the same for all
 lanes are zero. A lane of a disabled stream, or of a stream whose block
 missed the pair, is zero.
 
+The delay from a block's last sample to its pair is not fixed. The FFT
+takes a block only at the start of one of its 64-cycle slots, which run
+free from the reset, with stream 0's block first when both wait, and a pair
+then waits for its second block and for the pair before it. The delay
+therefore depends on where the samples fall against the slots, and a
+testbench can rely neither on its value nor on which stream's block the FFT
+took first. What is fixed is the order. Each stream's blocks leave in the
+order in which they were completed and none twice, each in a pair that
+starts after the block is complete, rotated with a slope that the stream
+had between the block's completion and the pair's first beat.
+
 Decisions
 ---------
 
@@ -176,8 +187,10 @@ stream restart (EN 0->1)  that stream's sample counter, ring and idle     one wr
                           timer
 ========================= =============================================== ==================
 
-After ``rst_n`` rises, the block takes its first sample or decision at the
-third rising edge. ``cfg_ready`` is low until then and rises in the cycle
+A reset works from any start state of the registers, also from one in
+which every clock gate's enable is low, because ``rst`` opens the gates
+itself. After ``rst_n`` rises, the block takes its first sample or decision
+at the third rising edge. ``cfg_ready`` is low until then and rises in the cycle
 after that edge, so the first command is taken at the fourth. Every output is low while ``rst`` is high,
 and no port accepts a transfer.
 

@@ -455,6 +455,7 @@ module tru_tb;
     int     smp_phase [2];
     bit     smp_every_cycle [2];
     bit     smp_junk = 1'b0;
+    bit     quiet [2];
 
     int     ep_cur [2];
     int     ep_old [2];
@@ -1665,6 +1666,10 @@ module tru_tb;
             word = send ? case_sample(s, smp_idx[s]) : 20'($urandom);
             if (!send && smp_junk && (!rst_n || live + 1 < 3))
                 send = 1'($urandom);
+            if (quiet[s]) begin
+                send = 1'b0;
+                word = '0;
+            end
             if (s == 0) begin
                 smp0_valid = send;
                 smp0_i = word[19:10];
@@ -1722,9 +1727,17 @@ module tru_tb;
             lane[0] = 8'($urandom);
             lane[1] = 8'($urandom);
         end
+        /* verilator unroll_disable */
+        for (int s = 0; s < 2; s++)
+            if (quiet[s])
+                lane[s] = '0;
         dec_valid = valid;
         dec_first = first || (!valid && ($urandom % 4 == 0));
         dec_blk = first ? dw.blk[2:0] : 3'($urandom);
+        if (quiet[0] && quiet[1]) begin
+            dec_first = first;
+            dec_blk = first ? dw.blk[2:0] : 3'd0;
+        end
         dec_s0_i = lane[0][7:4];
         dec_s0_q = lane[0][3:0];
         dec_s1_i = lane[1][7:4];
@@ -1990,9 +2003,25 @@ module tru_tb;
 
     // 1 workload
 
+    // Cycle of the 28th pair's last beat. The idle variants run to this cycle
+    // instead of counting pairs, so that all three are equally long.
+    localparam longint WORKLOAD_PAIRS_END = 4008;
+
     task automatic run_workload();
         longint span;
         int figure;
+        int idle;
+        idle = 0;
+        void'($value$plusargs("idle_streams=%d", idle));
+        if (idle == 1 || idle == 2) begin
+            run_workload_idle(idle);
+            return;
+        end
+        if (idle != 0) begin
+            fail($sformatf("+idle_streams=%0d, expected 1 or 2", idle));
+            $finish;
+        end
+
         begin_run("base", 6, 12000);
         forbid_zero[0] = 1'b1;
         forbid_zero[1] = 1'b1;
@@ -2002,6 +2031,9 @@ module tru_tb;
         smp_stop[1] = 48 * 28;
         start_both(1);
         wait_pairs_total(28);
+        if (cyc != WORKLOAD_PAIRS_END)
+            fail($sformatf("the 28th pair ended in cycle %0d, the idle variants of this run stop at %0d",
+                           cyc, WORKLOAD_PAIRS_END));
 
         span = first_beat(24) - first_beat(4);
         figure = int'(longint'(20 * 64 * 1000) / span);
@@ -2018,6 +2050,43 @@ module tru_tb;
         expect_delivered(1);
         if (win_lane_used[0] != 28 || win_lane_used[1] != 28)
             fail($sformatf("windows used %0d and %0d, expected 28", win_lane_used[0], win_lane_used[1]));
+        finish_run();
+    endtask
+
+    // The workload with stream 1 idle, or both, for the clock gates' saving.
+    // An idle stream is disabled in CTRL and its sample bus and decision
+    // lane stay at zero. The run ends in the same cycle as the workload.
+    task automatic run_workload_idle(int idle);
+        quiet[1] = 1'b1;
+        quiet[0] = (idle == 2);
+        begin_run("base", 6, 12000);
+        write_reg(A_CTRL, (idle == 2) ? 16'h0000 : 16'h0001);
+        forbid_zero[0] = (idle == 1);
+        auto_on = 1'b1;
+        auto_k = 40;
+        smp_stop[0] = 48 * 28;
+        start_both(1);
+        smp_on[0] = (idle == 1);
+        smp_on[1] = 1'b0;
+        wait_cycle(WORKLOAD_PAIRS_END);
+
+        if (idle == 1) begin
+            if (pairs_seen != 28)
+                fail($sformatf("%0d pairs with stream 1 idle, expected 28", pairs_seen));
+            /* verilator unroll_disable */
+            for (int p = 4; p < 27; p++)
+                if (first_beat(p + 1) - first_beat(p) != 128)
+                    fail($sformatf("pairs %0d and %0d start %0d cycles apart", p, p + 1, first_beat(p + 1) - first_beat(p)));
+        end
+
+        wait_edges(300);
+        expect_delivered(0);
+        if (zero_lanes[1] != pairs_seen)
+            fail($sformatf("the idle stream 1 carried a block in %0d of %0d pairs", pairs_seen - zero_lanes[1], pairs_seen));
+        if (idle == 2 && pairs_seen != 0)
+            fail($sformatf("%0d pairs with both streams idle", pairs_seen));
+        if (win_lane_used[0] != ((idle == 1) ? 28 : 0) || win_lane_used[1] != 0)
+            fail($sformatf("windows used %0d and %0d with %0d streams idle", win_lane_used[0], win_lane_used[1], idle));
         finish_run();
     endtask
 
@@ -2306,6 +2375,16 @@ module tru_tb;
         end
 
         wait_more_pairs(4);
+
+        // rst_n after both streams stopped inside a block and stayed idle long
+        // enough for every gate to close. Block 0 must then start again with
+        // its leading zeros.
+        smp_stop[0] = smp_idx[0] + 20;
+        smp_stop[1] = smp_idx[1] + 20;
+        wait_edges(700);
+        reset_in_cycle(cyc + 3, 4);
+        access_after_reset(1'b1);
+        wait_more_pairs(3);
         stop_both();
         wait_more_pairs(2);
         finish_run();
@@ -2781,6 +2860,7 @@ module tru_tb;
             smp_resume[s] = 0;
             smp_phase[s] = 0;
             smp_every_cycle[s] = 1'b0;
+            quiet[s] = 1'b0;
             ep_cur[s] = 0;
             ep_old[s] = 0;
             zero_lanes[s] = 0;

@@ -588,10 +588,43 @@ u_vector0/1   2,012,
 u_ctrl        2,092  total         51,756
 ============= ====== ============= ======
 
-The floorplan script computes the outline from that netlist: a core of
-151.0 x 108.0 um (1.398:1) inside a die of 155.4 x 112.3 um, at 54.0%
-starting utilization with 2,493 taps. Scan flip-flops, port buffers and
-repair bring placement to 60.2%.
+The outline was sized from that netlist: a core of 151.0 x 108.0 um
+(1.398:1) inside a die of 155.4 x 112.3 um, at 54.0% starting utilization
+with 2,493 taps. Scan flip-flops, port buffers and repair bring placement
+to 60.2%.
+
+The decision FFT is the largest unit, although its values are at most 11
+bits against the main FFT's 14. The table splits both FFTs by sub-block,
+from the same synthesis with each cell counted under its module. A
+register bit is a QN flip-flop, nearly always followed by an inverter that
+restores its polarity, and that inverter is counted with its register.
+
+============================ ========= ======
+Sub-block                    u_dec_fft u_fft
+============================ ========= ======
+Delay lines                  3,044     3,486
+Butterflies                  1,065     1,191
+Stage output registers       457       356
+Twiddle multipliers          4,642     3,716
+Twiddle tables               548       278
+Valid lines, input register  360       365
+Feed (two)                   159       0
+Port and window framing      192       0
+Inverters of outside flops   2         29
+Total                        10,469    9,421
+============================ ========= ======
+
+The difference comes from the two lanes. Both streams' decisions arrive in
+the same 64 cycles, and one shared lane would hold stream 1's window for 64
+cycles more, well past the 110-cycle loop latency limit, so each stream has
+its own lane. The growing widths shrink a lane's delay lines to 774 bits
+against the main FFT's 1,764, but the twiddle multipliers shrink much less,
+because the 12-bit twiddle sets the width of every Booth row and the exact
+products are still 19 to 22 bits wide (24 to 26 in the main FFT). A lane's
+two multipliers take about 2,320 cells against 3,716. The twiddle tables
+and the beat and valid lines do not shrink at all. One lane thus comes to
+about 5,060 cells, 54% of the main FFT, and the two lanes with the port,
+window framing and feeds to 111%.
 
 RTL freeze
 ----------
@@ -600,5 +633,59 @@ The RTL is frozen at commit 72c3d8b (``rtl/`` has not changed since). Its
 synthesis gives 51,750 cells as sign-off counts them, 8,672 um\ :sup:`2`
 and 12,456 flip-flops. The outline is fixed at a die of 155.358 x 112.320
 um and a core of 151.038 x 108.000 um (2.160 um margin), 54.0% starting
-utilization at 1.40:1. A later RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+utilization at 1.40:1. These figures stand in the floorplan settings as
+fixed values, so a later netlist cannot move the outline, and the
+floorplan check holds both the settings and the layout to them. A later
+RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+
+Vt recovery ECO
+===============
+
+The closed database is already mostly RVT (83.3% RVT, 13.1% LVT and 3.5%
+SLVT in run 7), so the RVT floor of 30% holds before the ECO. Its job is to
+cut leakage. It runs as its own stage on the closed database
+(``flow/8_eco.tcl``), which make rebuilds unchanged from the frozen RTL and
+scripts. The ECO needs no RTL or test change, so it has no patch.
+
+Each LVT or SLVT cell is swapped in place to the same cell at a higher
+threshold. ASAP7 draws the three flavours of a cell with the same outline
+and pins and differs only in the implant layers, so no cell moves and no
+wire changes. The fillers then take the flavour of the cell on their left,
+which is the rule that the fill stage followed, so that no implant changes
+inside a gap.
+
+Cells are taken in this order:
+
+#. SLVT cells, most setup slack first. Each tries RVT, then LVT. An SLVT
+   cell leaks about ten times as much as an LVT cell and a hundred times
+   as much as an RVT cell at TT, so these come first.
+#. LVT cells, the ones left by the first round included, most setup slack
+   first, each trying RVT.
+
+Taking the cells with the most slack first lets the most cells move before
+the shared paths run out of room. After each swap the worst setup and hold
+slack over the cell's pins is read at SS and FF, with the func constraints
+and the scan enable left free, so shift paths are timed too (at the func
+period, which is stricter than shift). A swap stands if the setup slack
+stays at 30 ps or more and the hold slack at 10 ps or more, or at its value
+before the swap where that was lower. Otherwise the cell goes back to its
+flavour. The flow's timing and sign-off's differ by a few ps either way
+(8 ps on the closed database's worst path, 2 ps on port paths), so 30 ps
+keeps sign-off's setup slack above 25 ps.
+
+A swap also changes the load that the cell's input pins put on their
+drivers, and so moves paths through the drivers' other loads, which the
+cell's own pins do not show. After the rounds, the swapped cells on the
+worst path go back while that path is below 30 ps. Cells of the clock tree (buffers, inverters and clock
+gates that drive a clock net) keep their flavour, because the tree's
+insertion and skew were balanced with them and the frozen clock tree must
+stay the same.
+
+Every round is timed with the parasitics extracted from the closed
+layout, which the swap does not change. The stage extracts again at the
+end and reports the timing and the clock tree with the new extraction.
+Its sign-off configuration (``signoff/tru_eco.toml``) has the same limits,
+holds logic, placement, pins, pin order, outline, clock tree and every
+metal and via layer to the closed database, and has the goal that TT
+leakage does not rise.

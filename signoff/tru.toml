@@ -1,14 +1,20 @@
 include = "signoff/tru.limits.toml"
 design = "design.json"
 
-# The final layout, unless -D layout=STAGE names a placed stage as in CI
+# The final layout, unless -D layout=STAGE names a placed stage as in CI,
+# and the power check's workload, unless -D workload=... names another (the
+# idle-stream runs of the clock gate measurement)
 [vars]
 layout = "7_final"
+workload = "test=workload"
 
 [files]
 synth = "build/synth/tru.v"
 def = "build/pnr/$layout.def"
 gds = "build/pnr/$layout.gds"
+
+[power]
+workload = "$workload"
 
 [[mode]]
 name = "func"

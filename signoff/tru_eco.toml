@@ -1,9 +1,12 @@
 include = "signoff/tru.limits.toml"
 design = "design.json"
 
-# The Vt recovery ECO on the closed database
+# The Vt recovery ECO on the closed database, and the power check's
+# workload, unless -D workload=... names another (the idle-stream runs of
+# the clock gate measurement)
 [vars]
 layout = "8_eco"
+workload = "test=workload"
 
 [files]
 synth = "build/synth/tru.v"
@@ -23,6 +26,9 @@ reason = "a Vt swap keeps each cell's footprint and pins, so no cell moves and n
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.8288
+
+[power]
+workload = "$workload"
 
 [[mode]]
 name = "func"

@@ -69,8 +69,134 @@ netlist.
 Views
 =====
 
-The build gives the GDS (``build/pnr/7_final.gds``), the final netlist
-(``build/pnr/7_final.v``), its parasitics (``build/pnr/7_final.spef``)
-and the DEF. The LEF and the Liberty timing views at both corners are not
-built yet, so the block cannot yet be timed as a black box at the top
-level.
+``make views`` builds the hand-off views of one layout into
+``build/views/``. The layout is the stage named by ``VIEWS_STAGE``, by
+default the Vt recovery ECO (``8_eco``), and ``make views
+VIEWS_STAGE=7_final`` builds them from the closed database. Make compares
+the dates of the stage's DEF, netlist and GDS but never reruns the layout
+for a view, and it builds every view again when ``VIEWS_STAGE`` changes.
+The views are built, not committed, and ``manifest.txt`` lists each file
+with its checksum.
+
+======================== ================================================
+File                     Content and how it is built
+======================== ================================================
+``tru.gds``, ``tru.v``   Copies of the stage's GDS and netlist (no
+                         fillers or taps in the netlist)
+``tru.lef``              Abstract from the stage's DEF
+                         (``write_abstract_lef -bloat_occupied_layers``).
+                         The pins are as placed, and M1 to M9 are blocked
+                         over the whole outline.
+``tru_ss.spef``,         Extraction of the stage's DEF with the platform's
+``tru_ff.spef``          rules and via resistances. ASAP7 has one set of
+                         rules, so the FF file is a copy of the SS one.
+                         On both stages the extraction equals sign-off's.
+``tru_ss.lib``,          Timing models from ``write_timing_model``, one
+``tru_ff.lib``           OpenROAD session a corner with only that
+                         corner's libraries, the SPEF and the models' SDC
+``tru_model_ss.sdc``,    The models' SDC: the func constraints without
+``tru_model_ff.sdc``     drivers and loads, with the input slews instead
+``tru_func_ss.sdc``,     Both modes as signed off, written out flat by
+``tru_shift_ss.sdc``,    ``write_sdc`` at each corner
+and the ``_ff`` files
+``loop_latency.txt``     Loop latency on the RTL and on ``tru.v``
+                         (``make loop-latency-rtl`` and
+                         ``loop-latency-netlist``, with their logs)
+======================== ================================================
+
+The port budgets count from the register nearest the mean clock arrival,
+and that register differs between corners and modes (on ``8_eco`` it is
+``u_ramp.slope_reg[3]`` in func mode at SS and
+``u_xspec0.even_store[25][5]`` at FF). That is why the flat SDC comes
+once a corner.
+
+Timing models
+-------------
+
+The models are of func mode. Shift mode is timed flat at the top level,
+from ``tru.v``, the SPEF and the shift SDC. We write each model from a
+session of its own, because with both corners loaded the fast model takes
+the slow clock-to-output time and hides hold at the top level.
+
+Three things in ``write_timing_model`` decide how the models' SDC is made.
+It counts the clock port's driver into every arc, so the SDC has no
+``set_driving_cell``. It keeps the SDC's output load in the
+clock-to-output time, and the top level then adds its own load, so the
+SDC has no ``set_load`` either (with it, every output read 14 ps late at
+SS). Its arcs have no input-slew axis, so each input gets the slew that
+the neighbour's BUFx4 gives it in the block's own timing, 19 ps at the
+clock pin at SS and 10 ps at FF. With ideal edges the outputs read 6 ps
+early at SS, because the first trunk buffer switches faster.
+
+The models carry no derates, since ``write_timing_model`` sets them aside
+while it measures. The top level's derates apply to the output arcs like
+to any cell delay, and those then give the late output times of the
+block's sign-off. They do not apply to the setup and hold constraints of
+the inputs, which therefore read better than the block's own timing, by
+up to 33 ps at SS and 19 ps at FF (table below). The top level must hold
+its inputs to the budgets above, not to the models' slack.
+
+Each output has a single arc, the late clock-to-output time, and the top
+level times hold with it too. Output hold therefore reads up to 32 ps
+(SS) or 15 ps (FF) better than it is. The block's own worst output hold at
+FF is +51 ps on both stages, so this hides no miss.
+
+The SRAM macros have a typical Liberty view only (``fakeram7_*.lib``),
+which serves both corners. Every figure that involves a macro is
+therefore an estimate at both corners, in the models as in the block's
+sign-off.
+
+Check of the views
+------------------
+
+``make check-views`` reads the views as the modem top does and times
+every port against its budget, one corner at a time. Each corner takes
+two sessions.
+
+* The block session reads ``tru.v``, the corner's SPEF and
+  ``constraints/tru_func.sdc``, and records each port's setup and hold
+  slack with the derates and without them, and the clock arrival at the
+  budgets' reference register.
+* The top session reads the technology and cell LEFs, ``tru.lef``, the
+  corner's libraries and model, and ``tests/views/modem_top.v``, which
+  instantiates ``tru`` once with every port wired out. It sets the clock
+  at 941 ps with the func uncertainties, a BUFx4 at every input, 4 fF on
+  every output and ``scan_en`` at 0. Each budget from the table above
+  counts from the reference register's clock arrival without derates,
+  late for setup and early for hold.
+
+The check fails when a port of the block is missing from the LEF or the
+model, when a view has a port that the block lacks, when a port has no
+budget, when any slack of the block or of the top level is negative, or
+when a port's slack at the top level differs from the block's slack
+without derates by more than the tolerance. It compares setup at every
+port and hold at every input. Output hold is only reported, for the
+reason above. ``clk``, ``rst_n`` (which has its own max-delay exception)
+and ``scan_en`` (a constant in operation) are checked for presence only.
+
+The tolerance is 5 ps. What remains once drivers, loads and slews are
+treated as above comes from the interpolation of the models' load tables
+and from the lumped load of the port nets, and it came to at most 1.7 ps
+on both stages. 5 ps is about three times that and a sixth of the setup
+uncertainty, while a single BUFx2 at SS is worth about 25 ps, so a view
+that gained or lost one stage on a port path fails.
+
+=========== ================= ================== ==================
+Stage       Worst difference  Derates left out   Output hold read
+                              (inputs)           better by
+=========== ================= ================== ==================
+7_final SS  +1.7 ps           32.9 ps            28.8 ps
+            (sts_ready)       (cfg_valid)        (scan_out[6])
+7_final FF  +0.7 ps           19.0 ps            14.5 ps
+            (sts_ready)       (scan_in[3])       (scan_out[6])
+8_eco SS    +1.7 ps           33.0 ps            32.1 ps
+            (sts_ready)       (cfg_valid)        (scan_out[6])
+8_eco FF    +0.7 ps           19.2 ps            15.2 ps
+            (sts_ready)       (sts_ready)        (scan_out[6])
+=========== ================= ================== ==================
+
+Every port passed at both corners on both stages. ``make
+check-views-fails`` plants two faults in copies of the views and passes
+only if the check fails on each with its own message: the SS model with
+the setup constraints of ``sts_ready`` raised by 30 ps, and the LEF
+without the pin ``dec_valid``.

@@ -1,0 +1,26 @@
+# Stage layout and corner libraries for the view scripts
+
+source [file join [file dirname [info script]] common.tcl]
+
+set views_dir $::env(VIEWS_DIR)
+
+# The macros have a typical view only, which serves both corners
+proc corner_libs {corner} {
+    if {$corner ni {ss ff}} {
+        error "views: unknown corner $corner"
+    }
+    set libs {}
+    foreach lib $::slow_libs {
+        lappend libs [expr {$corner eq "ss" ? $lib : [string map {_SS_ _FF_} $lib]}]
+    }
+    return $libs
+}
+
+proc load_layout {corner} {
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
+    }
+    read_lefs
+    read_def $::env(VIEWS_LAYOUT)
+    read_spef $::views_dir/tru_$corner.spef
+}

@@ -115,7 +115,7 @@ signoff-placed: $(PLACED_DEF)
 
 # CI: every step runs, and the last line counts them
 CI_STEPS = model-check signoff-design synth synth-checks vt-share place signoff-placed equiv signoff-early \
-	check-floorplan
+	check-floorplan check-floorplan-fails
 .PHONY: model-check unit
 # The reference model against floating point and its bounds, and the
 # derived queue depth and loop gains

@@ -30,6 +30,13 @@ signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
 signoff-eco: $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).gds $(PNR_DIR)/$(FINAL_STAGE).def
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_DIR) $(SIGNOFF_FLAGS)
 
+# Figures of both configurations into runs/signoff.csv, in runs of their
+# own, because a release run compares its figures with that record
+.PHONY: signoff-record
+signoff-record: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds $(PNR_DIR)/$(ECO_STAGE).gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_eco
+
 own-check-faults:
 	@failed=0; \
 	for target in $(OWN_CHECK_FAULTS); do \

@@ -5,8 +5,9 @@ Integration notes
 Tringa-TRU is one flat block, ``tru``, with a single core clock. The modem
 top level carries two instances, one per polarization. These notes say
 what the top level must provide and what it can rely on. Port meanings
-are in the interface description, and the figures come from run 7 in
-``runs/``.
+are in the interface description. The database handed over is the one
+after the Vt recovery ECO (``8_eco``), and the figures come from release
+run 9 in ``runs/``.
 
 Outline and pins
 ================
@@ -16,28 +17,61 @@ Item             Value
 ================ ========================================================
 Die              155.358 x 112.320 um, fixed at RTL freeze
 Core             151.038 x 108.000 um, 2.160 um in from each die edge
-Signal layers    M1 to M7; nothing of the block's signals above M7
-Supply           VDD and VSS on M9, 14 pin shapes each, and an M8/M9 mesh
-Clock and reset  ``clk`` and ``rst_n`` on the west edge, within 10 um of the
-                 south end, next to the converter PLL
-Samples          ``smp*`` on the west edge
-Spectra          ``spec*`` and ``dec*`` on the east edge, facing the equalizer
-Control          ``cfg*`` and ``sts*`` on the north edge
-Scan             ``scan_*`` on the south edge
+Signal layers    M1 to M7, and nothing of the block's signals above M7
+Signal pins      M4 on the west and east edges, M5 on the north and south
+                 edges
+Supply pins      VDD and VSS on M9, 14 straps each, 1.6 um wide over the
+                 core's full height, alternating at 3.2 um and repeating
+                 every 10.8 um (VDD at x = 7.36 + 10.8 k um, VSS at x =
+                 4.16 + 10.8 k um, k = 0 to 13)
 ================ ========================================================
 
-The top level feeds VDD and VSS on M9. The static drop
-inside the block was 1.28% with the pins as the feed points, so the top
-level's grid gets the rest of the 2% budget (0.7%).
+Pins by edge, in order from the south end (west and east) or the west end
+(north and south). Bus bits run from bit 0 upward. Positions are the pin
+centres in um from the die's lower left corner.
+
+====== ================================================================
+Edge   Pins, in order (position)
+====== ================================================================
+West   ``rst_n`` (11.6), ``clk`` (12.1), ``smp1_i`` (38.5 to 43.3),
+       ``smp1_q`` (43.8 to 48.5), ``smp1_valid`` (49.1), ``smp0_valid``
+       (64.4), ``smp0_i`` (64.9 to 69.7), ``smp0_q`` (70.2 to 74.9)
+East   ``dec_s1_q`` (21.1 to 22.7), ``dec_s1_i`` (23.2 to 24.8),
+       ``spec_s1_q`` (25.3 to 33.2), ``spec_s1_i`` (33.8 to 41.7),
+       ``dec_s0_q`` (47.0 to 48.5), ``dec_s0_i`` (49.1 to 50.7),
+       ``spec_bin`` (51.2 to 53.8), ``spec_s0_q`` (54.4 to 62.3),
+       ``spec_s0_i`` (62.8 to 70.7), ``spec_valid`` (71.2), ``spec_blk``
+       (75.5 to 76.5), ``dec_blk`` (79.7 to 80.8), ``dec_first`` (81.8),
+       ``dec_valid`` (82.3)
+North  ``sts_valid`` (11.1), ``sts_ready`` (11.6), ``cfg_valid`` (12.1),
+       ``cfg_ready`` (12.6), ``sts_data`` (13.2 to 29.5), ``cfg_data``
+       (30.1 to 46.4)
+South  ``scan_in`` (1.0 to 4.7), ``scan_out`` (55.4 to 59.1), ``scan_en``
+       (66.0)
+====== ================================================================
+
+The clock pin sits at the southwest corner, next to the converter PLL.
+The samples enter on the west edge, the spectra and decisions face the
+equalizer on the east edge, and configuration and status use the north
+edge. ``make views`` writes the exact shapes into the LEF.
+
+Supply and IR drop
+==================
+
+The top level feeds VDD and VSS on the M9 straps. Inside, the grid runs
+from the M1 rails over straps on M5, M6 and M7 to an M8 and M9 mesh. With the straps as the feed
+points, the static drop inside the block was 1.28% at the workload's
+power (40.1 mW at TT), so the top level's grid may add 0.7% to stay within
+the 2% budget.
 
 Timing at the boundary
 ======================
 
 Port budgets count from the mean clock arrival at the block's registers,
-which was 232 ps at SS after the clock tree (sign-off's figure). Every
-input goes into a register at its edge and every output comes from a
-register, so the budgets below leave the rest of the 941 ps period to the
-top level.
+which is 232 ps at SS and 142 ps at FF after the clock tree (sign-off's
+figures). Every input goes into a register at its edge and every output
+comes from a register, so the budgets below leave the rest of the 941 ps
+period to the top level.
 
 ============================= ========== =============
 Ports                         Direction  Budget (SS)
@@ -51,8 +85,11 @@ Ports                         Direction  Budget (SS)
 ============================= ========== =============
 
 The constraints assume that a BUFx4 of the neighbour drives each input and
-that each output drives 4 fF. Minimum delays are 0, and hold was met with
-that assumption (+7.4 ps worst at FF).
+that each output drives 4 fF. Minimum delays are 0. With those
+assumptions the ECO'd block has +28.3 ps of setup slack at SS and +7.5 ps
+of hold slack at FF, the tightest hold being the ``cfg_data`` inputs into
+the command register. Clock insertion is 269.5 ps at SS and 162.9 ps at
+FF, with 32.0 and 19.5 ps of skew.
 
 Reset, scan and modes
 =====================
@@ -64,7 +101,36 @@ level holds ``rst_n`` high, raises ``scan_en`` and runs ``clk`` at up to
 order listed in ``build/pnr/scan_chains.txt`` of the build, and six of
 them invert the shifted data, because ASAP7's scan flip-flop has only an
 inverted output. ``make scan-shift`` computes the inversion from the
-netlist.
+netlist. The ECO changed no flip-flop's place or connection, so the chains
+are the same on the closed and the ECO'd layout.
+
+Loop latency
+============
+
+The decision-to-ramp loop latency is 101 cycles, against a limit of 110,
+from the cycle in which the last decision of a window is at the ports to
+the first cycle in which the new slope is in the loop filter's slope
+register (plan, section Loop latency). The testbench measures it on the
+RTL and on the final netlist of the ECO'd layout, and ``make views``
+writes both figures into ``loop_latency.txt``.
+
+Vt mix and leakage
+==================
+
+After the ECO the block has 51,881 RVT cells (92.09%), 3,631 LVT (6.45%)
+and 826 SLVT (1.47%), taps, fillers and macros left out. Its leakage at TT
+is 0.814 mW, 0.773 mW of it in the six macros, against 0.829 mW before the
+ECO.
+
+Estimates
+=========
+
+The SRAM macros have a typical Liberty view only, which serves both
+corners, and no power model beyond the stated 0.6 mW per 64x21 and 1.8 mW
+per 128x64. The following therefore rest on typical-only SRAM models and
+are estimates: the timing of every path to or from a macro (in the
+block's sign-off and in the Liberty models), the latest clock arrival,
+which is a macro's clock pin, the power, and the IR drop.
 
 Views
 =====

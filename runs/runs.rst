@@ -20,9 +20,21 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
 5     6b54a58  sign-off         +45.4      0         +8.0     0        0 / 0   9,143       ``04_slew_and_scan_enable.rst``
 6     94e3b2f  sign-off (PASS)  +48.2      0         +7.4     0        0 / 0   9,117       ``05_broken_chains.rst``
 7     b71a115  sign-off (PASS)  +48.2      0         +7.4     0        0 / 0   9,117       ``06_release_signoff.rst``
+8     4850eca  ECO, sign-off    +28.3      0         +7.5     0        0 / 0   9,117       ``08_vt_recovery_eco.rst``
+      (trials)
+9     73a42df  sign-off (PASS)  +48.2 /    0         +7.4 /   0        0 / 0   9,117       ``09_release_1_0.rst``
+               both, release    +28.3                +7.5
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
+
+Run 8 was the ECO's development on the closed database of run 7, with
+sign-off's timing, power, frozen and DRC checks. Run 9 is release 1.0: the
+closed database and the ECO'd one, each signed off at the release bars,
+with the figures of the closed database first. The ECO moves no cell, so
+the area is the same. ``07_fixed_outline.rst`` records the outline, the
+own checks' planted faults, the survivors and the margins of the closed
+database.
 
 Run 2 ran the flow of commit 24d458f without its floorplan change first,
 which stopped in detailed routing with one violation; the table gives the

@@ -102,12 +102,36 @@ Rank Slack (ps) Start point            End point
 5    50.5       ``u_vector0.y[4]``     ``u_vector0.y[14]``
 ==== ========== ====================== ===============================
 
-The worst five hold paths at SS are scan hops from one flip-flop's QN to
-the next one's SI, the same in both modes (24.9 to 26.1 ps, four in
-``u_xspec0`` and one in ``u_fft``). At FF the tightest hold paths are the
+The worst five setup paths in shift mode at SS run to and from the scan
+ports:
+
+==== ========== ============================================== =================================
+Rank Slack (ps) Start point                                    End point
+==== ========== ============================================== =================================
+1    7,727.9    ``scan_in[3]``                                 ``u_xspec1.c_q[17]`` (SI)
+2    7,730.7    ``u_dec_fft.u_lane0.u_twiddle2.data_first.``   ``scan_out[5]``
+                ``u_product.u_common.product_q[17]``
+3    7,733.2    ``u_xspec0.even_store[24][17]``                ``scan_out[6]``
+4    7,737.6    ``scan_in[5]``                                 ``u_vector1.y[17]`` (SI)
+5    7,744.6    ``scan_in[4]``                                 ``u_rotator.i_minus_q_reg[0]`` (SI)
+==== ========== ============================================== =================================
+
+The worst five hold paths at SS, the same in both modes:
+
+==== ========== ======================================= ===========================================
+Rank Slack (ps) Start point                             End point
+==== ========== ======================================= ===========================================
+1    24.9       ``u_xspec0.u_p.u_common.product_q[7]``  ``u_xspec0.u_p.u_common.product_q[6]`` (SI)
+2    25.4       ``u_xspec0.u_p.u_imag.product_q[14]``   ``u_xspec0.u_p.u_common.product_q[14]`` (SI)
+3    25.6       ``u_xspec0.u_p.u_common.product_q[5]``  ``u_xspec0.u_p.u_imag.product_q[5]`` (SI)
+4    25.8       ``u_xspec1.product_beat[3]``            ``u_xspec1.even_store[29][1]`` (SI)
+5    26.1       ``u_fft.u_stage1.out_q_reg[1]``         ``u_fft.u_stage1.out_q_reg[2]`` (SI)
+==== ========== ======================================= ===========================================
+
+These hold paths are scan hops from one flip-flop's QN to
+the next one's SI. At FF the tightest hold paths are the
 ``cfg_data`` inputs into ``u_ctrl.command`` (7.4 to 7.8 ps), whose budget
-has a minimum input delay of 0. In shift mode the worst setup paths run to
-and from the scan ports, with more than 7.7 ns to spare.
+has a minimum input delay of 0.
 
 The worst path is stream 1's loop filter, from the integral gain to the
 new integrator value, all standard cells. The gain register drives 25

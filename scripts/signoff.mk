@@ -16,7 +16,7 @@ SIGNOFF_LOGS = $(OWN_DIR)/signoff
 # Own checks, each on the closed layout and on the ECO's (CHECK@STAGE), then
 # those that read no layout, the hand-off views of the ECO'd layout and
 # their check, and the planted faults that each check must catch
-LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan
+LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
 SIGNOFF_CHECKS = signoff-command signoff-eco \
 	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
 	bench4 loop-latency-rtl views check-views own-check-faults
@@ -54,7 +54,7 @@ signoff: gds eco-gds
 		check=$${entry%@*}; stage=$${entry#*@}; \
 		args=""; \
 		if [ "$$stage" != "$$entry" ]; then \
-			args="OWN_STAGE=$$stage CLOCK_CHECK_STAGE=$$stage FLOORPLAN_STAGE=$$stage"; \
+			args="OWN_STAGE=$$stage CLOCK_CHECK_STAGE=$$stage FLOORPLAN_STAGE=$$stage TIMING_STAGE=$$stage"; \
 		fi; \
 		log=$(SIGNOFF_LOGS)/$$(echo $$entry | tr @ .).log; \
 		start=$$(date +%s); \
@@ -66,6 +66,7 @@ signoff: gds eco-gds
 			check-clocks) pattern='^clock check .*: (pass|FAIL)' ;; \
 			check-floorplan) pattern='^check floorplan: [0-9]+ passed' ;; \
 			own-check-faults) pattern='^=== ' ;; \
+			timing-paths) pattern='scan_en (setup|hold|latest)' ;; \
 			*) pattern='[^[:space:]]' ;; \
 		esac; \
 		if [ $$status -eq 0 ]; then \
@@ -82,8 +83,9 @@ signoff: gds eco-gds
 	echo "$$passed passed, $$failed failed (logs in $(SIGNOFF_LOGS))"; \
 	test $$failed -eq 0
 
-# Worst paths of each mode at SS, and worst slacks at SS and FF, on a
-# stage's layout and parasitics. The database is not a prerequisite, so that
+# Worst paths of each mode at SS, worst slacks at SS and FF, and the scan
+# enable's slack, tree and latest arrival in shift mode, on a stage's layout
+# and parasitics. The database is not a prerequisite, so that
 # a report never starts the back end again.
 TIMING_STAGE ?= $(FINAL_STAGE)
 TIMING_PATHS_DIR = $(OWN_DIR)/timing_paths

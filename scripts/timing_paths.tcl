@@ -91,3 +91,67 @@ if {$corner eq "ss"} {
     report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
     report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
 }
+
+# Scan enable
+# Only shift mode times scan_en. Its tree reaches the SE pin of every scan
+# flip-flop and the test enable of every clock gate through buffers and
+# inverters, whose longest string is the repeater depth.
+if {$mode eq "shift"} {
+    set port [get_ports scan_en]
+    set ends {}
+    set depth 0
+    set level [list [get_nets -of_objects $port]]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_property [get_property $pin instance] ref_name]
+                if {[regexp {^(BUF|INV|HB)} $cell]} {
+                    lappend next [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] \
+                        -filter "direction == output"]]
+                } else {
+                    lappend ends $pin
+                }
+            }
+        }
+        if {[llength $next]} {
+            incr depth
+        }
+        set level $next
+    }
+    if {![llength $ends]} {
+        error "timing paths $tag: scan_en reaches no pin"
+    }
+    set kinds [lsort -unique [lmap pin $ends { get_property [get_property $pin liberty_port] name }]]
+    if {$kinds ne {SE}} {
+        error "timing paths $tag: scan_en reaches pins other than SE: $kinds"
+    }
+
+    set latest 0
+    set latest_pin ""
+    foreach pin $ends {
+        set arrival [get_property $pin arrival_max]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+    }
+
+    foreach {side check} {max setup min hold} {
+        set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+        if {![llength $paths]} {
+            error "timing paths $tag: no scan_en $check path"
+        }
+        set path [lindex $paths 0]
+        puts [format "timing paths %s scan_en %s: %.1f ps to %s" $tag $check [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    set gates [llength [lsearch -all [lmap pin $ends { get_property [get_property $pin instance] ref_name }] ICG*]]
+    set entry [get_property $port arrival_max]
+    puts [format "timing paths %s scan_en tree: %d flip-flops and %d clock gates, repeater depth %d" \
+        $tag [expr {[llength $ends] - $gates}] $gates $depth]
+    puts [format "timing paths %s scan_en latest SE arrival: %.1f ps, %.1f ps after the port, at %s" \
+        $tag $latest [expr {$latest - $entry}] $latest_pin]
+    report_checks -from $port -path_delay max -format full -fields {fanout cap slew} -digits 1
+    report_checks -from $port -path_delay min -format full -fields {fanout cap slew} -digits 1
+}

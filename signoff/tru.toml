@@ -68,6 +68,12 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# The scan enable's own timing, free in shift mode and at most 2 ns late
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = ["smp*"]
 modes = ["shift"]

@@ -28,6 +28,20 @@ COMMON_SDC = constraints/tru_common.sdc
 PNR_DIR = build/pnr
 export SYNTH_NETLIST FUNC_SDC SHIFT_SDC PNR_DIR
 
+# Content stamps
+# A rule names $(call content,FILES) instead of the sources, so that a stage
+# runs again when a source's content changes, not its date. A new checkout
+# then keeps a build folder's results.
+CONTENT_DIR = build/content
+content = $(patsubst %,$(CONTENT_DIR)/%.sha256,$(1))
+
+$(CONTENT_DIR)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Slow-corner Liberty of the platform
@@ -63,7 +77,7 @@ include flow/views.mk
 .PHONY: synth synth-checks vt-share
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) design.json
+$(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) design.json)
 	$(run_synth)
 
 synth-checks: $(SYNTH_NETLIST)
@@ -93,7 +107,7 @@ equiv-synth: EQUIV_NETLIST = $(SYNTH_NETLIST)
 equiv-synth: $(EQUIV_DIR)/ref/ref.v $(SYNTH_NETLIST)
 	$(run_equiv)
 
-$(EQUIV_DIR)/ref/ref.v: $(RTL_FILES) design.json
+$(EQUIV_DIR)/ref/ref.v: $(call content,$(RTL_FILES) design.json)
 	$(run_equiv_reference)
 
 $(EQUIV_DIR)/placed.v: $(EQUIV_DEF)

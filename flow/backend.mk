@@ -13,7 +13,7 @@ BACKEND_COMMON = flow/common.tcl flow/settings.tcl scripts/clock_check.tcl $(FUN
 # One stage and the summary lines of its log. A failed stage loses its
 # database, so that make runs it again.
 define backend_stage
-$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: flow/$(2) $(PNR_DIR)/$(3).odb $(BACKEND_COMMON)
+$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: $(call content,flow/$(2) $(BACKEND_COMMON)) $(PNR_DIR)/$(3).odb
 	$(PNR) -no_init -exit flow/$(2) > $(PNR_DIR)/$(1).log 2>&1 || \
 		{ tail -n 30 $(PNR_DIR)/$(1).log; rm -f $(PNR_DIR)/$(1).odb; exit 1; }
 	@grep -h "^clock check\|^$(1)[ :]" $(PNR_DIR)/$(1).log
@@ -29,19 +29,19 @@ $(eval $(call backend_stage,7_final,7_final.tcl,6_fill))
 $(PNR_DIR)/7_final.v $(PNR_DIR)/7_final.spef: $(PNR_DIR)/7_final.odb
 	@test -f $@
 
-$(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_final.def flow/gds.py
+$(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_final.def $(call content,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ > $(PNR_DIR)/7_final.gds.log 2>&1 || \
 		{ tail -n 20 $(PNR_DIR)/7_final.gds.log; rm -f $@; exit 1; }
 	@grep "^gds:" $(PNR_DIR)/7_final.gds.log
 
 # Vt recovery ECO on the closed database, and its GDS
 $(PNR_DIR)/$(ECO_STAGE).odb $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).v $(PNR_DIR)/$(ECO_STAGE).spef &: \
-		flow/8_eco.tcl $(PNR_DIR)/$(FINAL_STAGE).odb $(PNR_DIR)/$(FINAL_STAGE).spef $(BACKEND_COMMON)
+		$(call content,flow/8_eco.tcl $(BACKEND_COMMON)) $(PNR_DIR)/$(FINAL_STAGE).odb $(PNR_DIR)/$(FINAL_STAGE).spef
 	ECO_START=$(FINAL_STAGE) $(PNR) -no_init -exit flow/8_eco.tcl > $(PNR_DIR)/$(ECO_STAGE).log 2>&1 || \
 		{ tail -n 30 $(PNR_DIR)/$(ECO_STAGE).log; rm -f $(PNR_DIR)/$(ECO_STAGE).odb; exit 1; }
 	@grep -h "^clock check\|^$(ECO_STAGE)[ _:]" $(PNR_DIR)/$(ECO_STAGE).log
 
-$(PNR_DIR)/$(ECO_STAGE).gds: $(PNR_DIR)/$(ECO_STAGE).def flow/gds.py
+$(PNR_DIR)/$(ECO_STAGE).gds: $(PNR_DIR)/$(ECO_STAGE).def $(call content,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ > $(PNR_DIR)/$(ECO_STAGE).gds.log 2>&1 || \
 		{ tail -n 20 $(PNR_DIR)/$(ECO_STAGE).gds.log; rm -f $@; exit 1; }
 	@grep "^gds:" $(PNR_DIR)/$(ECO_STAGE).gds.log

@@ -16,7 +16,7 @@ PNR_SCRIPTS = flow/common.tcl flow/settings.tcl
 # the viewer can read where it cannot read the database. A failed stage
 # loses its database, so that make runs it again.
 define pnr_stage
-$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: flow/$(2) $(3) $(PNR_SCRIPTS)
+$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: $(call content,flow/$(2) $(PNR_SCRIPTS)) $(3)
 	@mkdir -p $(PNR_DIR)
 	$(PNR) -no_init -exit flow/$(2) > $(PNR_DIR)/$(1).log 2>&1 || \
 		{ tail -n 30 $(PNR_DIR)/$(1).log; rm -f $(PNR_DIR)/$(1).odb; exit 1; }
@@ -31,7 +31,7 @@ $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: flow/$(2) $(3) $(PNR_SCRIPTS)
 	@echo "$(1): picture $(PNR_DIR)/$(1).png"
 endef
 
-$(eval $(call pnr_stage,2_floorplan,2_floorplan.tcl,$(SYNTH_NETLIST) $(FUNC_SDC)))
+$(eval $(call pnr_stage,2_floorplan,2_floorplan.tcl,$(SYNTH_NETLIST) $(call content,$(FUNC_SDC))))
 $(eval $(call pnr_stage,3_pdn,3_pdn.tcl,$(PNR_DIR)/2_floorplan.odb))
 $(eval $(call pnr_stage,3_scan,3_scan_swap.tcl,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call pnr_stage,4_gpl,4_global_place.tcl,$(PNR_DIR)/3_scan.odb))

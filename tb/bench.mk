@@ -26,7 +26,7 @@ bench-files:
 		missing = [f for f in json.load(open("design.json"))["files"] if f not in listed]; \
 		print("tb/tru_tb.f lacks " + " ".join(missing)) if missing else None; sys.exit(1 if missing else 0)'
 
-$(BENCH_BIN): tb/tru_tb.f $(BENCH_SOURCES) | bench-files
+$(BENCH_BIN): $(call content,tb/tru_tb.f $(BENCH_SOURCES)) | bench-files
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -j 4 --top-module tru_tb -Mdir $(BENCH_DIR)/obj -f tb/tru_tb.f \
 		-o Vtru_tb > $(BENCH_DIR)/build.log 2>&1 || { grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; exit 1; }

@@ -2,7 +2,6 @@
 
 OWN_DIR = build/own
 FINAL_NETLIST = $(PNR_DIR)/$(OWN_STAGE).v
-SCAN_CHAIN_LIST = $(PNR_DIR)/scan_chains.txt
 NETLIST_CELL_SOURCES = tests/scan/cell_library.py $(wildcard tests/scan/cells/*.v)
 MACRO_MODELS = tb/models/fakeram7_64x21.v tb/models/fakeram7_128x64.v
 LOOP_LATENCY_MAX = 110
@@ -10,34 +9,52 @@ LOOP_LATENCY_MAX = 110
 .PHONY: scan-shift scan-shift-fails loop-latency-rtl loop-latency-netlist loop-latency-fails vt-share-final
 
 # Scan shift
+# The chains come from the scan view: the delivered one for the views'
+# stage (make scan-view), else one that the same generator writes from the
+# stage's layout into $(OWN_DIR).
 SCAN_DIR = $(OWN_DIR)/$(OWN_STAGE)/scan
-SCAN_SOURCES = scripts/scan_shift.py tests/scan/scan_shift_tb.sv tests/scan/scan_vectors.py $(NETLIST_CELL_SOURCES)
+SCAN_STAGE_VIEW_DIR = $(OWN_DIR)/$(OWN_STAGE)/scan_view
+SCAN_VIEW_DIR = $(if $(filter $(VIEWS_STAGE),$(OWN_STAGE)),$(VIEWS_DIR),$(SCAN_STAGE_VIEW_DIR))
+SCAN_VIEW = $(SCAN_VIEW_DIR)/tru.scandef
+SCAN_TABLE = $(SCAN_VIEW_DIR)/tru_scan_chains.tsv
+SCAN_SOURCES = scripts/scan_shift.py tests/scan/scan_shift_tb.sv tests/scan/scan_vectors.py tests/scan/scan_view.py \
+	$(NETLIST_CELL_SOURCES)
 
-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SOURCES)
-	@$(PYTHON_EXE) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_LIST) --models $(MACRO_MODELS) \
-		--work $(SCAN_DIR)
+$(SCAN_STAGE_VIEW_DIR)/tru.scandef $(SCAN_STAGE_VIEW_DIR)/tru_scan_chains.tsv &: $(abspath $(PNR_DIR))/$(OWN_STAGE).def \
+		flow/views_scan.tcl flow/views_common.tcl flow/common.tcl flow/settings.tcl
+	@$(call scan_view_run,$<,$(SCAN_STAGE_VIEW_DIR),$(SCAN_STAGE_VIEW_DIR)/scan_view.log)
 
-# Each faulty copy (kind:chain:flop) must fail on the chain that was changed.
-# A drop changes only the chain list, so it reuses the testbench of scan-shift.
-SCAN_MUTANTS = cut:1:700 swap:0:400 invert:1:900 drop:0:10
+scan-shift: scan-view $(FINAL_NETLIST) $(SCAN_SOURCES)
+	@$(PYTHON_EXE) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --scandef $(SCAN_VIEW) --table $(SCAN_TABLE) \
+		--models $(MACRO_MODELS) --work $(SCAN_DIR)
 
-scan-shift-fails: $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SOURCES) tests/scan/mutate.py
+# Each faulty copy (kind:chain:flop) must fail on the chain that was
+# changed. The flush must catch the netlist copies and the drop. A reorder
+# keeps length and polarity, which no flush can see, so the check of the
+# view against the netlist must catch it. The SCANDEF copies reuse the
+# testbench of scan-shift.
+SCAN_MUTANTS = cut:1:700 swap:0:400 invert:1:900 drop:0:10 reorder:2:600
+
+scan-shift-fails: scan-view $(FINAL_NETLIST) $(SCAN_SOURCES) tests/scan/mutate.py
 	@status=0; \
 	for mutant in $(SCAN_MUTANTS); do \
 		IFS=: read kind chain flop <<< "$$mutant"; \
 		dir=$(SCAN_DIR)/mutant_$$kind; \
-		if [ $$kind = drop ]; then \
-			out=$$dir/scan_chains.txt; args="--netlist $(FINAL_NETLIST) --chains $$out"; \
+		message="FAIL, [0-9]* of [0-9]* bits wrong"; \
+		if [ $$kind = drop ] || [ $$kind = reorder ]; then \
+			out=$$dir/tru.scandef; args="--netlist $(FINAL_NETLIST) --scandef $$out"; \
 			if [ -x $(SCAN_DIR)/obj/Vscan_shift_tb ]; then args="$$args --binary $(SCAN_DIR)/obj/Vscan_shift_tb"; fi; \
+			if [ $$kind = reorder ]; then message="FAIL, the netlist feeds"; fi; \
 		else \
-			out=$$dir/tru.v; args="--netlist $$out --chains $(SCAN_CHAIN_LIST)"; \
+			out=$$dir/tru.v; args="--netlist $$out --scandef $(SCAN_VIEW)"; \
 		fi; \
-		$(PYTHON_EXE) tests/scan/mutate.py $$kind --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+		$(PYTHON_EXE) tests/scan/mutate.py $$kind --netlist $(FINAL_NETLIST) --view $(SCAN_VIEW) \
 			--chain $$chain --position $$flop --out $$out || { status=1; continue; }; \
-		$(PYTHON_EXE) scripts/scan_shift.py $$args --work $$dir > $$dir/driver.log 2>&1; \
+		$(PYTHON_EXE) scripts/scan_shift.py $$args --table $(SCAN_TABLE) --models $(MACRO_MODELS) --work $$dir \
+			> $$dir/driver.log 2>&1; \
 		result=$$?; \
 		grep "^scan shift: chain $$chain " $$dir/driver.log || tail -n 5 $$dir/driver.log; \
-		if [ $$result -ne 0 ] && grep -q "^scan shift: chain $$chain FAIL" $$dir/driver.log; then \
+		if [ $$result -ne 0 ] && grep -q "^scan shift: chain $$chain $$message" $$dir/driver.log; then \
 			echo "scan shift fails on the $$kind copy, as it must"; \
 		else \
 			echo "scan shift did not fail on the $$kind copy"; status=1; \

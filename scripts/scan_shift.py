@@ -3,12 +3,15 @@
 
 import argparse
 import pathlib
+import re
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCAN = ROOT / "tests" / "scan"
 CHAINS = 8
+FINDING = re.compile(r"^scan vectors: (?:chain (\d+) )?FAIL, (.*)$")
+PASSED = re.compile(r"^scan shift: chain (\d+) pass,")
 
 
 def run(command, log):
@@ -23,11 +26,12 @@ def tail(log, lines=15):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/pnr/7_final.v")
-    parser.add_argument("--chains", default="build/pnr/scan_chains.txt")
+    parser.add_argument("--scandef", default="build/own/7_final/scan_view/tru.scandef")
+    parser.add_argument("--table", default="build/own/7_final/scan_view/tru_scan_chains.tsv")
     parser.add_argument("--work", default="build/own/scan")
     parser.add_argument("--models", nargs="+",
                         default=["tb/models/fakeram7_64x21.v", "tb/models/fakeram7_128x64.v"])
-    parser.add_argument("--binary", help="a testbench built before, for another chain list")
+    parser.add_argument("--binary", help="a testbench built before, for another view of the same netlist")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -38,7 +42,7 @@ def main():
     vectors = work / "vectors.hex"
     binary = ROOT / args.binary if args.binary else work / "obj" / "Vscan_shift_tb"
 
-    for path in [args.netlist, args.chains] + args.models:
+    for path in [args.netlist, args.scandef, args.table] + args.models:
         if not (ROOT / path).is_file():
             print(f"scan shift: FAIL, {path} is missing")
             return 1
@@ -48,10 +52,19 @@ def main():
         print("scan shift: FAIL, no cell library", *tail(work / "cells.log"), sep="\n")
         return 1
 
-    if run([sys.executable, SCAN / "scan_vectors.py", "--chains", args.chains, "--netlist", args.netlist,
-            "--cells", cells, "--out", vectors, "--seed", str(args.seed)], work / "vectors.log"):
+    # Status 2: vectors written, but the table, the SCANDEF and the netlist
+    # disagree on some chains, which then fail whatever the flush shows
+    status = run([sys.executable, SCAN / "scan_vectors.py", "--scandef", args.scandef, "--table", args.table,
+                  "--netlist", args.netlist, "--cells", cells, "--out", vectors, "--seed", str(args.seed)],
+                 work / "vectors.log")
+    findings = [FINDING.match(line) for line in pathlib.Path(work / "vectors.log").read_text().splitlines()]
+    findings = [(match.group(1), match.group(2)) for match in findings if match]
+    if status not in (0, 2) or (status == 2) != bool(findings):
         print("scan shift: FAIL, no vectors", *tail(work / "vectors.log"), sep="\n")
         return 1
+    for chain, message in findings:
+        print(f"scan shift: chain {chain} FAIL, {message}" if chain else f"scan shift: FAIL, {message}")
+    view_failed = {int(chain) for chain, _ in findings if chain}
 
     # Zero-delay gates and flops, with every register starting at a random value
     if not args.binary:
@@ -69,11 +82,13 @@ def main():
     for line in lines:
         if line.startswith("scan shift:"):
             print(line)
-    passes = sum(1 for line in lines if line.startswith("scan shift: chain") and " pass," in line)
-    if status != 0 or not lines or lines[-1] != "SCAN PASS" or passes != CHAINS:
-        print(f"scan shift: FAIL, {passes} of {CHAINS} chains pass ({args.netlist}, log {args.work}/scan_shift.log)")
+    passed = {int(match.group(1)) for match in map(PASSED.match, lines) if match}
+    passes = len(passed - view_failed)
+    if status != 0 or not lines or lines[-1] != "SCAN PASS" or passes != CHAINS or findings:
+        print(f"scan shift: FAIL, {passes} of {CHAINS} chains pass ({args.netlist}, view {args.scandef}, "
+              f"log {args.work}/scan_shift.log)")
         return 1
-    print(f"scan shift: pass, {CHAINS} chains of {args.netlist}")
+    print(f"scan shift: pass, {CHAINS} chains of {args.netlist} as {args.scandef} gives them")
     return 0
 
 

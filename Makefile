@@ -72,6 +72,7 @@ include tb/bench.mk
 include scripts/signoff.mk
 include tools/sim.mk
 include flow/views.mk
+include scripts/pair.mk
 
 # Synthesis
 .PHONY: synth synth-checks vt-share

@@ -42,30 +42,31 @@ $(VIEWS_DIR)/tru.v: $(VIEWS_SOURCE).v $(VIEWS_STAMP)
 	cp $< $@
 
 # Abstract and parasitics
-$(VIEWS_DIR)/tru.lef: $(VIEWS_SOURCE).def $(VIEWS_STAMP) flow/views_lef.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/tru.lef: $(VIEWS_SOURCE).def $(VIEWS_STAMP) $(call content,flow/views_lef.tcl $(VIEWS_SCRIPTS))
 	$(call views_run,flow/views_lef.tcl,,lef)
 
-$(VIEWS_DIR)/tru_ss.spef $(VIEWS_DIR)/tru_ff.spef &: $(VIEWS_SOURCE).def $(VIEWS_STAMP) flow/views_spef.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/tru_ss.spef $(VIEWS_DIR)/tru_ff.spef &: $(VIEWS_SOURCE).def $(VIEWS_STAMP) \
+		$(call content,flow/views_spef.tcl $(VIEWS_SCRIPTS))
 	$(call views_run,flow/views_spef.tcl,,spef)
 
 # Flat SDC of each mode at each corner. The func session also writes the
 # timing models' SDC (flow/views_sdc.tcl says how it differs).
-$(VIEWS_DIR)/tru_func_%.sdc $(VIEWS_DIR)/tru_model_%.sdc: $(VIEWS_DIR)/tru_%.spef $(FUNC_SDC) $(COMMON_SDC) \
-		$(VIEWS_SOURCE).def flow/views_sdc.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/tru_func_%.sdc $(VIEWS_DIR)/tru_model_%.sdc: $(VIEWS_DIR)/tru_%.spef $(VIEWS_SOURCE).def \
+		$(call content,$(FUNC_SDC) $(COMMON_SDC) flow/views_sdc.tcl $(VIEWS_SCRIPTS))
 	$(call views_run,flow/views_sdc.tcl,VIEWS_CORNER=$* VIEWS_MODE=func,sdc_func_$*)
 
-$(VIEWS_DIR)/tru_shift_%.sdc: $(VIEWS_DIR)/tru_%.spef $(SHIFT_SDC) $(COMMON_SDC) $(VIEWS_SOURCE).def flow/views_sdc.tcl \
-		$(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/tru_shift_%.sdc: $(VIEWS_DIR)/tru_%.spef $(VIEWS_SOURCE).def \
+		$(call content,$(SHIFT_SDC) $(COMMON_SDC) flow/views_sdc.tcl $(VIEWS_SCRIPTS))
 	$(call views_run,flow/views_sdc.tcl,VIEWS_CORNER=$* VIEWS_MODE=shift,sdc_shift_$*)
 
 # Timing models, one session a corner with that corner's libraries only
-$(VIEWS_DIR)/tru_%.lib: $(VIEWS_DIR)/tru_%.spef $(VIEWS_DIR)/tru_model_%.sdc $(VIEWS_SOURCE).def flow/views_liberty.tcl \
-		$(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/tru_%.lib: $(VIEWS_DIR)/tru_%.spef $(VIEWS_DIR)/tru_model_%.sdc $(VIEWS_SOURCE).def \
+		$(call content,flow/views_liberty.tcl $(VIEWS_SCRIPTS))
 	$(call views_run,flow/views_liberty.tcl,VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_DIR)/tru_model_$*.sdc,liberty_$*)
 
 # Scan chains traced in the layout, as SCANDEF and as a table
-$(VIEWS_DIR)/tru.scandef $(VIEWS_DIR)/tru_scan_chains.tsv &: $(VIEWS_SOURCE).def $(VIEWS_STAMP) flow/views_scan.tcl \
-		$(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/tru.scandef $(VIEWS_DIR)/tru_scan_chains.tsv &: $(VIEWS_SOURCE).def $(VIEWS_STAMP) \
+		$(call content,flow/views_scan.tcl $(VIEWS_SCRIPTS))
 	$(call views_run,flow/views_scan.tcl,,scan)
 
 # The same generator on layout $(1) into folder $(2), logged to $(3), for
@@ -126,7 +127,8 @@ VIEWS_TOLERANCE = 5
 VIEWS_TOP = tests/views/modem_top.v
 VIEWS_CHECK_SOURCES = scripts/check_views.tcl $(VIEWS_SCRIPTS)
 
-$(VIEWS_CHECK_DIR)/block_%.tsv: $(VIEWS_DIR)/tru.v $(VIEWS_DIR)/tru_%.spef $(FUNC_SDC) $(COMMON_SDC) $(VIEWS_CHECK_SOURCES)
+$(VIEWS_CHECK_DIR)/block_%.tsv: $(VIEWS_DIR)/tru.v $(VIEWS_DIR)/tru_%.spef \
+		$(call content,$(FUNC_SDC) $(COMMON_SDC) $(VIEWS_CHECK_SOURCES))
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@start=$$(date +%s); \
 	VIEWS_CHECK_PART=block VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_BLOCK_TIMING=$@ \

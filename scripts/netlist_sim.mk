@@ -21,7 +21,7 @@ SCAN_SOURCES = scripts/scan_shift.py tests/scan/scan_shift_tb.sv tests/scan/scan
 	$(NETLIST_CELL_SOURCES)
 
 $(SCAN_STAGE_VIEW_DIR)/tru.scandef $(SCAN_STAGE_VIEW_DIR)/tru_scan_chains.tsv &: $(abspath $(PNR_DIR))/$(OWN_STAGE).def \
-		flow/views_scan.tcl flow/views_common.tcl flow/common.tcl flow/settings.tcl
+		$(call content,flow/views_scan.tcl flow/views_common.tcl flow/common.tcl flow/settings.tcl)
 	@$(call scan_view_run,$<,$(SCAN_STAGE_VIEW_DIR),$(SCAN_STAGE_VIEW_DIR)/scan_view.log)
 
 scan-shift: scan-view $(FINAL_NETLIST) $(SCAN_SOURCES)
@@ -67,13 +67,13 @@ LATENCY_DIR = $(OWN_DIR)/$(OWN_STAGE)/latency
 LATENCY_BENCH = $(LATENCY_DIR)/obj/Vtru_tb
 LATENCY_SOURCES = $(filter tb/%,$(BENCH_SOURCES))
 
-$(LATENCY_DIR)/cells.v: $(FINAL_NETLIST) $(NETLIST_CELL_SOURCES)
+$(LATENCY_DIR)/cells.v: $(FINAL_NETLIST) $(call content,$(NETLIST_CELL_SOURCES))
 	@mkdir -p $(LATENCY_DIR)
 	@$(PYTHON_EXE) tests/scan/cell_library.py --netlist $< --out $@ > $(LATENCY_DIR)/cells.log 2>&1 || \
 		{ cat $(LATENCY_DIR)/cells.log; exit 1; }
 
 # Registers start at random values, so the netlist's reset is exercised too
-$(LATENCY_BENCH): $(FINAL_NETLIST) $(LATENCY_DIR)/cells.v $(LATENCY_SOURCES) tb/tru_tb.f
+$(LATENCY_BENCH): $(FINAL_NETLIST) $(LATENCY_DIR)/cells.v $(call content,$(LATENCY_SOURCES) tb/tru_tb.f)
 	@echo "loop latency: building the netlist bench, log in $(LATENCY_DIR)/build.log"
 	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 		--timescale 1ns/1ps --top-module tru_tb -Mdir $(LATENCY_DIR)/obj -o Vtru_tb \

@@ -9,7 +9,7 @@ PAIR_RESULTS = ^pair check: ([A-Za-z ]+: (pass|FAIL)|verdict)
 
 .PHONY: check-pair check-pair-fails
 
-$(PAIR_NETLIST): tests/pair/pair_top.py $(VIEWS_TOP)
+$(PAIR_NETLIST): $(call content,tests/pair/pair_top.py $(VIEWS_TOP))
 	@mkdir -p $(PAIR_DIR)
 	python3 tests/pair/pair_top.py --ports $(VIEWS_TOP) --output $@
 

@@ -14,14 +14,15 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS = $(OWN_DIR)/signoff
 
 # Own checks, each on the closed layout and on the ECO's (CHECK@STAGE), then
-# those that read no layout, the hand-off views of the ECO'd layout and
-# their check, and the planted faults that each check must catch
+# those that read no layout, the hand-off views of the ECO'd layout, their
+# check and the two-instance top built from them, and the planted faults
+# that each check must catch
 LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
 SIGNOFF_CHECKS = signoff-command signoff-eco \
 	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
-	bench4 loop-latency-rtl views check-views own-check-faults
-OWN_CHECK_FAULTS = scan-shift-fails check-clocks-fails loop-latency-fails vt-share-fails check-floorplan-fails \
-	bench4-fails check-views-fails
+	bench4 loop-latency-rtl views check-views check-pair own-check-faults
+OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
+	check-floorplan-fails bench4-fails check-views-fails check-pair-fails
 
 .PHONY: signoff signoff-command signoff-eco own-check-faults
 signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
@@ -67,6 +68,7 @@ signoff: gds eco-gds
 			check-floorplan) pattern='^check floorplan: [0-9]+ passed' ;; \
 			own-check-faults) pattern='^=== ' ;; \
 			timing-paths) pattern='scan_en (setup|hold|latest)' ;; \
+			check-pair) pattern='^pair check: (signal connectivity|router violations|routing|verdict)' ;; \
 			*) pattern='[^[:space:]]' ;; \
 		esac; \
 		if [ $$status -eq 0 ]; then \

@@ -5,14 +5,14 @@ tru,cell_area_um2,9117.19
 tru,core_area_um2,16312.1
 tru,die_area_um2,17449.8
 tru,excepted_endpoints,4
-tru,exceptions,5
+tru,exceptions,4
 tru,hold_slack_ns,0.007433
 tru,max_delays_ns,0.941
 tru,period_ns,0.941
 tru,power_mw,40.2199
 tru,setup_slack_ns,0.048197
 tru,synth_cells,51750
-tru,timed_endpoints,50744
+tru,timed_endpoints,63286
 tru,wire_length_um,210255
 tru_eco,bench_loop_latency_cycles,101
 tru_eco,bench_pairs_per_kcycle,500
@@ -20,12 +20,12 @@ tru_eco,cell_area_um2,9117.19
 tru_eco,core_area_um2,16312.1
 tru_eco,die_area_um2,17449.8
 tru_eco,excepted_endpoints,4
-tru_eco,exceptions,5
+tru_eco,exceptions,4
 tru_eco,hold_slack_ns,0.0075
 tru_eco,max_delays_ns,0.941
 tru_eco,period_ns,0.941
 tru_eco,power_mw,40.1081
 tru_eco,setup_slack_ns,0.028272
 tru_eco,synth_cells,51750
-tru_eco,timed_endpoints,50744
+tru_eco,timed_endpoints,63286
 tru_eco,wire_length_um,210255

@@ -18,6 +18,8 @@ Item             Value
 Die              155.358 x 112.320 um, fixed at RTL freeze
 Core             151.038 x 108.000 um, 2.160 um in from each die edge
 Signal layers    M1 to M7, and nothing of the block's signals above M7
+Blockages        M1 to M8 over the whole outline in the LEF. M9 holds
+                 only the supply pins and is not blocked.
 Signal pins      M4 on the west and east edges, M5 on the north and south
                  edges
 Supply pins      VDD and VSS on M9, 14 straps each, 1.6 um wide over the
@@ -64,6 +66,12 @@ points, the static drop inside the block was 1.28% at the workload's
 power (40.1 mW at TT), so the top level's grid may add 0.7% to stay within
 the 2% budget.
 
+The top level's grid meets the pins on M9 itself, with one strap at least
+1.6 um wide over each of the 28 pin columns, joined by overlap. R0 and MX
+keep the columns where the table above puts them, and MY moves them to
+x = 155.358 um minus the listed position. The section Two instances at
+the top shows such a grid connected to both instances.
+
 Timing at the boundary
 ======================
 
@@ -91,18 +99,61 @@ of hold slack at FF, the tightest hold being the ``cfg_data`` inputs into
 the command register. Clock insertion is 269.5 ps at SS and 162.9 ps at
 FF, with 32.0 and 19.5 ps of skew.
 
-Reset, scan and modes
-=====================
+Reset and scan test
+===================
 
 ``rst_n`` is asynchronous, active low, and must be low for at least four
-clock edges; the block synchronizes its release. In shift mode the top
-level holds ``rst_n`` high, raises ``scan_en`` and runs ``clk`` at up to
-100 MHz. The eight chains hold 1,556 or 1,557 flip-flops each, in the
-order listed in ``build/pnr/scan_chains.txt`` of the build, and six of
-them invert the shifted data, because ASAP7's scan flip-flop has only an
-inverted output. ``make scan-shift`` computes the inversion from the
-netlist. The ECO changed no flip-flop's place or connection, so the chains
-are the same on the closed and the ECO'd layout.
+clock edges; the block synchronizes its release.
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+``make views`` traces them in the layout and writes them as
+``tru.scandef`` (DEF SCANCHAINS syntax, each chain ordered with its
+flip-flops' ``SI`` and ``QN`` pins) and as the table
+``tru_scan_chains.tsv``, which gives each chain's ports, length, polarity
+and flip-flops in shift order. ASAP7's scan flip-flop has only an
+inverted output, so a chain with an odd number of flip-flops inverts the
+shifted data. The ECO changed no flip-flop's place or connection, so the
+chains are the same on the closed and the ECO'd layout.
+
+======== ============= ============
+Chains   Flip-flops    Inverts
+======== ============= ============
+0 to 5   1,557 each    yes
+6, 7     1,556 each    no
+======== ============= ============
+
+A test of the block runs as follows. ``rst_n`` stays high throughout.
+
+============ ========= ============================================================
+Phase        scan_en   clk and data
+============ ========= ============================================================
+Shift        high      at most 100 MHz; ``scan_in`` at most 2 ns after the mean
+                       clock arrival, ``scan_out`` valid 2 ns before the next edge
+Capture      low       one pulse at the shift period
+============ ========= ============================================================
+
+``scan_en`` must reach the port at most 2 ns after the block's mean clock
+arrival, launched on a clock edge by a register of the top level, and no
+earlier than that edge (minimum 0). Every clock gate's test enable is
+tied to ``scan_en``, so every gated clock runs while it is high. The
+capture pulse may be the first clock edge after the edge that launched
+the fall of ``scan_en``, one shift period later, and the first shift pulse
+may likewise follow the edge that launched its rise. Shift mode times
+``scan_en`` at the 10 ns period for both edges. At the func period it is
+not timed, so capture pulses at 941 ps are outside what was signed off.
+
+The tree from ``scan_en`` reaches the SE pins of 12,454 flip-flops and 88
+clock gates through at most 18 buffers and inverters. Slacks are sign-off's
+(release run 10), arrivals those of ``make timing-paths`` on the flow's
+parasitics.
+
+=========== =============== ============= ===========================
+Corner      Setup slack     Hold slack    Latest SE arrival after the
+                                          port
+=========== =============== ============= ===========================
+SS          +6,618 ps       +72.2 ps      1,263 ps
+FF          +7,331 ps       +18.3 ps      588 ps
+=========== =============== ============= ===========================
 
 Loop latency
 ============
@@ -151,8 +202,14 @@ File                     Content and how it is built
                          fillers or taps in the netlist)
 ``tru.lef``              Abstract from the stage's DEF
                          (``write_abstract_lef -bloat_occupied_layers``).
-                         The pins are as placed, and M1 to M9 are blocked
-                         over the whole outline.
+                         The pins are as placed, and M1 to M8 are blocked
+                         over the whole outline. M9 is left unblocked,
+                         since the block's only M9 metal is its supply
+                         pins.
+``tru.scandef``,         The scan chains traced in the stage's layout,
+``tru_scan_chains.tsv``  as SCANDEF and as a table. ``make scan-shift``
+                         reads them and flushes every chain of the
+                         stage's netlist.
 ``tru_ss.spef``,         Extraction of the stage's DEF with the platform's
 ``tru_ff.spef``          rules and via resistances. ASAP7 has one set of
                          rules, so the FF file is a copy of the SS one.
@@ -266,3 +323,72 @@ check-views-fails`` plants two faults in copies of the views and passes
 only if the check fails on each with its own message: the SS model with
 the setup constraints of ``sts_ready`` raised by 30 ps, and the LEF
 without the pin ``dec_valid``.
+
+Two instances at the top
+========================
+
+``make check-pair`` builds a small top level in the router from the views
+alone, the technology and cell LEFs and ``tru.lef``. It holds two
+instances, ``u_pol0`` and ``u_pol1``, stacked north to south at the same x
+in R0 with 2.16 um channels, on a die of 159.678 x 231.120 um. The
+samples enter from the west, the spectra and decisions leave east, and the
+M9 supply pins of both instances form one set of columns. One ``clk``,
+``rst_n`` and ``scan_en`` feed both instances. The chains run from the
+top's ``scan_in`` through ``u_pol0`` and ``u_pol1`` to the top's
+``scan_out``, and every other port has a top pin on the edge that its
+block pin faces, 437 nets and 429 top pins in all. The top's own M9
+straps, one 1.6 um wide over each of the 28 supply columns and as high as
+the die, lie on the instances' supply pins. Global and detailed routing
+use M2 to M7.
+
+The check passes only when the router's DRC report holds no violation,
+when the wiring of each signal net reaches every instance pin and top pin
+(a geometric test of our own on the routed database), when
+``check_power_grid`` passes on VDD and VSS, and when every supply pin of
+both instances lies inside a strap of its net. On the views of ``8_eco``
+it read::
+
+    pair check: router violations: pass, 0 in build/pair/drc.rpt
+    pair check: signal connectivity: pass, 437 nets with 877 pins, 0 open
+    pair check: VDD grid: pass, check_power_grid -net VDD returned 1
+    pair check: VSS grid: pass, check_power_grid -net VSS returned 1
+    pair check: VDD pins under straps: pass, 28 of 28 pins covered (expected 28), 14 top pins
+    pair check: VSS pins under straps: pass, 28 of 28 pins covered (expected 28), 14 top pins
+    pair check: verdict pass
+
+The trial settles the following for the modem's top level.
+
+* Nothing of the top may be routed over the block on M1 to M8. Every net
+  of the trial was routed in the channels, and 2.16 um channels sufficed.
+  At 1.44 um, global routing overflowed where the lower instance's north
+  edge nets turn into the west channel.
+* M9 over the block carries the top's supply straps on the pin columns
+  and nothing else. The abstract does not block M9, so other M9 metal
+  there would be kept off the pins by spacing rules alone. In release
+  1.0 the abstract blocked M9 as well, and every top strap over a pin was
+  a short for the router (56 for 28 straps on two instances).
+* OpenROAD's grid generator joins a strap to other metal only through
+  vias. It removed straps that meet the pins on their own layer as
+  floating, and as a core grid it kept its M9 clear of the pins. The
+  trial therefore draws the straps directly in the database. A grid fed
+  from above M9 was not tried.
+* ``check_power_grid`` counts a strap that only touches a pin's edge as
+  joined, so the coverage of each pin is checked separately.
+
+``make check-pair-fails`` plants four faults and passes only if the check
+fails on each for the planted reason.
+
+========================================== ==========================================================
+Fault                                      Message
+========================================== ==========================================================
+``dec_valid`` moved 20 um into the block   ``router violations: FAIL, 6 in ..., first: Short
+                                           net:pol0_dec_valid inst:u_pol0 ... on Layer M4``
+VDD pins moved 1.6 um off the straps       ``VDD pins under straps: FAIL, 0 of 28 pins covered``
+East VDD column blocked over the block     ``router violations: FAIL, 2 in ..., first: Short net:VDD
+                                           inst:u_pol0 ... on Layer M9``
+``u_pol1`` moved one M4 pitch north after  ``signal connectivity: FAIL, 437 nets with 877 pins, 156
+routing                                    open, first: u_pol1/clk is not reached by net clk``
+========================================== ==========================================================
+
+The trial does not check antennas, timing at the top or the top grid's IR
+drop.

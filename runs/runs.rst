@@ -24,6 +24,8 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
       (trials)
 9     73a42df  sign-off (PASS)  +48.2 /    0         +7.4 /   0        0 / 0   9,117       ``09_release_1_0.rst``
                both, release    +28.3                +7.5
+10    82e198a  sign-off (PASS)  +48.2 /    0         +7.4 /   0        0 / 0   9,117       ``10_release_1_1.rst``
+               both, release    +28.3                +7.5
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -31,7 +33,9 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
 Run 8 was the ECO's development on the closed database of run 7, with
 sign-off's timing, power, frozen and DRC checks. Run 9 is release 1.0: the
 closed database and the ECO'd one, each signed off at the release bars,
-with the figures of the closed database first. The ECO moves no cell, so
+with the figures of the closed database first. Run 10 is release 1.1 on
+the same databases, with the scan enable timed in shift mode, the scan
+view and the two-instance top. The ECO moves no cell, so
 the area is the same. ``07_fixed_outline.rst`` records the outline, the
 own checks' planted faults, the survivors and the margins of the closed
 database.

@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work started,
 by reviewers with no part in it, who worked concrete cases through it and
 kept only faults they could show. A second review of the plan added cases
 S1 to S4, and S5 came from the spectra buffer's unit bench in random legal
-traffic. Each row gives the failing case, its severity, the fix that the
+traffic. The lock-detect change of release 1.2 had one review of its own,
+by a reviewer with no part in it who was given the specification and the
+change, and its faults are L1 to L14. Each row gives the failing case, its severity, the fix that the
 plan now carries and the test or run that covers it. Bench runs are named
 as in ``tb/README.rst``.
 
@@ -114,6 +116,77 @@ as in ``tb/README.rst``.
      - serious
      - The spectra buffer compares reads with reuse writes word by word and spoils such a window: its error is dropped and counted in ``WIN_SPOIL``.
      - unit bench of the spectra buffer (forced spoils); loop unit bench (a spoiled error changes nothing)
+
+   * - L1
+     - LOCK set, then COUNT written to 0 and back to 8 with no window between: the change did not say whether LOCK was cleared or only hidden, so a verifier could not tell whether LOCK returns at once or a later window above THRESH counts a loss.
+     - serious
+     - A write of COUNT 0 clears LOCK without a loss. LOCK stays 0 and rises again only with a later window after which the run count is at least COUNT.
+     - bench ``cfg_sts`` (COUNT 0 and back); unit bench ``tru_lock``
+   * - L2
+     - EN written 0 and then 1 on consecutive cycles while a window of an earlier pair is in flight: one sentence evaluated it, another ignored it.
+     - serious
+     - A window is ignored only if its evaluation edge comes while EN is 0, whatever pair it belongs to.
+     - bench ``restart`` (disable and restart one edge before, at and after an evaluation)
+   * - L3
+     - The ECO joined new clock pins to the nearest leaf, which next to the loop filter can be a gated leaf of the vectoring stage, so the detector would miss clears and evaluations while the lane is idle.
+     - serious
+     - Only leaves of the ungated tree that clock registers alone are candidates, with at most four new pins each.
+     - run 11 (clock check: insertion and skew as before the ECO)
+   * - L4
+     - The ECO had no timing step. New loads on start nets and leaves move existing paths, and hold on new scan links was not checked.
+     - serious
+     - Timing at SS and FF after placement and after routing, with repair on new cells only. Register inputs are tapped through one buffer each, at a repeater's output where there is one, and scan links farther than 10 um get a buffer at each end.
+     - run 11; sign-off of ``9_lock``
+   * - L5
+     - 60 new flip-flops over eight chains: 'the chains next to them' did not keep the chains within one flip-flop, and odd shares flip a chain's polarity.
+     - minor
+     - Shares of 8, 8, 7, 7, 7, 7, 8 and 8, so chains 0 and 1 have 1,565 flip-flops and invert and chains 2 to 7 have 1,564 and do not. The chain view is written again from the layout.
+     - ``make scan-shift`` on ``9_lock`` from its own view
+   * - L6
+     - The load edge of the 20 answer registers was not stated, and a write to a new address could have returned 0 through the old read-back path.
+     - minor
+     - They load at the end of the decode cycle as before. ``answer_write`` stays 0 for the new addresses, so the answer comes from ``answer_read``.
+     - bench ``cfg_sts`` (writes to LOCKCFG and LOSS return their values)
+   * - L7
+     - The THRESH and COUNT argument put LOCK both before and after the settling figure for the same step.
+     - minor
+     - Per-step windows of the last error above THRESH and of LOCK, and LOCK stated as 8 windows within 1/16 sample.
+     - ``python3 loop_gains.py lock`` in the patched model
+   * - L8
+     - GAIN writes in every cycle also hold off a window's update, and a single GAIN write one edge early moves the evaluation edge.
+     - minor
+     - The interface says so, and that GAIN writes leave the detector as it is.
+     - not tested, because the bench writes no register in every cycle
+   * - L9
+     - A SLOPE write clears the detector, but up to four windows in flight were measured with the old slope, so a COUNT below 5 can give a false LOCK and then a loss.
+     - minor
+     - Stated, with COUNT 5 or more for LOCK to describe the written slope.
+     - bench ``cfg_sts`` (SLOPE writes around an evaluation); a false LOCK at COUNT 3 is not tested
+   * - L10
+     - LOCK holds while every window is refused or spoiled, and it can rise while the stream is frozen.
+     - minor
+     - Stated in the interface, and the integration notes tell the top to qualify LOCK with ``WIN_OK`` and FREEZE.
+     - bench ``windows`` (refused), ``pause`` (spoiled), ``cfg_sts`` (FREEZE)
+   * - L11
+     - The plan tied the evaluation to the loop update landing, which a frozen stream never does.
+     - minor
+     - The evaluation is the load of ``ERROR``, frozen or not.
+     - bench ``cfg_sts`` (FREEZE)
+   * - L12
+     - The step sizes of the 24 model runs were not listed.
+     - editorial
+     - Listed.
+     - -
+   * - L13
+     - The plan's Reset section and its statement that the model follows the page were not updated.
+     - editorial
+     - Reset section updated. The frozen model has no detector, and the patched copy has it.
+     - -
+   * - L14
+     - 'RVT, ASAP7's highest threshold' overlooks the kit's SRAM flavour.
+     - editorial
+     - RVT, the highest of the three flavours that the flow uses.
+     - -
 
 R1 has an alternative that was not taken: a 64-entry queue ahead of the
 decision FFT accepts any arrival pattern, at about 2,500 cells. The

@@ -132,6 +132,8 @@ Address   Name         Acc  Reset    Contents
 0x07      INTEG1       R    0x0000   integrator of stream 1, bits 23:8
 0x08      ERROR0       R    0x0000   last error e of stream 0
 0x09      ERROR1       R    0x0000   last error e of stream 1
+0x0A      LOCKCFG      RW   0x8040   bits 11:0 THRESH, bits 15:12 COUNT (lock detection)
+0x0B      LOCK         R    0x0000   bit 0 LOCK0, bit 1 LOCK1
 0x10      MISS0        C    0x0000   pairs sent with stream 0 enabled and its block missing
 0x11      MISS1        C    0x0000   the same for stream 1
 0x12      OVERRUN0     C    0x0000   stream 0 blocks dropped because their slot was held
@@ -145,11 +147,77 @@ Address   Name         Acc  Reset    Contents
 0x1A      PAIRS        C    0x0000   pairs sent
 0x1B      WIN_SPOIL0   C    0x0000   windows of lane 0 dropped because their slot was reused first
 0x1C      WIN_SPOIL1   C    0x0000   the same for lane 1
+0x1D      LOSS0        C    0x0000   times LOCK0 fell because a window's error was above THRESH
+0x1E      LOSS1        C    0x0000   the same for stream 1
 ========= ============ ==== ======== ==================================================
 
 R is read-only, RW read and write, and C a counter. Unused bits read as 0
 and are ignored by a write. Counters are 16 bits
 and stop at 0xFFFF. A write of any value clears a counter.
+
+LOCKCFG, LOCK, LOSS0 and LOSS1 are the lock-detect change of release 1.2
+(database ``9_lock``). Releases 1.0 and 1.1 answer their addresses as
+unknown addresses, with an error.
+
+Lock detection
+--------------
+
+Each stream has a lock detector, so that the modem's top can see when the
+stream's loop has settled without polling ``ERROR``. It looks at every
+window whose error the stream's loop takes, which are the windows that
+``WIN_OK`` counts, at the clock edge at which ``ERROR`` takes that error.
+There it compares ``|e|`` with THRESH, in the units of ``e`` (``|-32768|``
+is 32768), and keeps a run count from 0 to 15:
+
+* ``|e|`` at or below THRESH: the run count goes up by one and stops at 15.
+  If it is then at least COUNT, and COUNT is not 0, LOCK is set.
+* ``|e|`` above THRESH: the run count goes to 0. If LOCK was set, it is
+  cleared and the stream's LOSS counter counts.
+
+For example, with the reset values (THRESH 64, COUNT 8) LOCK rises with the
+eighth window in a row whose ``|e|`` is 64 or less, and falls with the
+first window above 64 after that. The evaluation uses THRESH and COUNT as
+they were before the edge. So a COUNT written below the present run count
+takes effect at the next window at or below THRESH, and a COUNT raised
+above the run count while LOCK is set leaves LOCK set. A LOCKCFG write with
+COUNT 0 clears LOCK at the edge at which it takes effect, without counting
+a loss. While COUNT is 0, LOCK stays 0 and the run count goes on, and after
+COUNT is made non-zero again LOCK rises only with the next window at or
+below THRESH after which the run count is at least COUNT.
+
+A spoiled window (counted in ``WIN_SPOIL``) leaves the run count and LOCK
+as they are, and so does a window that a lane refuses. FREEZE does not stop
+the detector. These clear the stream's run count and LOCK without counting
+a loss:
+
+* ``rst``,
+* a write to the stream's SLOPE register,
+* a CTRL write with the stream's EN bit at 0, and a CTRL write that
+  restarts the stream (EN from 0 to 1).
+
+A window whose evaluation edge comes while the stream's EN is 0 (EN as it
+is in the cycle before that edge) is ignored. Which pair the window belongs
+to does not matter, so a window of a pair that left before a disable and
+lands after the stream was enabled again is evaluated. An evaluation
+changes LOCK at the same edge as ``ERROR``, and LOSS counts at the next
+edge, as every counter counts one edge after its event.
+
+The evaluation edge moves with the loop update. A SLOPE or GAIN write one
+edge before it moves the update, and with it the evaluation, one edge later
+(the plan, under Loop filter). A window whose error ``ERROR`` never shows is
+not evaluated either. That happens only when SLOPE or GAIN writes in every
+cycle hold off the window's update until the next window's error has
+arrived. SLOPE writes clear the detector anyway, but GAIN writes do not, so
+the detector then stays as it was.
+
+LOCK describes the windows that were evaluated, and holds its value while
+none is. While every window is refused or spoiled, or while no decisions
+come, LOCK keeps its last value, and it can rise while the stream is
+frozen. A window in flight at a SLOPE write was measured with the old
+slope, and the loop sees its own correction about four windows late (the
+plan, under Loop filter). Up to four windows evaluated after a SLOPE write
+can therefore still carry errors of the old slope, so COUNT must be 5 or
+more for LOCK to describe the written slope.
 
 Where requests meet
 -------------------
@@ -169,6 +237,19 @@ Where requests meet
 * A CTRL write that enables a disabled stream restarts it (the plan, under
   Reset). A write that leaves EN unchanged does not.
 * A GAIN or FREEZE change applies to the next loop update after it.
+* A LOCKCFG write at the edge of a window's evaluation: the evaluation uses
+  THRESH and COUNT from before the write. If the write sets COUNT to 0,
+  LOCK reads 0 from then on, whatever the evaluation did, and a window
+  above the old THRESH with LOCK set still counts its loss.
+* A SLOPE write, or a CTRL write that disables or restarts the stream, at
+  the edge of a window's evaluation: the clear wins. The run count and
+  LOCK are 0 afterwards, and no loss is counted, even where the window's
+  ``|e|`` was above THRESH with LOCK set.
+* A read of LOCK at the edge of a window's evaluation returns LOCK from
+  before the evaluation, as a read of ERROR does.
+* A LOSS clear at the edge at which LOCK falls, or at the next edge (the
+  edge of the count), leaves LOSS at 1. A clear one edge earlier leaves it
+  at 0 and the fall then counts it to 1.
 * A window and the reuse of its slot: when a block of pair j + 4 writes a
   word of slot j before lane s has read it for window j, or already holds
   the slot when the window is accepted, the window is spoiled for lane s.
@@ -184,7 +265,7 @@ Reset                     Clears                                          Minimu
 ========================= =============================================== ==================
 ``rst_n`` low             everything but SRAM contents and pipeline data  4 rising edges
 stream restart (EN 0->1)  that stream's sample counter, ring and idle     one write
-                          timer
+                          timer, and its lock detector (release 1.2)
 ========================= =============================================== ==================
 
 A reset works from any start state of the registers, also from one in

@@ -412,7 +412,8 @@ output are low then.
 
 A stream restart (a configuration write that enables a disabled stream) is
 the second reset. It clears the stream's sample counter, ring state and
-idle timer. It does not touch the other stream, the loop filter or the
+idle timer, and from release 1.2 its lock detector, which is held clear
+while the stream is disabled. It does not touch the other stream, the loop filter or the
 counters.
 
 Clock gating
@@ -689,3 +690,139 @@ Its sign-off configuration (``signoff/tru_eco.toml``) has the same limits,
 holds logic, placement, pins, pin order, outline, clock tree and every
 metal and via layer to the closed database, and has the goal that TT
 leakage does not rise.
+
+Lock detection (release 1.2)
+============================
+
+The modem's top needs to know when each stream's loop has settled, and
+until now it could only poll ``ERROR`` and judge for itself. Release 1.2
+adds a lock detector per stream, with the registers LOCKCFG, LOCK, LOSS0
+and LOSS1. Its behaviour at the registers is specified in the interface
+description, under Lock detection. It comes as a late change on the
+released database, so the frozen RTL, model, testbench and flow stay as
+they are and ``make`` still rebuilds ``7_final`` and ``8_eco``.
+
+Operation
+---------
+
+The detector looks at the error of every window that the loop takes, at
+the edge at which ``ERROR`` takes the window's error, frozen or not. In
+``tru_loop`` this is the load enable of ``ERROR`` (the landing strobe) and
+the held error, which the change brings out as two new outputs. Each stream's ``tru_lock_detect``
+keeps a 4-bit run count and the lock flag, and sends a loss event to the
+counters in ``tru_ctrl``. ``tru_ctrl`` holds LOCKCFG and the two new
+counters, decodes the four addresses and clears a detector on a SLOPE write
+or on a CTRL write with that stream's EN bit at 0. A restart needs no
+clear of its own, because the detector is held clear while EN is 0.
+
+The new registers answer through the read path of the status word, writes
+included. A LOCKCFG write returns the data written, and a LOSS clear
+returns the count that lands at the same edge, so both values are known
+in the decode cycle. The answer registers ``answer_op`` (4 bits) and
+``answer_read`` (16 bits) of ``tru_ctrl`` load at the end of the decode
+cycle, as before, and each of these 20 gets one multiplexer ahead of its
+input that selects the new registers' answer for the four new addresses.
+``answer_write`` stays 0 for them, as the old decode already gives, so the
+path that reads a register back after a write (one cycle later) passes the
+value of ``answer_read`` through unchanged. Nothing behind the answer
+registers changes, so ``sts_ready`` still passes one multiplexer.
+
+The change adds 60 flip-flops: LOCKCFG (16), two run counts and lock flags
+(10), the two loss counters (32) and their event registers (2).
+
+Threshold and count
+-------------------
+
+The reset value of THRESH is 64, which is 1/16 sample of residual delay,
+since ``e`` is about ``-1024 d``. COUNT is 8. Both were chosen from the
+model's step response at the default gains (kp 3, ki 7), in 24 runs of 200
+windows with delay steps of 0.1, 0.2, 0.3, 0.4, 0.5 and 0.8 sample and four
+random symbol sets each (``lock_choice`` in the patched
+``model/loop_gains.py``). The frozen model in ``model/`` has no lock
+detector, and the patched copy follows this section bit for bit.
+
+* In steady state, from window 100 on, the largest ``|e|`` was 32 and the
+  rms at most 11.8. THRESH sits at twice that largest value, so noise
+  alone does not clear LOCK. No run lost lock in steady state.
+* After a step of 0.3 sample or more, the loop rings through zero with
+  about 41% overshoot, and ``|e|`` stays at or below 64 for at most 5
+  windows in a row before the last window above it, which is window 27 to
+  31 at 0.3 sample, 30 to 33 at 0.4, 33 to 34 at 0.5 and 35 to 37 at 0.8.
+  With COUNT 8, LOCK rises once, exactly 8 windows after that last window,
+  so in window 35 to 39 at 0.3 sample and 43 to 45 at 0.8. In other words,
+  LOCK says that the error has stayed within 1/16 sample for 8 windows,
+  and it never rises during the ringing at these steps.
+* COUNT 4 would set LOCK at the first zero crossing, near window 12, and
+  lose it again, in 8 of the 24 runs.
+* Small steps of 0.1 and 0.2 sample overshoot to about THRESH itself. In 2
+  of 8 runs the error then stayed at or below 64 for 9 and 11 windows
+  before the peak, so LOCK rose early (window 15) and was lost once before
+  it rose for good. A COUNT of 12 would avoid that at four windows (512
+  cycles) more lock time on every step. We keep 8 and state in the
+  integration notes that a single loss soon after a small step is normal.
+
+Each window is 128 cycles at the sustained rate, so LOCK rises about
+4,500 to 5,800 cycles after a large delay step.
+
+These figures come from the model's test signal, one period of 64 random
+symbols repeated, so that every block is an exact circular shift and the
+error sees no leakage at the block edges. The testbench's delay-step case
+sends new symbols in every block, and there the settled loop shows
+``|e|`` up to about 120, so with THRESH 64 LOCK did not rise again within
+60 windows of a 0.4-sample step. The reset value stays 0x040 as the change
+defines it, the bench runs that case at THRESH 128, and the integration
+notes tell the top to set THRESH to about twice the settled ``|e|`` of its
+own traffic.
+
+ECO
+---
+
+The change is implemented as a functional ECO on ``8_eco``, in the stage
+``9_lock`` (``flow/9_lock.tcl``). The patched RTL, model and testbench are
+built from ``eco/`` in a copy under ``build/lock``, where the testbench runs
+and synthesis gives the netlist that the ECO is proved against. The stage
+then:
+
+#. Synthesizes the patch logic alone, in RVT, the highest of the three
+   flavours that this flow uses (the kit's SRAM flavour is not in the
+   flow's cell set or its Vt shares), from the same new RTL modules (the two detectors, the LOCKCFG
+   and loss registers and the answer decode) and a small wrapper that
+   takes the landing strobe from the loop's existing registers.
+#. Adds its cells to the database, joins their inputs to the existing
+   nets, and puts one multiplexer ahead of each of the 20 answer registers
+   that change. No start cell is removed.
+#. Makes the new flip-flops scan flip-flops and stitches them into the
+   chains, so that the eight chains stay within one flip-flop of each
+   other. The chains hold 12,454 flip-flops (six of 1,557 and two of
+   1,556), and with 60 more the eight must end at two of 1,565 and six of
+   1,564. Chains 0 and 1 take 8 new flip-flops, chains 2 to 5 take 7 and
+   chains 6 and 7 take 8. Each chain takes its share as one run of new
+   flip-flops, put in at the link of that chain that lies nearest to
+   them. Every ASAP7 scan flip-flop drives the chain from QN, so a chain
+   with an odd number of flip-flops inverts: chains 0 and 1 (1,565) invert
+   and chains 2 to 7 (1,564) do not. The chain view, with lengths, order
+   and inversion, is written again from the new layout, and the scan
+   shift test reads it.
+#. Joins each new clock pin to the nearest leaf net of the ungated tree (a
+   net that no clock gate drives), and each new scan enable pin to the
+   nearest scan enable net.
+#. Places the new cells in free sites near the cells they connect to,
+   taking out the fillers there, moves no start cell, and fills again.
+#. Times the design at SS and FF with the func constraints and the scan
+   enable left free, and repairs hold on the new nets with delay cells in
+   free sites, and setup by sizing new cells. As in the Vt recovery ECO,
+   setup must keep 30 ps and hold 10 ps. New clock pins load existing
+   leaf nets, so the paths of their other sinks are timed again too.
+#. Routes only the changed nets, with the M8 and M9 grid untouched, and
+   times the design once more with the new extraction.
+
+The new flip-flops and their clock pins join the ungated part of the tree,
+as the other registers of ``tru_ctrl`` and ``tru_loop``. Setup and hold at
+both corners, insertion and skew are measured again on the new database,
+as are the loop latency (which
+the change does not touch), the Vt shares, scan and IR drop. Its sign-off
+configuration (``signoff/tru_lock.toml``) has the same limits, the patched
+design and its netlist, holds pins, pin order, outline and placement and
+the M8, M9 and V8 layers to ``8_eco``, and has goals on the cells added,
+removed and moved and the nets rerouted. The estimate behind those goals
+is in the run record of the ECO.

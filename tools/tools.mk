@@ -54,3 +54,18 @@ endef
 CTS_ARGS = -max_skew 50
 PRE_CTS_TCL = tools/pnr_pre_cts.tcl
 PRE_GLOBAL_ROUTE_TCL = tools/pnr_pre_global_route.tcl
+
+# Synthesis of the lock-detect ECO's patch logic alone, RVT only, for a
+# shorter clock than the block's (tools/synth_patch.tcl says why)
+PATCH_SYNTH_SCRIPT = tools/synth_patch.tcl
+PATCH_PERIOD_PS = 500
+PATCH_LIBS = $(call cell_libs,RVT)
+
+define run_synth_patch
+rm -rf $(LOCK_PATCH_DIR)
+mkdir -p $(LOCK_PATCH_DIR)
+@echo "$(SYNTH) $(PATCH_SYNTH_SCRIPT): log in $(LOCK_PATCH_DIR)/synth.log"
+@PATCH_OUT=$(LOCK_PATCH_DIR) PATCH_LIBS="$(PATCH_LIBS)" PATCH_FILES="$(LOCK_PATCH_RTL)" PATCH_PERIOD_PS=$(PATCH_PERIOD_PS) \
+	$(SYNTH) $(PATCH_SYNTH_SCRIPT) > $(LOCK_PATCH_DIR)/synth.log 2>&1 || { tail -20 $(LOCK_PATCH_DIR)/synth.log; exit 1; }
+@grep -h "FLOW-040" $(LOCK_PATCH_DIR)/synth.log || true
+endef

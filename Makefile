@@ -73,6 +73,7 @@ include scripts/signoff.mk
 include tools/sim.mk
 include flow/views.mk
 include scripts/pair.mk
+include flow/lock.mk
 
 # Synthesis
 .PHONY: synth synth-checks vt-share
@@ -129,8 +130,8 @@ signoff-placed: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PLACED_STAGE) --out $(SIGNOFF_RUNS)/placed
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = model-check signoff-design synth synth-checks vt-share place signoff-placed equiv signoff-early \
-	check-floorplan check-floorplan-fails
+CI_STEPS = model-check signoff-design signoff-lock-design synth synth-checks vt-share place signoff-placed equiv \
+	signoff-early check-floorplan check-floorplan-fails
 .PHONY: model-check unit
 # The reference model against floating point and its bounds, and the
 # derived queue depth and loop gains

@@ -1,6 +1,6 @@
 # Hand-off views of tru and their check as the modem top reads them
 
-VIEWS_STAGE ?= 8_eco
+VIEWS_STAGE ?= 9_lock
 VIEWS_DIR = build/views
 VIEWS_CHECK_DIR = build/views_check
 VIEWS_CORNERS = ss ff

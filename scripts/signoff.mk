@@ -13,13 +13,13 @@ SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS = $(OWN_DIR)/signoff
 
-# Own checks, each on the closed layout and on the ECO's (CHECK@STAGE), then
-# those that read no layout, the hand-off views of the ECO'd layout, their
-# check and the two-instance top built from them, and the planted faults
-# that each check must catch
+# Own checks, each on the closed layout, the Vt ECO's and the lock-detect
+# ECO's (CHECK@STAGE), then those that read no layout, the hand-off views of
+# the lock-detect layout, their check and the two-instance top built from
+# them, and the planted faults that each check must catch
 LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
-SIGNOFF_CHECKS = signoff-command signoff-eco \
-	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
+SIGNOFF_CHECKS = signoff-command signoff-eco signoff-lock \
+	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
 	bench4 loop-latency-rtl views check-views check-pair own-check-faults
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
 	check-floorplan-fails bench4-fails check-views-fails check-pair-fails
@@ -34,9 +34,11 @@ signoff-eco: $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).gds $(PNR_DIR)/
 # Figures of both configurations into runs/signoff.csv, in runs of their
 # own, because a release run compares its figures with that record
 .PHONY: signoff-record
-signoff-record: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds $(PNR_DIR)/$(ECO_STAGE).gds
+signoff-record: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds $(PNR_DIR)/$(ECO_STAGE).gds \
+		$(PNR_DIR)/$(LOCK_STAGE).gds $(LOCK_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_eco
+	$(SIGNOFF) run $(LOCK_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_lock
 
 own-check-faults:
 	@failed=0; \
@@ -48,7 +50,7 @@ own-check-faults:
 
 # Every check runs, whatever the one before it gave. The line of a check is
 # its first failure, or else its last result line.
-signoff: gds eco-gds
+signoff: gds eco-gds lock-gds
 	@mkdir -p $(SIGNOFF_LOGS); \
 	passed=0; failed=0; \
 	for entry in $(SIGNOFF_CHECKS); do \
@@ -63,7 +65,8 @@ signoff: gds eco-gds
 		status=$$?; \
 		seconds=$$(( $$(date +%s) - start )); \
 		case $$check in \
-			signoff-command|signoff-eco) pattern='^SIGNOFF ' ;; \
+			signoff-command|signoff-eco|signoff-lock) pattern='^SIGNOFF ' ;; \
+			check-views) pattern='^check views [a-z]+: (pass|FAIL)' ;; \
 			check-clocks) pattern='^clock check .*: (pass|FAIL)' ;; \
 			check-floorplan) pattern='^check floorplan: [0-9]+ passed' ;; \
 			own-check-faults) pattern='^=== ' ;; \

@@ -1,0 +1,113 @@
+include = "signoff/tru.limits.toml"
+design = "build/lock/src/design.json"
+
+# The lock-detect change of release 1.2, a functional ECO on the
+# Vt-recovered database. The design is the patched copy that make builds
+# from eco/, and files.synth its synthesized netlist, against which the
+# final netlist is proved. The power check's workload is the patched bench's.
+[vars]
+layout = "9_lock"
+workload = "test=workload"
+
+[files]
+synth = "build/lock/synth/tru.v"
+def = "build/pnr/$layout.def"
+gds = "build/pnr/$layout.gds"
+
+# New cells go into free sites in place of fillers, and no start cell moves.
+# The change adds logic and rewires 20 answer registers and eight scan
+# links, so the logic, the clock tree's sinks and most layers change, but the
+# outline, the pins and the M8 and M9 grid do not.
+[frozen]
+start = "build/pnr/8_eco.def"
+keep = ["pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8"]
+reason = "a functional ECO in free sites: new cells and rerouted nets on M1 to M7 only, the pins, outline and upper grid as released"
+
+# Own goals of the late change: no start cell moves, and ceilings at twice
+# the estimate of the run record
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[power]
+workload = "$workload"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tru_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in the scan flops after the floorplan and stitches eight chains after global placement, the ECO stitches its new flip-flops into them, and the RTL ties scan_out low"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["smp*"]
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["dec*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["spec*"]
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["cfg*", "sts*"]
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous, and u_reset_sync clears on it and releases rst on clk through two flip-flops"

@@ -702,6 +702,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
 }
 
+# The chains as stitched now, for the floorplan and scan check
+set chain_file [open $pnr_dir/9_lock_scan_chains.txt w]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set links [trace_chain $chain]
+    puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] length [llength $links]"
+    foreach link $links {
+        puts $chain_file [string map {\\ {}} [[lindex $link 0] getName]]
+    }
+}
+close $chain_file
+
 # Timing repair on the new cells only
 # Start cells are dont_touch, so repair sizes and buffers new cells and new
 # or changed nets. The routed database must keep 30 ps of setup and 10 ps of

@@ -47,10 +47,12 @@ scan-stitch: $(PNR_DIR)/4_stitch.odb
 detail-place: $(PNR_DIR)/4_dpl.odb
 
 # Floorplan and scan targets on the placed design, or on a final layout
-# (make check-floorplan FLOORPLAN_STAGE=8_eco)
+# (make check-floorplan FLOORPLAN_STAGE=8_eco). The chains are held to the
+# list of the stitch, or to the lock-detect ECO's list on its layout.
 FLOORPLAN_STAGE ?= 4_dpl
+FLOORPLAN_CHAINS = $(PNR_DIR)/$(if $(filter 9_lock,$(FLOORPLAN_STAGE)),9_lock_,)scan_chains.txt
 check-floorplan: $(PNR_DIR)/$(FLOORPLAN_STAGE).def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl
-	@CHECK_DEF=$< FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def \
+	@CHECK_DEF=$< FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def CHECK_CHAINS=$(FLOORPLAN_CHAINS) \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.$(FLOORPLAN_STAGE).log 2>&1; \
 		status=$$?; grep "FAIL\|passed" $(PNR_DIR)/check_floorplan.$(FLOORPLAN_STAGE).log || \
 		tail -n 10 $(PNR_DIR)/check_floorplan.$(FLOORPLAN_STAGE).log; \
@@ -73,7 +75,7 @@ check-floorplan-fails: $(PNR_DIR)/4_dpl.def $(PNR_DIR)/2_floorplan.def scripts/c
 			macro) sed 's/^\(    - u_ingest0.u_ram_even.u_macro fakeram7_64x21 + FIXED ( [0-9]* [0-9]* )\) FN ;$$/\1 N ;/' $< > $$copy ;; \
 		esac; \
 		if cmp -s $< $$copy; then echo "check floorplan: the $$name fault was not planted"; status=1; continue; fi; \
-		CHECK_DEF=$$copy FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def \
+		CHECK_DEF=$$copy FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
 			$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/$$name.log 2>&1; \
 		result=$$?; \
 		line=$$(grep "FAIL $$item " $(FLOORPLAN_FAULT_DIR)/$$name.log); \

@@ -56,7 +56,7 @@ $(LOCK_PATCH_DIR)/patch.tsv: $(LOCK_PATCH_DIR)/patch.v $(LOCK_NETLIST) $(call co
 		--move u_lock_regs.=u_ctrl.u_lock_regs. --move u_lock0.=u_lock0. --move u_lock1.=u_lock1. --out $@
 
 # The two ECO stages and the GDS
-$(PNR_DIR)/$(LOCK_STAGE)_place.odb $(PNR_DIR)/$(LOCK_STAGE)_place.def &: \
+$(PNR_DIR)/$(LOCK_STAGE)_place.odb $(PNR_DIR)/$(LOCK_STAGE)_place.def $(PNR_DIR)/$(LOCK_STAGE)_scan_chains.txt &: \
 		$(call content,flow/9_lock_place.tcl $(BACKEND_COMMON)) $(PNR_DIR)/$(ECO_STAGE).odb $(LOCK_PATCH_DIR)/patch.tsv
 	LOCK_START=$(ECO_STAGE) LOCK_PATCH=$(LOCK_PATCH_DIR)/patch.tsv $(PNR) -no_init -exit flow/9_lock_place.tcl \
 		> $(PNR_DIR)/$(LOCK_STAGE)_place.log 2>&1 || \
@@ -84,3 +84,16 @@ signoff-lock-design: $(LOCK_SRC)/design.json
 
 signoff-lock: $(PNR_DIR)/$(LOCK_STAGE).def $(PNR_DIR)/$(LOCK_STAGE).gds $(LOCK_NETLIST) $(PNR_DIR)/$(ECO_STAGE).def
 	$(SIGNOFF) run $(LOCK_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOCK_DIR) $(SIGNOFF_FLAGS)
+
+# Picture of the change area for the run record, small enough to commit
+LOCK_PICTURE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach ram,fakeram7_64x21 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
+.PHONY: lock-picture
+lock-picture: $(PNR_DIR)/$(LOCK_STAGE).def
+	python3 flow/lock_picture.py --def $< $(addprefix --lef ,$(LOCK_PICTURE_LEFS)) \
+		--area 20 68 60 112 --scale 20 --out runs/img/lock_area.png
+
+# Unit bench of the lock detector and its registers, in the patched copy
+.PHONY: lock-unit
+lock-unit: $(LOCK_SRC)/design.json
+	$(MAKE) --no-print-directory -C $(LOCK_SRC) -f tests/unit/Makefile tru_lock

@@ -46,7 +46,8 @@ set specbuf_east_max 30.0
 
 set placed_def $::env(CHECK_DEF)
 set floorplan_def $::env(FLOORPLAN_DEF)
-foreach file [list $placed_def $floorplan_def $pnr_dir/scan_chains.txt] {
+set chain_list $::env(CHECK_CHAINS)
+foreach file [list $placed_def $floorplan_def $chain_list] {
     if {![file exists $file]} {
         check inputs 0 "$file is missing"
         finish
@@ -466,7 +467,7 @@ check scan:coverage [expr {[dict size $on_chain] == [llength $scan_flops]}] \
 
 # The chain list written at the stitch
 set listed [dict create]
-set list_file [open $pnr_dir/scan_chains.txt]
+set list_file [open $chain_list]
 foreach line [split [read $list_file] \n] {
     if {[regexp {^chain ([0-9]+) } $line -> chain]} {
         dict set listed $chain {}
@@ -482,7 +483,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         incr mismatches
     }
 }
-check scan:list [expr {$mismatches == 0}] "$mismatches chains differ from scan_chains.txt"
+check scan:list [expr {$mismatches == 0}] "$mismatches chains differ from [file tail $chain_list]"
 
 # Scan enable: every scan flop's SE behind the scan_en port, through
 # repeaters and not inverted

@@ -5,9 +5,11 @@ Integration notes
 Tringa-TRU is one flat block, ``tru``, with a single core clock. The modem
 top level carries two instances, one per polarization. These notes say
 what the top level must provide and what it can rely on. Port meanings
-are in the interface description. The database handed over is the one
-after the Vt recovery ECO (``8_eco``), and the figures come from release
-run 9 in ``runs/``.
+are in the interface description. The database handed over is release
+1.2's, the lock-detect ECO (``9_lock``) on the Vt-recovered database
+(``8_eco``). Figures without a run named come from release run 12 in
+``runs/``, and the two ECOs left the outline, the pins, the supply grid
+and the clock tree's insertion and skew as they were.
 
 Outline and pins
 ================
@@ -112,15 +114,17 @@ flip-flops' ``SI`` and ``QN`` pins) and as the table
 ``tru_scan_chains.tsv``, which gives each chain's ports, length, polarity
 and flip-flops in shift order. ASAP7's scan flip-flop has only an
 inverted output, so a chain with an odd number of flip-flops inverts the
-shifted data. The ECO changed no flip-flop's place or connection, so the
-chains are the same on the closed and the ECO'd layout.
+shifted data. The lock-detect ECO added 60 flip-flops, each chain taking
+a run of 7 or 8 of them, so the chains of ``9_lock`` differ from those of
+the closed and the Vt-recovered layout, which are the same.
 
-======== ============= ============
-Chains   Flip-flops    Inverts
-======== ============= ============
-0 to 5   1,557 each    yes
-6, 7     1,556 each    no
-======== ============= ============
+======== ================== =============== ====================== ===================
+Chains   9_lock flip-flops  9_lock inverts  8_eco flip-flops       8_eco inverts
+======== ================== =============== ====================== ===================
+0, 1     1,565 each         yes             1,557 each             yes
+2 to 5   1,564 each         no              1,557 each             yes
+6, 7     1,564 each         no              1,556 each             no
+======== ================== =============== ====================== ===================
 
 A test of the block runs as follows. ``rst_n`` stays high throughout.
 
@@ -136,11 +140,29 @@ Capture      low       one pulse at the shift period
 arrival, launched on a clock edge by a register of the top level, and no
 earlier than that edge (minimum 0). Every clock gate's test enable is
 tied to ``scan_en``, so every gated clock runs while it is high. The
-capture pulse may be the first clock edge after the edge that launched
-the fall of ``scan_en``, one shift period later, and the first shift pulse
-may likewise follow the edge that launched its rise. Shift mode times
-``scan_en`` at the 10 ns period for both edges. At the func period it is
-not timed, so capture pulses at 941 ps are outside what was signed off.
+first clock edge after a change of ``scan_en`` must come at least one
+shift period (10 ns) after the edge that launched the change, because
+shift mode times ``scan_en`` at the 10 ns period for both edges and
+nothing times it at 941 ps.
+
+The timing supports these test protocols:
+
+========================== ========= ==============================================================
+Protocol                   Supported Condition
+========================== ========= ==============================================================
+Slow shift, slow capture   yes       the table above: every pulse at the shift period
+Launch-on-capture at speed yes       ``scan_en`` falls at least one shift period before the launch
+                                     pulse and stays low for both the launch and the capture pulse,
+                                     which may then be 941 ps apart. With ``scan_en`` low every
+                                     path from launch to capture is a func mode path, and sign-off
+                                     times those at 941 ps at SS and FF. The clock gates then follow
+                                     their functional enables, as in func mode.
+Launch-on-shift at speed   no        the launch would be the last shift pulse, with ``scan_en``
+                                     falling between it and a capture pulse 941 ps later. The
+                                     ``scan_en`` tree is a string of up to 18 buffers and inverters
+                                     (1,263 ps from the port to its latest SE pin at SS), timed at
+                                     10 ns only.
+========================== ========= ==============================================================
 
 The tree from ``scan_en`` reaches the SE pins of 12,454 flip-flops and 88
 clock gates through at most 18 buffers and inverters. Slacks are sign-off's
@@ -155,6 +177,38 @@ SS          +6,618 ps       +72.2 ps      1,263 ps
 FF          +7,331 ps       +18.3 ps      588 ps
 =========== =============== ============= ===========================
 
+Lock indicator
+==============
+
+Release 1.2 adds LOCKCFG (0x0A), LOCK (0x0B), LOSS0 (0x1D) and LOSS1
+(0x1E), specified in the interface description under Lock detection. Bit
+s of LOCK is set once COUNT windows in a row of stream s had ``|e|`` at or
+below THRESH, and it clears with the first window above. A top can use
+it as follows.
+
+* Read LOCK instead of judging ``ERROR`` itself, for example before it
+  trusts the equalizer's training of a stream. With the reset values LOCK
+  rises 8 windows after the loop has settled within 1/16 sample, 35 to 45
+  windows after a large delay step in the model (4,500 to 5,800 cycles at
+  the sustained rate).
+* Qualify LOCK with ``WIN_OK`` of that lane advancing, and with FREEZE.
+  LOCK holds its last value while no window is used (decisions stopped,
+  windows refused or spoiled), and it can rise while the stream is frozen.
+* Set THRESH to about twice the settled ``|e|`` of the real traffic. The
+  reset value of 64 suits the model's periodic test signal, whose settled
+  ``|e|`` stays within 32. In the testbench's delay-step case, with new
+  symbols in every block, the settled ``|e|`` reached about 120 and LOCK
+  did not rise at THRESH 64; that run uses 128.
+* Keep COUNT at 5 or more. A SLOPE write or a restart clears the detector,
+  and the windows still in flight then carry errors of the old slope.
+* Count LOSS, not LOCK edges, for statistics. A single loss soon after a
+  small delay step is normal, because the loop's overshoot on a step of
+  0.1 to 0.2 sample reaches about THRESH; steady counting means the loop
+  does not hold within THRESH.
+* A top that must work with earlier releases can tell them apart by a read
+  of LOCKCFG: release 1.2 answers 0x8040 after reset, and 1.0 and 1.1
+  answer with an error status word.
+
 Loop latency
 ============
 
@@ -168,10 +222,11 @@ writes both figures into ``loop_latency.txt``.
 Vt mix and leakage
 ==================
 
-After the ECO the block has 51,881 RVT cells (92.09%), 3,631 LVT (6.45%)
-and 826 SLVT (1.47%), taps, fillers and macros left out. Its leakage at TT
-is 0.814 mW, 0.773 mW of it in the six macros, against 0.829 mW before the
-ECO.
+After the lock-detect ECO the block has 52,509 RVT cells (92.17%), 3,632
+LVT (6.38%) and 826 SLVT (1.45%), taps, fillers and macros left out, and
+its leakage at TT is 0.814 mW, 0.773 mW of it in the six macros. The Vt
+recovery ECO had brought it from 0.829 mW to 0.814 mW, and the 629 new
+cells, all RVT but one LVT, add 0.1 uW.
 
 Estimates
 =========
@@ -188,8 +243,8 @@ Views
 
 ``make views`` builds the hand-off views of one layout into
 ``build/views/``. The layout is the stage named by ``VIEWS_STAGE``, by
-default the Vt recovery ECO (``8_eco``), and ``make views
-VIEWS_STAGE=7_final`` builds them from the closed database. Make compares
+default the lock-detect ECO (``9_lock``), and ``make views
+VIEWS_STAGE=8_eco`` builds them from release 1.1's database. Make compares
 the dates of the stage's DEF, netlist and GDS but never reruns the layout
 for a view, and it builds every view again when ``VIEWS_STAGE`` changes.
 The views are built, not committed, and ``manifest.txt`` lists each file

@@ -790,7 +790,11 @@ then:
    takes the landing strobe from the loop's existing registers.
 #. Adds its cells to the database, joins their inputs to the existing
    nets, and puts one multiplexer ahead of each of the 20 answer registers
-   that change. No start cell is removed.
+   that change. No start cell is removed. Each register that the patch
+   reads feeds it through one buffer of its own, placed at the most loaded
+   net among the register's output and the repeaters behind it (an
+   inverter where that net has the other polarity), so that a start path
+   gains one light load and no long wire.
 #. Makes the new flip-flops scan flip-flops and stitches them into the
    chains, so that the eight chains stay within one flip-flop of each
    other. The chains hold 12,454 flip-flops (six of 1,557 and two of
@@ -800,19 +804,25 @@ then:
    flip-flops, put in at the link of that chain that lies nearest to
    them. Every ASAP7 scan flip-flop drives the chain from QN, so a chain
    with an odd number of flip-flops inverts: chains 0 and 1 (1,565) invert
-   and chains 2 to 7 (1,564) do not. The chain view, with lengths, order
-   and inversion, is written again from the new layout, and the scan
-   shift test reads it.
+   and chains 2 to 7 (1,564) do not. A link farther than 10 um from the
+   run gets a buffer at each end, so that the long wire loads neither the
+   start flip-flop's functional net nor the new one's. The chain view, with
+   lengths, order and inversion, is written again from the new layout, and
+   the scan shift test reads it.
 #. Joins each new clock pin to the nearest leaf net of the ungated tree (a
-   net that no clock gate drives), and each new scan enable pin to the
-   nearest scan enable net.
+   net that no clock gate drives) that clocks registers alone, since the
+   leaves of clock gates and macros arrive early by design, with at most
+   four new pins a leaf. Each new scan enable pin takes the scan enable net
+   of the nearest scan flip-flop.
 #. Places the new cells in free sites near the cells they connect to,
    taking out the fillers there, moves no start cell, and fills again.
 #. Times the design at SS and FF with the func constraints and the scan
-   enable left free, and repairs hold on the new nets with delay cells in
-   free sites, and setup by sizing new cells. As in the Vt recovery ECO,
-   setup must keep 30 ps and hold 10 ps. New clock pins load existing
-   leaf nets, so the paths of their other sinks are timed again too.
+   enable left free, with every start cell dont_touch and held in place,
+   and repairs setup on new cells, aiming at 60 ps at placement for the
+   routing to come, and hold where a path misses. New cells then go back to
+   RVT wherever setup keeps 60 ps and hold 10 ps. New clock pins and
+   buffers load existing nets, so the paths of their other sinks are timed
+   again too, and sign-off holds every path to slack at or above 0.
 #. Routes only the changed nets, with the M8 and M9 grid untouched, and
    times the design once more with the new extraction.
 

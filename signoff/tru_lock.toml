@@ -25,10 +25,23 @@ layers = ["M8", "M9", "V8"]
 reason = "a functional ECO in free sites: new cells and rerouted nets on M1 to M7 only, the pins, outline and upper grid as released"
 
 # Own goals of the late change: no start cell moves, and ceilings at twice
-# the estimate of the run record
+# the estimate in the run record of the ECO (633 cells added, none removed,
+# 794 nets rerouted)
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1266
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1588
 
 [power]
 workload = "$workload"

@@ -99,9 +99,11 @@ signoff-final: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
 clean-backend:
 	rm -f $(foreach stage,5_cts 5_repair 6_grt 6_drt 6_fill 7_final 8_eco,$(PNR_DIR)/$(stage).* $(PNR_DIR)/$(stage)_*.rpt)
 
-# Layout picture of the ECO'd block for the README, small enough to commit
+# Layout picture of the database handed over for the README, small enough
+# to commit
+PICTURE_STAGE = 9_lock
 .PHONY: picture
-picture: $(PNR_DIR)/$(ECO_STAGE).def
+picture: $(PNR_DIR)/$(PICTURE_STAGE).def
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=600 PICTURE_DEF=$< PICTURE_PNG=doc/img/layout.png \
-		$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/$(ECO_STAGE).picture.log 2>&1 || \
-		{ tail -n 5 $(PNR_DIR)/$(ECO_STAGE).picture.log; exit 1; }
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/$(PICTURE_STAGE).picture.log 2>&1 || \
+		{ tail -n 5 $(PNR_DIR)/$(PICTURE_STAGE).picture.log; exit 1; }

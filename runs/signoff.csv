@@ -29,3 +29,18 @@ tru_eco,setup_slack_ns,0.028272
 tru_eco,synth_cells,51750
 tru_eco,timed_endpoints,63286
 tru_eco,wire_length_um,210255
+tru_lock,bench_loop_latency_cycles,101
+tru_lock,bench_pairs_per_kcycle,500
+tru_lock,cell_area_um2,9192.59
+tru_lock,core_area_um2,16312.1
+tru_lock,die_area_um2,17449.8
+tru_lock,excepted_endpoints,4
+tru_lock,exceptions,4
+tru_lock,hold_slack_ns,0.006914
+tru_lock,max_delays_ns,0.941
+tru_lock,period_ns,0.941
+tru_lock,power_mw,39.8042
+tru_lock,setup_slack_ns,0.022654
+tru_lock,synth_cells,52168
+tru_lock,timed_endpoints,63586
+tru_lock,wire_length_um,218236

@@ -20,7 +20,7 @@ SIGNOFF_LOGS = $(OWN_DIR)/signoff
 LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
 SIGNOFF_CHECKS = signoff-command signoff-eco signoff-lock \
 	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
-	bench4 loop-latency-rtl views check-views check-pair own-check-faults
+	bench4 loop-latency-rtl lock-unit views check-views check-pair own-check-faults
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
 	check-floorplan-fails bench4-fails check-views-fails check-pair-fails
 

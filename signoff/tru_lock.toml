@@ -124,3 +124,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous, and u_reset_sync clears on it and releases rst on clk through two flip-flops"
+
+# A lock detector that a SLOPE write does not clear, planted as one more
+# patch in eco/, must fail the patched bench
+[[fault]]
+patch = "tests/faults/lock_slope_clear_lost.patch"
+build = "make lock-copy"
+fails = "bench"

@@ -14,15 +14,16 @@ synth = "build/lock/synth/tru.v"
 def = "build/pnr/$layout.def"
 gds = "build/pnr/$layout.gds"
 
-# New cells go into free sites in place of fillers, and no start cell moves.
-# The change adds logic and rewires 20 answer registers and eight scan
-# links, so the logic, the clock tree's sinks and most layers change, but the
-# outline, the pins and the M8 and M9 grid do not.
+# New cells go into free sites in place of fillers, and no start cell moves
+# or goes. The change adds logic and rewires 20 answer registers and eight
+# scan links, so the logic, the clock tree's sinks and the layers up to M7
+# change, but the placement of the start cells, the outline, the pins and
+# the M8 and M9 grid do not.
 [frozen]
 start = "build/pnr/8_eco.def"
-keep = ["pins", "pin_order", "outline"]
+keep = ["placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V8"]
-reason = "a functional ECO in free sites: new cells and rerouted nets on M1 to M7 only, the pins, outline and upper grid as released"
+reason = "a functional ECO in free sites: new cells and rerouted nets on M1 to M7 only, every start cell, the pins, outline and upper grid as released"
 
 # Own goals of the late change: no start cell moves, and ceilings at twice
 # the estimate in the run record of the ECO (633 cells added, none removed,

@@ -160,21 +160,22 @@ Launch-on-capture at speed yes       ``scan_en`` falls at least one shift period
 Launch-on-shift at speed   no        the launch would be the last shift pulse, with ``scan_en``
                                      falling between it and a capture pulse 941 ps later. The
                                      ``scan_en`` tree is a string of up to 18 buffers and inverters
-                                     (1,263 ps from the port to its latest SE pin at SS), timed at
+                                     (1,286 ps from the port to its latest SE pin at SS), timed at
                                      10 ns only.
 ========================== ========= ==============================================================
 
-The tree from ``scan_en`` reaches the SE pins of 12,454 flip-flops and 88
-clock gates through at most 18 buffers and inverters. Slacks are sign-off's
-(release run 10), arrivals those of ``make timing-paths`` on the flow's
-parasitics.
+The tree from ``scan_en`` reaches the SE pins of 12,514 flip-flops and 88
+clock gates of ``9_lock`` through at most 18 buffers and inverters. The
+figures are ``make timing-paths`` on the flow's parasitics in release run
+12. Sign-off's worst shift setup slack at SS, which is a ``scan_en`` path,
+was +6,595 ps.
 
 =========== =============== ============= ===========================
 Corner      Setup slack     Hold slack    Latest SE arrival after the
                                           port
 =========== =============== ============= ===========================
-SS          +6,618 ps       +72.2 ps      1,263 ps
-FF          +7,331 ps       +18.3 ps      588 ps
+SS          +6,581 ps       +75.1 ps      1,286 ps
+FF          +7,318 ps       +20.0 ps      598 ps
 =========== =============== ============= ===========================
 
 Lock indicator

@@ -28,6 +28,9 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
                both, release    +28.3                +7.5
 11    5d5b108  lock ECO,        +22.7      0         +6.9     0        0 / 0   9,193       ``11_lock_eco.rst``
                sign-off
+12    d0627f8  sign-off (PASS)  +48.2 /    0         +7.4 /   0        0 / 0   9,117 /     ``12_release_1_2.rst``
+               all three,       +28.3 /              +7.5 /                    9,193
+               release          +22.7                +6.9
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -39,7 +42,8 @@ with the figures of the closed database first. Run 10 is release 1.1 on
 the same databases, with the scan enable timed in shift mode, the scan
 view and the two-instance top. The ECO moves no cell, so
 the area is the same. Run 11 developed the lock-detect ECO on run 10's
-``8_eco``, and its figures are sign-off's on ``9_lock``. ``07_fixed_outline.rst`` records the outline, the
+``8_eco``, and its figures are sign-off's on ``9_lock``. Run 12 is
+release 1.2, the three configurations at the release bars. ``07_fixed_outline.rst`` records the outline, the
 own checks' planted faults, the survivors and the margins of the closed
 database.
 

@@ -67,6 +67,7 @@ signoff: gds eco-gds lock-gds
 		case $$check in \
 			signoff-command|signoff-eco|signoff-lock) pattern='^SIGNOFF ' ;; \
 			check-views) pattern='^check views [a-z]+: (pass|FAIL)' ;; \
+			lock-unit) pattern='^UNIT (PASS|FAIL)' ;; \
 			check-clocks) pattern='^clock check .*: (pass|FAIL)' ;; \
 			check-floorplan) pattern='^check floorplan: [0-9]+ passed' ;; \
 			own-check-faults) pattern='^=== ' ;; \

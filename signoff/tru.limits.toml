@@ -71,3 +71,9 @@ min = 969
 figure = "die_area_um2"
 min = 17445
 max = 17455
+
+# decision-to-ramp loop, from the last decision of a window to the new
+# slope at the ramp generator
+[[goal]]
+figure = "bench_max_loop_latency_cycles"
+max = 110

@@ -715,9 +715,13 @@ close $chain_file
 
 # Timing repair on the new cells only
 # Start cells are dont_touch, so repair sizes and buffers new cells and new
-# or changed nets. The routed database must keep 30 ps of setup and 10 ps of
-# hold, as in the Vt recovery ECO. Routing took up to 26 ps from the
-# patch's paths in trials, so placement aims at 60 ps of setup.
+# or changed nets. Setup repair aims at 60 ps on the placed estimate,
+# because routing took up to 26 ps from the patch's paths in trials, and
+# hold repair pads only paths below 0. Neither margin is held on the routed
+# database, and neither this stage nor 9_lock stops on a slack figure: the
+# start paths whose registers the patch loads can end below the margins
+# (+6.4 ps of setup on the flow's figures in run 11, +22.7 ps at sign-off),
+# and sign-off's slack check, at or above 0, is what holds the result.
 set setup_margin 60.0
 set hold_margin 10.0
 

@@ -74,6 +74,7 @@ include tools/sim.mk
 include flow/views.mk
 include scripts/pair.mk
 include flow/lock.mk
+include flow/fast.mk
 
 # Synthesis
 .PHONY: synth synth-checks vt-share

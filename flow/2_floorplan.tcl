@@ -154,6 +154,31 @@ foreach bus [lsort -unique $buses] {
     set_io_pin_constraint -group -order -pin_names [port_bits $bus\[*\]]
 }
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 1 -min_distance $pin_spacing
+# A grade that keeps another grade's pins takes them from its table
+# (pin_table in the grade's settings) instead of the pin placer.
+proc place_pins_from_table {path} {
+    set channel [open $path]
+    set placed 0
+    foreach line [split [read $channel] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line "\t"] name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $channel
+    set ports [llength [get_ports *]]
+    if {$placed != $ports} {
+        error "floorplan: $placed pins in $path for $ports ports"
+    }
+    puts "floorplan: $placed pins placed from $path"
+}
+
+if {[info exists pin_table] && $pin_table ne ""} {
+    place_pins_from_table $pin_table
+} else {
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 1 -min_distance $pin_spacing
+}
 
 write_stage 2_floorplan

@@ -8,7 +8,7 @@
 PYTHON_EXE ?= python3
 export CTS_ARGS PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL
 
-BACKEND_COMMON = flow/common.tcl flow/settings.tcl scripts/clock_check.tcl $(FUNC_SDC) $(COMMON_SDC)
+BACKEND_COMMON = flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) scripts/clock_check.tcl $(FUNC_SDC) $(COMMON_SDC)
 
 # One stage and the summary lines of its log. A failed stage loses its
 # database, so that make runs it again.

@@ -2,6 +2,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade's own settings replace some of these (make passes the file
+# in GRADE_SETTINGS; the 1.0625 GHz grade has none)
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
+
 set pnr_dir $::env(PNR_DIR)
 file mkdir $pnr_dir
 set_thread_count 4

@@ -10,7 +10,9 @@ FUNC_SDC ?= constraints/tru_func.sdc
 SLVT_MAX_PCT ?= 28
 export PNR_DIR SYNTH_NETLIST FUNC_SDC
 
-PNR_SCRIPTS = flow/common.tcl flow/settings.tcl
+GRADE_SETTINGS ?=
+export GRADE_SETTINGS
+PNR_SCRIPTS = flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS)
 
 # The stage's summary, then the SLVT share and a picture from the DEF, which
 # the viewer can read where it cannot read the database. A failed stage

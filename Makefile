@@ -132,7 +132,8 @@ signoff-placed: $(PLACED_DEF)
 
 # CI: every step runs, and the last line counts them
 CI_STEPS = model-check signoff-design signoff-lock-design synth synth-checks vt-share place signoff-placed equiv \
-	signoff-early check-floorplan check-floorplan-fails
+	signoff-early check-floorplan check-floorplan-fails \
+	fast-synth fast-synth-checks fast-vt-share fast-place fast-equiv fast-signoff-early fast-check-floorplan
 .PHONY: model-check unit
 # The reference model against floating point and its bounds, and the
 # derived queue depth and loop gains

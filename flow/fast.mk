@@ -14,6 +14,13 @@ FAST_CONFIG = signoff/tru_fast.toml
 FAST_ECO_CONFIG = signoff/tru_fast_eco.toml
 FAST_SYNTH_VT ?= RVT LVT SLVT
 
+# The database handed over, the Vt recovery ECO
+FAST_VIEWS_STAGE = 8_eco
+
+# Port budgets (ps) for the views check, as the grade's constraints set them
+FAST_PORT_BUDGETS = smp0_* 377 smp1_* 377 dec_* 417 cfg_valid 456 cfg_data* 456 sts_ready 456 \
+	spec_* 417 cfg_ready 456 sts_valid 456 sts_data* 456 scan_in* 417 scan_out* 417
+
 # The 1.0625 GHz grade's layout handed over, whose outline and pins the
 # grade keeps
 FAST_REFERENCE_DEF = $(PNR_DIR)/$(LOCK_STAGE).def
@@ -23,7 +30,9 @@ FAST_VARS = PNR_DIR=$(FAST_PNR_DIR) SYNTH_DIR=$(FAST_SYNTH_DIR) SYNTH_NETLIST=$(
 	COMMON_SDC=constraints/tru_fast_common.sdc GRADE_SETTINGS=flow/settings_fast.tcl GRADE_INPUTS=flow/pins.tsv \
 	SYNTH_VT="$(FAST_SYNTH_VT)" EQUIV_DIR=$(FAST_DIR)/equiv OWN_DIR=$(FAST_DIR)/own \
 	SIGNOFF_CONFIG=$(FAST_CONFIG) SIGNOFF_ECO_CONFIG=$(FAST_ECO_CONFIG) SIGNOFF_RUNS=$(FAST_DIR)/signoff_runs \
-	VIEWS_DIR=$(FAST_DIR)/views GRADE=fast
+	VIEWS_DIR=$(FAST_DIR)/views VIEWS_CHECK_DIR=$(FAST_DIR)/views_check VIEWS_STAGE=$(FAST_VIEWS_STAGE) \
+	PAIR_DIR=$(FAST_DIR)/pair BENCH_DIR=$(FAST_DIR)/bench GRADE=fast \
+	VIEWS_CLOCK_PERIOD=833 VIEWS_PORT_BUDGETS="$(FAST_PORT_BUDGETS)"
 
 fast-%: $(LOCK_SRC)/design.json FORCE
 	@$(MAKE) --no-print-directory $(FAST_VARS) RTL_FILES="$(LOCK_RTL_FILES)" $*

@@ -124,6 +124,12 @@ views-latency: $(VIEWS_DIR)/tru.v
 # Check of the views
 # The integration notes (Views) derive the tolerance.
 VIEWS_TOLERANCE = 5
+
+# A grade at another period gives the check its period and port budgets
+# (ps); empty, the check takes the 1.0625 GHz grade's
+VIEWS_CLOCK_PERIOD ?=
+VIEWS_PORT_BUDGETS ?=
+export VIEWS_CLOCK_PERIOD VIEWS_PORT_BUDGETS
 VIEWS_TOP = tests/views/modem_top.v
 VIEWS_CHECK_SOURCES = scripts/check_views.tcl $(VIEWS_SCRIPTS)
 

@@ -15,6 +15,9 @@ set budgets {
     cfg_ready 515 sts_valid 515 sts_data* 515
     scan_in* 470 scan_out* 470
 }
+if {[info exists ::env(VIEWS_PORT_BUDGETS)] && $::env(VIEWS_PORT_BUDGETS) ne ""} {
+    set budgets $::env(VIEWS_PORT_BUDGETS)
+}
 
 # The clock, rst_n with its own max-delay exception and scan_en, a constant
 # in operation, are only checked for presence.
@@ -25,6 +28,9 @@ set supplies {VDD VSS}
 
 # Environment of tru_common.sdc
 set clock_period 941
+if {[info exists ::env(VIEWS_CLOCK_PERIOD)] && $::env(VIEWS_CLOCK_PERIOD) ne ""} {
+    set clock_period $::env(VIEWS_CLOCK_PERIOD)
+}
 set setup_uncertainty 28
 set hold_uncertainty 8
 set driver BUFx4_ASAP7_75t_R

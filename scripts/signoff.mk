@@ -20,7 +20,15 @@ SIGNOFF_LOGS = $(OWN_DIR)/signoff
 LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
 SIGNOFF_CHECKS = signoff-command signoff-eco signoff-lock \
 	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
-	bench4 loop-latency-rtl lock-unit views check-views check-pair own-check-faults
+	bench4 loop-latency-rtl lock-unit views check-views check-pair own-check-faults \
+	$(FAST_SIGNOFF_CHECKS)
+
+# The 1.2 GHz grade's two configurations, the own checks on its closed and
+# Vt-recovered layouts, its hand-off views, their check and the
+# two-instance top built from them
+FAST_SIGNOFF_CHECKS = fast-signoff-command fast-signoff-eco \
+	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(addprefix fast-,$(LAYOUT_CHECKS)))) \
+	fast-views fast-check-views fast-check-pair
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
 	check-floorplan-fails bench4-fails check-views-fails check-pair-fails
 
@@ -39,6 +47,14 @@ signoff-record: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds $(PN
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_eco
 	$(SIGNOFF) run $(LOCK_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_lock
+	$(MAKE) --no-print-directory fast-signoff-record-grade
+
+# The 1.2 GHz grade's two configurations, run for that grade (make
+# fast-signoff-record-grade)
+.PHONY: signoff-record-grade
+signoff-record-grade: $(PNR_DIR)/$(FINAL_STAGE).gds $(PNR_DIR)/$(ECO_STAGE).gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_eco
 
 own-check-faults:
 	@failed=0; \
@@ -50,7 +66,7 @@ own-check-faults:
 
 # Every check runs, whatever the one before it gave. The line of a check is
 # its first failure, or else its last result line.
-signoff: gds eco-gds lock-gds
+signoff: gds eco-gds lock-gds fast-gds fast-eco-gds
 	@mkdir -p $(SIGNOFF_LOGS); \
 	passed=0; failed=0; \
 	for entry in $(SIGNOFF_CHECKS); do \
@@ -64,7 +80,7 @@ signoff: gds eco-gds lock-gds
 		$(MAKE) --no-print-directory $$check $$args > $$log 2>&1; \
 		status=$$?; \
 		seconds=$$(( $$(date +%s) - start )); \
-		case $$check in \
+		case $${check#fast-} in \
 			signoff-command|signoff-eco|signoff-lock) pattern='^SIGNOFF ' ;; \
 			check-views) pattern='^check views [a-z]+: (pass|FAIL)' ;; \
 			lock-unit) pattern='^UNIT (PASS|FAIL)' ;; \

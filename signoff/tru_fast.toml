@@ -4,11 +4,11 @@ design = "build/lock/src/design.json"
 # The 1.2 GHz grade: release 1.2's function (the patched copy that make
 # builds from eco/) implemented anew at 833 ps, in its own build folder.
 # The closed database, unless -D layout=STAGE names a placed stage as in
-# CI, and the power check's workload, the patched bench's, unless
+# CI, and the power check's workload, the patched bench's at 833 ps, unless
 # -D workload=... names another.
 [vars]
 layout = "7_final"
-workload = "test=workload"
+workload = "test=workload +period_ns=0.833"
 
 [files]
 synth = "build/fast/synth/tru.v"

@@ -191,3 +191,74 @@ as in ``tb/README.rst``.
 R1 has an alternative that was not taken: a 64-entry queue ahead of the
 decision FFT accepts any arrival pattern, at about 2,500 cells. The
 equalizer buffers its slicer output instead.
+
+1.2 GHz speed grade
+===================
+
+The plan's section on the 1.2 GHz speed grade was reviewed on its own
+against the runs, constraints and limits that it cites. The worst paths,
+hold at FF, the port budgets at the east edge, the IR drop and the Vt
+shares were worked through it with numbers, and its faults are G1 to G10.
+Library figures are read from the kit's SS and FF Liberty at the point
+given. The plan was fixed after the review, and the grade's figures in
+the last column are run 13's (``runs/13_fast_grade.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The budget closes the worst paths at zero slack. Run 7's worst path (``u_ctrl.gain_ki1[1]`` to ``u_loop1.update_integ[17]``) has 820 ps from clock to data and +48.2 ps at SS, so its required time is 868.2 ps, and 760.2 ps at 833 ps. The section's 108 ps less 48.2 ps (59.8 ps to find) and its budget of about 760 ps are right, and the 28 ps of setup uncertainty is already inside the 48.2 ps, but the path then ends at +0.2 ps and the CORDIC paths, with 59 ps found, at +0.4 to +1.5 ps. The flow read this path 7.8 ps below sign-off in run 7 and 16.3 ps below in run 11, so at 760 ps the flow reads about -7.6 ps, its setup repair is still short of its 20 ps margin, and the Vt recovery ECO, which keeps 30 ps on the flow's figures, can swap no cell on any path within 30 ps of the worst.
+     - serious
+     - The plan now starts from release 1.2's layout timed at 833 ps (-101.6 ps at SS on the flow's figures) and sets the targets on the flow's figures: +20 ps of setup at SS and +5 ps of hold at FF, with the Vt recovery ECO keeping 30 and 10 ps where it swaps. The worst class must gain about 122 ps.
+     - Run 13: +34.1 ps at SS on the flow's figures and +39.8 ps in sign-off of ``signoff/tru_fast.toml`` (``7_final``), +30.0 and +28.5 ps on ``8_eco`` (``signoff/tru_fast_eco.toml``); ``make fast-timing-paths``
+   * - G2
+     - Of the means that must find the 108 ps, only the gain drivers have a figure (30 to 40 ps of the worst path's 60 ps). The gated branch's 23 ps of skew and derate lies in the required time and not in the 820 ps, so it cannot bring the path to 760 ps from clock to data, and only its skew part can come back, because the derate on the unshared clock path stays while the launch in ``u_ctrl`` and the capture in ``u_loop1`` sit on different branches. SLVT, placement and the tree get no figure. The CORDIC paths, four of run 7's five worst and logic only, need 57.5 to 58.6 ps from cells alone. A NAND2x1 falls in 37.2 ps as RVT, 27.9 ps as LVT and 22.5 ps as SLVT at SS (20 ps slew, 5.76 fF), so SLVT takes about 19% off an LVT stage and 39% off an RVT one, and 58.6 ps needs about 310 ps of LVT cell delay, or 150 ps of RVT cell delay, on each path turned SLVT. The section does not say which flavours these paths have today. The macro paths get 'at most 58 ps' with no source either.
+     - serious
+     - The budget table gives each class its starting figure on ``9_lock`` at 833 ps, its target and means, with SLVT's gain per stage, and says that the gated branch's skew sits in the required time and can only come back as skew.
+     - Run 13: ``make timing-paths TIMING_STAGE=9_lock`` with the grade's constraints (before) and ``make fast-timing-paths`` (after). The loop filter's worst path went from -101.6 to +52.9 ps on the flow's figures with SLVT from synthesis at 833 ps (708 ps from clock to data), so the gain drivers were not needed; the CORDIC paths lead at +34.1 ps. No per-class sum of gains was measured.
+   * - G3
+     - Every starting figure of the section is run 7's, on the frozen RTL, but the grade implements release 1.2, whose lock detector loads the gain registers and the register of the integrator update. On the handed-over layout those loads cost the loop filter's start paths 5.6 ps in sign-off (+28.3 to +22.7 ps) and 23.6 ps on the flow's figures (+30.0 to +6.4 ps), and the worst path moved to ``u_ctrl.gain_ki0[4]`` (run 11). The grade's netlist carries the detector's loads on the same nets, so the worst class starts with more than run 7's 25 and 23 loads and needs more than the 60 ps counted. Hold at FF on that layout is +6.9 ps (run 12), not the +7.4 ps of the table.
+     - serious
+     - Starting figures are taken from ``9_lock``, release 1.2's layout, timed with the grade's constraints, which carries the lock detector's loads; its FF hold there is +7.3 ps.
+     - Run 13, ``make timing-paths TIMING_STAGE=9_lock`` with ``constraints/tru_fast_func.sdc``
+   * - G4
+     - The hold row asks for 'at least 0' with hold buffers, gives no margin and names only ``cfg_data``. Scan hops are a second class, and SLVT hits them directly, because a hop is one QN wire to the next SI with no logic. An SDFHx1 has 45.0 ps from clock to QN as RVT and 32.3 ps as SLVT at FF (10 ps clock slew, 2.88 fF), and its SI hold requirement rises from -6.4 to -1.0 ps, so a hop between two SLVT flip-flops loses about 18 ps of hold against an RVT pair. Run 7's tightest hold at FF was +7.4 ps and run 11 found 51 shift paths between 0 and 10 ps, so such hops fail unless repaired. The ``cfg_data`` inputs into ``u_ctrl.command`` (+7.4 ps, minimum input delay 0 from the mean arrival) lose whatever faster input cells take, and whatever the new tree moves ``u_ctrl.command``'s clock later against the mean.
+     - serious
+     - The plan names the scan hops and the ``cfg_data`` inputs as the two hold classes at FF, with hold repair's 5 ps margin. Scan flip-flops are not kept RVT, and the ``cfg_data`` registers' offset from the mean is not bounded: both rest on hold repair and sign-off.
+     - Run 13: the eight worst hold paths at FF are scan hops, six of them into SLVT flip-flops, at +5.7 ps on the flow's figures; sign-off reads +5.4 ps (``7_final``) and +6.8 ps (``8_eco``) over both modes. ``cfg_data`` is not among the eight.
+   * - G5
+     - 'Port budgets count from the mean clock arrival, so the tree's latency cancels' holds only for a register that clocks at the mean. The budgets are set against the register nearest the mean (``at_mean_arrival``), and every other port register keeps its own offset d. A spectra output register at the east edge that clocks d ps after the mean has 345 - d ps inside the block, and one that clocks early loses d of hold against the minimum output delay of 0. A decision input register that clocks early loses d of setup, and one that clocks late loses d of hold at FF against the minimum input delay of 0. The clock enters at the southwest corner and the tree spreads from the centre tap, so the east and west strips are its far ends. A register at one end of run 7's spread of 32.0 ps at SS sits 16 to 32 ps from the mean (up to 80 ps under the clock check's limit), which turns 345 ps into 313 to 329 ps. The table's 'register at the edge' is already the 1.0625 GHz grade's rule and gains nothing. ``sts_ready`` is captured at the status queue's clock gate, which the mean leaves out and which clocks early by design.
+     - serious
+     - The plan says that a port register d ps off the mean loses d of setup or hold, that the tree's skew bounds d, and that sign-off times every port path with its own register's arrival. No tighter bound on d is set, and ``sts_ready``'s clock gate gets no figure of its own.
+     - Run 13, sign-off slack at SS and FF; worst port setup at SS on the flow's figures: ``spec_*`` +158.2 ps, ``dec_*`` +160.8 ps, ``smp*`` +237.7 ps. ``make fast-check-views`` at the grade's budgets: worst difference +1.7 ps (SS).
+   * - G6
+     - The section caps SLVT at 28% but never counts the cells that need it, so the cap cannot be checked. 28% of run 11's 56,967 placed cells is about 15,950, and the tree's SLVT leaves (455 in run 8) count in the share and stay through the ECO. Synthesis gets all three flavours at 833 ps with no rule that keeps SLVT to the paths that miss without it, where the 1.0625 GHz grade took SLVT only if RVT and LVT missed the clock. The 30% RVT floor is checked only after the Vt recovery ECO, which keeps a swap only where the flow's setup slack stays at 30 ps. At the section's budget (worst paths at 0) no cell on a path within 30 ps of the worst can move, and the ECO has no step that drives the RVT share up to a floor, so 'the ECO may have to reach it' has nothing behind it.
+     - serious
+     - A section on Vt shares states the room under the cap (about 16,000 cells, tree included), that every stage's share is checked, and that the closed database must keep 30% RVT before the ECO.
+     - Run 13: SLVT 12.60% after synthesis, 14.00% on ``7_final`` (RVT 69.57%), 5.64% on ``8_eco`` (RVT 86.34%); ``make fast-vt-share``, the share after every stage, ``make fast-vt-share-final`` on both layouts
+   * - G7
+     - The IR arithmetic is right. 1.28% x 941/833 is 1.45%, and 0.68 and 2.04 mW are 0.6 and 1.8 mW x 1.2/1.0625 rounded up. But the integration notes give the top level's grid 0.7% on top of the block's 1.28%, so a top built to them reaches 1.45 + 0.7 = 2.15% with this grade, over the specification's 2%. The neighbours' port budgets change too (samples 425 to 377 ps, decisions and spectra 470 to 417 ps, configuration and status 515 to 456 ps). The grade thus drops into the modem top unchanged only in its outline and pins, against the section's first paragraph.
+     - serious
+     - The plan and the integration notes limit the drop-in to the outline and the signal and supply pins, and give the top level 0.55% of IR drop with this grade, against 0.7% with the 1.0625 GHz grade, with the grade's port budgets.
+     - Run 13: sign-off's ``ir`` check on ``7_final``, 1.451%; ``make fast-check-views``; ``make fast-check-pair``
+   * - G8
+     - The section contradicts itself on the macros. What stays says that they keep their places, and the Macros subsection lets one move when a path needs it. Nothing holds either, because the grade's frozen check keeps pins, pin order and outline only, and the places come from ``flow/settings.tcl`` (``ingest_ram_west`` 20.0 um, ``specbuf_ram_east`` 18.0 um), which ``flow/settings_fast.tcl`` leaves alone. The reason given (the data flow and pins are unchanged) has no timing figure, although a 128x64 read now takes 240 of the 805 ps left after the uncertainty (30%, against 26% at 941 ps). A moved macro would also move the IR estimate and the east strip of R14.
+     - minor
+     - The macros stay at the places of ``flow/settings.tcl``, which the floorplan check holds, and a move is a change to ``flow/settings_fast.tcl`` with its reason, followed by the taps, IR and macro path checks.
+     - Run 13: ``make fast-check-floorplan`` on both layouts (75 passed); sign-off ``placement`` and ``ir``
+   * - G9
+     - What changes lists the clock, the port budgets, the macro power and synthesis, but not the flow's margins for the grade (setup repair 20 ps, hold repair 5 ps, Vt recovery 30 ps and 10 ps), which database is handed over (``8_eco``, in ``flow/fast.mk``), the power workload run at 833 ps (``+period_ns=0.833`` in ``signoff/tru_fast.toml``), or the Vt recovery ECO's configuration, whose TT leakage goal in ``signoff/tru_fast_eco.toml`` is a placeholder until the grade's closed database is signed off.
+     - minor
+     - A closing paragraph lists the margins as kept, ``8_eco`` as the database handed over and the workload at 833 ps. The ECO's leakage goal is the closed database's sign-off figure, 0.9012 mW from run 13.
+     - Run 13, sign-off of ``signoff/tru_fast_eco.toml`` (goals)
+   * - G10
+     - The CORDIC row names ``u_vector0/1``, but run 7's four CORDIC paths are all ``u_vector0``. The macro paths had at least 50.5 ps, not more. The share column's 49.9% of 833 ps gives 416 ps, not the table's 417 ps, which follows the exact ratio 470/941.
+     - editorial
+     - Applied: ``u_vector0``, 'at least 50.5 ps', and shares to two decimals.
+     - -

@@ -836,3 +836,170 @@ design and its netlist, holds pins, pin order, outline and placement and
 the M8, M9 and V8 layers to ``8_eco``, and has goals on the cells added,
 removed and moved and the nets rerouted. The estimate behind those goals
 is in the run record of the ECO.
+
+1.2 GHz speed grade
+===================
+
+A second grade runs the block at 1.2 GHz (833 ps). It implements release
+1.2's function, the frozen RTL with the lock-detect change that make
+applies from ``eco/``, and is closed flat on ASAP7 at the 1.0625 GHz
+grade's outline and pin positions, so that either grade drops into the
+same place in the modem top. Its sign-off configuration is
+``signoff/tru_fast.toml``.
+
+What changes
+------------
+
+The func clock runs at 833 ps with the same uncertainties and derates,
+and shift mode stays at 10 ns. Every port budget keeps its interface's
+share of the period (its 941 ps budget times 833/941), rounded up to the
+next ps, and the scan ports take the spectra's budget in func mode, as in
+the 1.0625 GHz grade.
+
+============================= ============ ========== ======
+Interface                     941 ps grade 833 ps     Share
+============================= ============ ========== ======
+Samples (``smp*``)            425 ps       377 ps     45.16%
+Decisions (``dec*``)          470 ps       417 ps     49.95%
+Spectra (``spec*``)           470 ps       417 ps     49.95%
+Configuration and status      515 ps       456 ps     54.73%
+Scan ports, func mode         470 ps       417 ps     49.95%
+============================= ============ ========== ======
+
+The macro power for the IR analysis is scaled to 1.2 GHz and rounded up,
+to 0.68 mW for each 64x21 macro and 2.04 mW for each 128x64 macro.
+Synthesis runs at 833 ps and may use SLVT cells as well as RVT and LVT,
+where the 1.0625 GHz grade was synthesized with RVT and LVT only.
+
+What stays
+----------
+
+The function is the same cycle for cycle. The loop latency stays at 101
+cycles and release 1.2's testbench runs unchanged, so no path can be
+eased by an extra pipeline stage. The die stays at 155.358 x 112.320 um
+and the core at 151.038 x 108.000 um. The signal pins are placed from a
+pin table (``flow/pins.tsv``) generated from the 1.0625 GHz grade's
+handed-over layout, and sign-off's frozen check holds pins, pin order and
+outline to that layout. The macros keep their places, and so do the
+supply grid with its M8 and M9 straps, the eight balanced scan chains and
+the clock gates on idle streams.
+
+The limits stay too. Our clock check holds insertion to 350 ps and skew
+to 80 ps at SS and FF, SLVT may take at most 28% of the cells, and the
+static IR drop may reach 2%. Once the grade is closed, a Vt recovery ECO
+as in release 1.0 brings it to at least 30% RVT. Release 1.0's closed
+database was already 83% RVT, but with SLVT in synthesis the grade may
+start below that floor, so here the ECO may have to reach it.
+
+Timing budget
+-------------
+
+The period is 108 ps shorter. Run 7 closed the 1.0625 GHz grade with
++48.2 ps of setup slack at SS, but the grade implements release 1.2,
+whose lock detector loads the gain registers and the integrator update.
+Timed with the grade's constraints on the flow's parasitics, release
+1.2's handed-over layout (``9_lock``) misses 833 ps by 101.6 ps at SS on
+``u_ctrl.gain_ki0[4]`` to ``u_loop0.update_integ[6]``, and by 93.6 to
+96.9 ps on the next four paths of the same filter. That is the starting
+point, in RVT and LVT cells, since the 1.0625 GHz grade was synthesized
+without SLVT.
+
+The grade must close with the flow's own margins, not at zero. Setup
+repair keeps 20 ps at SS on the flow's figures, which read the worst path
+up to 16 ps below sign-off (runs 7 and 11), and hold repair keeps 5 ps,
+with 58 ps of hold uncertainty at the SRAM inputs. The Vt recovery ECO
+swaps a cell only where 30 ps of setup and 10 ps of hold stay. So the
+worst class must gain about 101.6 + 20 = 122 ps on the flow's figures,
+and more where the ECO is to recover cells on it.
+
+=================== ======================== ======================= ===========================
+Path class          ``9_lock`` at 833 ps, SS Target (flow, SS)       Means
+=================== ======================== ======================= ===========================
+Loop filter, gain   -101.6 ps, RVT and LVT   +20 ps                  SLVT on the path, gain
+to integrator                                                        drivers, synthesis at
+                                                                     833 ps
+CORDIC              about +1 ps below run    +20 ps                  SLVT on the path
+(``u_vector0``)     7 less 108 ps
+Macro access        at least +50.5 ps at     +20 ps                  placement at the macro
+                    941 ps, about 58 ps to                           pins, SLVT
+                    find
+Port paths          budgets 425 to 515 ps    at or above 0 in        register at the port,
+                                             sign-off                offset from the mean
+Hold, FF            +7.3 ps                  +5 ps in the flow       hold buffers, scan hops
+                                                                     kept apart
+=================== ======================== ======================= ===========================
+
+SLVT is the main means. By the kit's SS Liberty a NAND2x1 falls in 37.2
+ps as RVT, 27.9 ps as LVT and 22.5 ps as SLVT, so SLVT takes about 19%
+off an LVT stage and 39% off an RVT one. The loop filter's path has about
+700 ps of cells from clock to data, so SLVT on most of its stages covers
+the 122 ps, and own drivers for the gain bits (run 7 estimated 30 to 40
+ps) are the reserve. Synthesis at 833 ps may map to SLVT, but it does so
+only on paths that its timing needs. The skew of the gated branch in
+``u_loop1`` (23 ps with the derate, run 7) lies in the required time and
+can only come back as skew.
+
+The kit's typical view gives both macros 218 ps from clock to output,
+which the doubled macro derate makes 240 ps late, 30% of the 805 ps left
+after the uncertainty. No macro path was among run 7's five worst, so each
+had at least 50.5 ps.
+
+Port budgets count from the mean clock arrival at the registers. A port
+register that clocks d ps after the mean has d ps less inside the block
+for an output and d ps less hold margin for an input, and one that clocks
+early the reverse. The tree's skew (32 ps at SS in run 7) bounds d, and
+every port path is timed in sign-off with its own register's arrival.
+The time inside the block goes from about 450 to 390 ps for a sample
+input and from about 400 to 345 ps for a spectra output.
+
+Hold does not depend on the period, but faster cells shorten short
+paths. Two classes are tight at FF: the ``cfg_data`` inputs into
+``u_ctrl.command`` (minimum input delay 0 from the mean arrival), and the
+scan hops, one QN wire to the next SI with no logic. An SDFHx1 takes 45.0
+ps from clock to QN as RVT and 32.3 ps as SLVT at FF, and its SI hold
+requirement rises from -6.4 to -1.0 ps, so a hop between two SLVT
+flip-flops has about 18 ps less hold than between two RVT ones. Hold
+repair with its 5 ps margin pads them, and sign-off's slack check at FF
+in both modes measures the result.
+
+Vt shares
+---------
+
+SLVT may take at most 28% of the cells, about 16,000 of the grade's
+57,000, tree buffers included. Every stage's Vt share is checked, so a
+run that needs more stops there. The closed database must keep at least
+30% RVT before the ECO too, so that the floor does not rest on the ECO,
+which only swaps where the margins above stay. The ECO's TT leakage goal
+in ``signoff/tru_fast_eco.toml`` is the closed database's sign-off
+figure, entered before the ECO is signed off.
+
+Macros
+------
+
+The macros stay at the places that ``flow/settings.tcl`` gives them, the
+four 64x21 sample rings in the west column with their pins facing east
+and the two 128x64 spectra buffers near the east edge with their pins
+facing west. The floorplan check holds their column, side and pin
+orientation, and the grade's settings do not change them. A move would
+be a change to ``flow/settings_fast.tcl`` with its reason, after which
+taps, the IR drop and the macro paths are checked again.
+
+IR drop
+-------
+
+The scaled macro power and the faster clock raise the static drop
+roughly in proportion to the frequency, from 1.28% at 941 ps (run 12) to
+about 1.45% at 833 ps against the limit of 2%, which sign-off's IR check
+on the grade's layout measures. A top level that carries this grade may
+then add only about 0.55% in its own grid, against 0.7% for the 1.0625
+GHz grade, so the grade drops in unchanged in its outline and its signal
+and supply pins, while the top sets the clock, port budgets and IR share
+for the grade that it carries. The integration notes give both grades'
+figures.
+
+What else stays
+---------------
+
+The flow's margins stay as above. The database handed over is the Vt
+recovery ECO (``8_eco``). The power check runs the bench's workload with
+its clock at 833 ps.

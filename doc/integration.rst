@@ -5,11 +5,14 @@ Integration notes
 Tringa-TRU is one flat block, ``tru``, with a single core clock. The modem
 top level carries two instances, one per polarization. These notes say
 what the top level must provide and what it can rely on. Port meanings
-are in the interface description. The database handed over is release
-1.2's, the lock-detect ECO (``9_lock``) on the Vt-recovered database
-(``8_eco``). Figures without a run named come from release run 12 in
-``runs/``, and the two ECOs left the outline, the pins, the supply grid
-and the clock tree's insertion and skew as they were.
+are in the interface description. The block comes in two speed grades
+with one footprint. The 1.0625 GHz grade's database handed over is the
+lock-detect ECO (``9_lock``) on its Vt-recovered database (``8_eco``), and
+the 1.2 GHz grade's is its own Vt recovery ECO (``build/fast/pnr/8_eco``,
+section Speed grades). Figures without a run named are the 1.0625 GHz
+grade's, from release run 12 in ``runs/``, and the two ECOs left the
+outline, the pins, the supply grid and the clock tree's insertion and
+skew as they were.
 
 Outline and pins
 ================
@@ -100,6 +103,95 @@ assumptions the ECO'd block has +28.3 ps of setup slack at SS and +7.5 ps
 of hold slack at FF, the tightest hold being the ``cfg_data`` inputs into
 the command register. Clock insertion is 269.5 ps at SS and 162.9 ps at
 FF, with 32.0 and 19.5 ps of skew.
+
+Speed grades
+============
+
+The block comes in two speed grades of the same function, release 1.2
+with the lock detector. The 1.2 GHz grade is synthesized and laid out on
+its own under ``build/fast``, with its own constraints and flow settings,
+and ``make fast-TARGET`` runs any make target for it. Its RTL already
+contains the lock detector, so its last stage is its own Vt recovery ECO.
+
+======================= ============================= ===============================
+Item                    1.0625 GHz grade              1.2 GHz grade
+======================= ============================= ===============================
+Clock period            941 ps                        833 ps
+Database handed over    ``9_lock`` in ``build/pnr``   ``8_eco`` in ``build/fast/pnr``
+Views built by          ``make views``                ``make fast-views``
+Folder of the views     ``build/views``               ``build/fast/views``
+Checks of the views     ``make check-views``,         ``make fast-check-views``,
+                        ``make check-pair``           ``make fast-check-pair``
+Sign-off configurations ``signoff/tru.toml``,         ``signoff/tru_fast.toml``,
+                        ``signoff/tru_eco.toml``,     ``signoff/tru_fast_eco.toml``
+                        ``signoff/tru_lock.toml``
+======================= ============================= ===============================
+
+Both build folders use the same stage names, and ``8_eco`` under
+``build/pnr`` is release 1.1's database, so a stage should always be
+named together with its folder. On the 1.2 GHz grade's views the views
+check passed at SS and FF in run 13, and so did the check with two
+instances.
+
+Both grades have the same outline, signal pins and supply pins, and the
+pin and supply tables of these notes hold for both. The 1.2 GHz grade's
+floorplan places every signal pin from ``flow/pins.tsv``, which
+``flow/pin_table.py`` writes from the DEF of ``9_lock``. Sign-off of
+``signoff/tru_fast.toml`` holds the pins, their order and the outline to
+that DEF in its frozen check, which passed, and the two grades'
+``tru.lef`` files are identical. Either grade therefore drops into the
+modem top without a change to its floorplan, signal routing or supply
+straps. That is all that "drop-in" means here. The clock, the port
+budgets and the IR share belong to the grade, and the top must set them
+for the grade it carries.
+
+Each interface keeps its share of the period in the 1.2 GHz grade. Its
+budgets are those of the 1.0625 GHz grade scaled by 833/941 and rounded
+up to the picosecond, as ``constraints/tru_fast_common.sdc`` and
+``constraints/tru_fast_func.sdc`` set them.
+
+============================================ ========== ================ ================
+Ports                                        Direction  Budget at 941 ps Budget at 833 ps
+============================================ ========== ================ ================
+``smp*``                                     in         425 ps           377 ps
+``dec*``                                     in         470 ps           417 ps
+``cfg_valid``, ``cfg_data``, ``sts_ready``   in         515 ps           456 ps
+``spec*``                                    out        470 ps           417 ps
+``cfg_ready``, ``sts_*``                     out        515 ps           456 ps
+``scan_in``, ``scan_out`` (func mode)        in, out    470 ps           417 ps
+============================================ ========== ================ ================
+
+The budgets of the 1.2 GHz grade count from a later mean clock arrival,
+242 ps at SS and 151 ps at FF against 232 ps and 142 ps. The views check
+records the early and late clock arrival, without derates, at the
+register that the budgets count from (the last two columns of
+``block_ss.tsv`` and ``block_ff.tsv`` in ``build/fast/views_check``). On
+the views of the grade's ``8_eco`` these are 232.7 and 251.8 ps at SS and
+146.0 and 155.0 ps at FF, and the figures above are their midpoints. Read
+the same way, ``build/views_check`` gives the 1.0625 GHz grade's 232 ps
+and 142 ps.
+
+The 1.2 GHz grade also leaves the top level less of the IR budget. Its
+static drop inside the block was 1.45% at the workload's power (45.7 mW
+at TT, with the clock at 833 ps), so a top that carries this grade may
+add only 0.55% to stay within 2%, against 0.7% for the 1.0625 GHz grade.
+These figures are run 13's sign-off of ``signoff/tru_fast.toml`` on the
+grade's closed layout ``7_final``, and its Vt recovery ECO reads the same
+1.45%. Like the 1.0625 GHz grade's, they rest on the SRAMs' typical-only
+models.
+
+The 1.2 GHz grade has eight scan chains too, of 1,564 or 1,565
+flip-flops each as ``build/fast/views/tru_scan_chains.tsv`` lists them.
+Chains 0 and 1 hold 1,565 and invert, and chains 2 to 7 hold 1,564, as
+in ``9_lock``. The chains run through the flip-flops in a different order
+in each grade, so the top's test patterns must come from the
+``tru.scandef`` of the grade it carries (``build/fast/views/tru.scandef``
+for the 1.2 GHz grade). Shift runs at 10 ns in both grades, and at speed
+the launch and capture pulses of the 1.2 GHz grade may be 833 ps apart.
+
+The other figures in these notes, such as the slacks, the clock
+insertion, the scan-enable tree, the Vt mix and the views check's
+table, are those of the 1.0625 GHz grade.
 
 Reset and scan test
 ===================
@@ -434,17 +526,17 @@ The trial settles the following for the modem's top level.
 ``make check-pair-fails`` plants four faults and passes only if the check
 fails on each for the planted reason.
 
-========================================== ==========================================================
-Fault                                      Message
-========================================== ==========================================================
-``dec_valid`` moved 20 um into the block   ``router violations: FAIL, 6 in ..., first: Short
-                                           net:pol0_dec_valid inst:u_pol0 ... on Layer M4``
-VDD pins moved 1.6 um off the straps       ``VDD pins under straps: FAIL, 0 of 28 pins covered``
-East VDD column blocked over the block     ``router violations: FAIL, 2 in ..., first: Short net:VDD
-                                           inst:u_pol0 ... on Layer M9``
-``u_pol1`` moved one M4 pitch north after  ``signal connectivity: FAIL, 437 nets with 877 pins, 156
-routing                                    open, first: u_pol1/clk is not reached by net clk``
-========================================== ==========================================================
+================================================== ==========================================================
+Fault                                              Message
+================================================== ==========================================================
+``dec_valid`` moved 20 um into the block           ``router violations: FAIL, 6 in ..., first: Short
+                                                   net:pol0_dec_valid inst:u_pol0 ... on Layer M4``
+VDD pins moved 1.6 um off the straps               ``VDD pins under straps: FAIL, 0 of 28 pins covered``
+East VDD column blocked over the block             ``router violations: FAIL, 2 in ..., first: Short net:VDD
+                                                   inst:u_pol0 ... on Layer M9``
+``u_pol1`` moved one M4 pitch north after routing  ``signal connectivity: FAIL, 437 nets with 877 pins, 156
+                                                   open, first: u_pol1/clk is not reached by net clk``
+================================================== ==========================================================
 
 The trial does not check antennas, timing at the top or the top grid's IR
 drop.

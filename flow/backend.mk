@@ -102,8 +102,9 @@ clean-backend:
 # Layout picture of the database handed over for the README, small enough
 # to commit
 PICTURE_STAGE = 9_lock
+PICTURE_FILE = doc/img/layout.png
 .PHONY: picture
 picture: $(PNR_DIR)/$(PICTURE_STAGE).def
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=600 PICTURE_DEF=$< PICTURE_PNG=doc/img/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=600 PICTURE_DEF=$< PICTURE_PNG=$(PICTURE_FILE) \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/$(PICTURE_STAGE).picture.log 2>&1 || \
 		{ tail -n 5 $(PNR_DIR)/$(PICTURE_STAGE).picture.log; exit 1; }

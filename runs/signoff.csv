@@ -29,6 +29,36 @@ tru_eco,setup_slack_ns,0.028272
 tru_eco,synth_cells,51750
 tru_eco,timed_endpoints,63286
 tru_eco,wire_length_um,210255
+tru_fast,bench_loop_latency_cycles,101
+tru_fast,bench_pairs_per_kcycle,500
+tru_fast,cell_area_um2,9278.64
+tru_fast,core_area_um2,16312.1
+tru_fast,die_area_um2,17449.8
+tru_fast,excepted_endpoints,4
+tru_fast,exceptions,4
+tru_fast,hold_slack_ns,0.005434
+tru_fast,max_delays_ns,0.833
+tru_fast,period_ns,0.833
+tru_fast,power_mw,45.6705
+tru_fast,setup_slack_ns,0.039761
+tru_fast,synth_cells,52507
+tru_fast,timed_endpoints,63586
+tru_fast,wire_length_um,213921
+tru_fast_eco,bench_loop_latency_cycles,101
+tru_fast_eco,bench_pairs_per_kcycle,500
+tru_fast_eco,cell_area_um2,9278.64
+tru_fast_eco,core_area_um2,16312.1
+tru_fast_eco,die_area_um2,17449.8
+tru_fast_eco,excepted_endpoints,4
+tru_fast_eco,exceptions,4
+tru_fast_eco,hold_slack_ns,0.006785
+tru_fast_eco,max_delays_ns,0.833
+tru_fast_eco,period_ns,0.833
+tru_fast_eco,power_mw,45.3507
+tru_fast_eco,setup_slack_ns,0.028506
+tru_fast_eco,synth_cells,52507
+tru_fast_eco,timed_endpoints,63586
+tru_fast_eco,wire_length_um,213921
 tru_lock,bench_loop_latency_cycles,101
 tru_lock,bench_pairs_per_kcycle,500
 tru_lock,cell_area_um2,9192.59

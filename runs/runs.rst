@@ -33,6 +33,11 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
                release          +22.7                +6.9
 13    4234020  1.2 GHz grade,   +39.8 /    0         +5.4 /   0        0 / 0   9,279       ``13_fast_grade.rst``
                sign-off         +28.5                +6.8
+14    52c4248  sign-off (PASS)  +48.2 /    0         +7.4 /   0        0 / 0   9,117 /     ``14_release_1_3.rst``
+               all five,        +28.3 /              +7.5 /                    9,193 /
+               release          +22.7 /              +6.9 /                    9,279
+                                +39.8 /              +5.4 /
+                                +28.5                +6.8
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -47,7 +52,8 @@ the area is the same. Run 11 developed the lock-detect ECO on run 10's
 ``8_eco``, and its figures are sign-off's on ``9_lock``. Run 12 is
 release 1.2, the three configurations at the release bars. Run 13 built
 the 1.2 GHz grade at 833 ps, whose figures are its closed database's and
-its Vt recovery ECO's. ``07_fixed_outline.rst`` records the outline, the
+its Vt recovery ECO's. Run 14 is release 1.3, both grades and all five
+configurations at the release bars. ``07_fixed_outline.rst`` records the outline, the
 own checks' planted faults, the survivors and the margins of the closed
 database.
 

@@ -262,3 +262,91 @@ the last column are run 13's (``runs/13_fast_grade.rst``).
      - editorial
      - Applied: ``u_vector0``, 'at least 50.5 ps', and shares to two decimals.
      - -
+
+Spare cells and the LOCKCFG reset value (release 1.4)
+=====================================================
+
+The plan's sections on spare cells, metal fixes and the LOCKCFG fix, and
+the subsection on release 1.4's reset values, were reviewed before the
+first script, against the two start databases (``9_lock`` and the 1.2 GHz
+grade's ``8_eco``), the kit's Liberty and the change's model. The review
+worked the fix's gates against the nearest spares at 833 ps, hold at FF,
+an east-edge group against the taps, false locks at the new value, a reset
+in mid-traffic and the Vt shares through it, and its faults are H1 to H10.
+The plan then proposed 0xC110 (THRESH 272, COUNT 12). After H1 it was
+fixed at 0xF110 (THRESH 272, COUNT 15), and the last column names the
+model run or stage that covers each fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The new values do not meet the section's rule once more symbol sets are run. ``lock-traffic --periodic`` gives the plan's figures for seeds 1 to 4, but with seeds 5 to 44 at 272 and 12, three of 40 runs at a 0.5-sample step lock falsely (seed 21 locks at window 18, loses at 28 with ``|e|`` 276, and locks again at 40). The 41% overshoot of a 0.5-sample step is about 210, and the noise puts its peaks at 276 to 292. Over seeds 1 to 44, THRESH 136 to 592 in steps of 8 and every COUNT, no pair meets the rule of no false lock.
+     - serious
+     - The rule is read over 40 symbol sets a step (``lock-seeds``) as a rate: LOCK rises in every run, and at most one run in a hundred locks falsely or misses a step of 0.3 sample or more. 272 and 12 give 5 false locks in 240 runs and fail. 272 and 15 give one false lock and one unseen 0.3-sample step, and rise within 45 windows, so the reset value is 0xF110.
+     - ``python3 loop_gains.py lock-seeds`` in the change's copy (``LOCK SEEDS thresh=272 count=15 ok``, and ``FAILED`` at 272/12 and at 64/8)
+   * - H2
+     - 'Nothing else changes' leaves the register specification and the bench wrong. The interface still gives 0x8040 and its example 'THRESH 64, COUNT 8', and release 1.2's bench, unchanged, fails on the new database: its register model has ``LOCKCFG_RESET = 16'h8040`` and its resets run reads LOCKCFG back after each reset. Its delay-step case also writes 128 and 8 itself.
+     - serious
+     - The plan lists the interface's reset value per release, the README and integration notes, and a bench patch that sets ``LOCKCFG_RESET`` to 0xF110, drops the delay-step case's write and checks its windows.
+     - ``eco/metal/03_tb.patch`` and ``04_unit.patch``; ``signoff run signoff/tru_metal.toml --only lock,design,bench`` (bench 15 of 15); the planted fault ``tests/faults/lockcfg_reset_old.patch``
+   * - H3
+     - On live traffic the new default is worse than the old one, and the plan did not say so. Plain ``lock-traffic`` (new symbols in every block) at 0xC110 gives a rise in 21 of 24 runs, 72 losses and 8 of 8 false locks after small steps, against one run with a rise and one loss at 0x8040, so a top that keeps the reset value sees LOCK chatter and LOSS count on its real traffic, where 0x8040 fails safe.
+     - serious
+     - The plan and the integration notes state it with the 240-run figures (at 0xF110, 167 runs with a rise and 402 losses, against 14 and 18 at 0x8040) and require a top with live traffic to write LOCKCFG itself, as before. The default serves the one traffic on which the detector works at all, a periodic signal, where 0x8040 loses lock in 239 of 240 runs.
+     - ``lock-seeds``; integration notes, Lock detection
+   * - H4
+     - The fix costs about twice the timing that the plan stated, though slack stays positive. At 833 ps on the start database the setup slack at the D pins falls from 119.8 to 69.4 ps (bit 4, spare 2.6 um away), 113.2 to 30.3 ps (bit 8, 16.9 um) and 133.6 to 55.0 ps (bit 14, 19.0 um), and from 117.3 to 74.0 ps for bit 6's AND2x2. An OR2x2 alone takes 40 to 57 ps at SS, its AO32 driver slows by 20.5 ps on 2.9 fF, and 20 um of wire costs about 20 ps, not 10.
+     - minor
+     - The plan budgets about 60 ps for a spare 10 um away and 90 ps at 30 um, against 110 to 135 ps of start slack, and has the stage report the changed registers' slack.
+     - Stage ``11_metal`` (worst changed register +36.2 ps at 941 ps and +32.5 ps at 833 ps, flow's figures); sign-off's slack check of ``signoff/tru_metal.toml`` and ``signoff/tru_fast_metal.toml``
+   * - H5
+     - The reset tap rule could pick the synchronizer's own output, and the hold claim was wrong. For bit 8's OR2x2 on the grade's ``8_eco``, the nearest reset net is the output of ``u_reset_sync.stage2`` (fanout 1), 2.19 um away. Tapping it slows every reset path by about 7 ps, which makes ``u_ctrl.u_lock_regs.u_loss0.value[14]`` the design's worst path (34.5 to 27.3 ps), and cuts the reset-path hold into bit 8 from 132.1 to 44.4 ps, so 'hold at FF gains' is false.
+     - minor
+     - Only leaf nets of the reset tree, which drive logic alone, are tapped, never its source or a trunk, and hold at the changed registers is reported rather than assumed.
+     - Stage ``11_metal`` (taps on leaves only; hold at the changed D pins +71.9 ps at 941 ps and +81.0 ps at 833 ps at FF, flow's figures); sign-off's slack check
+   * - H6
+     - The table's row for the 48-block traffic was labelled as the case files. The bit-exact model on the case files themselves gives a settled ``|e|`` of 108 to 210 over the six streams, and changes of period at most 378 (base stream 0, window 48), about 0.37 sample, where the row said 726 and 0.7 sample.
+     - minor
+     - The row is the model's 48-block traffic, which starts each step from slope 0 at a change of period. The plan states what the bench shows at the new value instead (stream 0 never loses lock in the delay-step case), and the correction of release 1.2 no longer blames the changes of period.
+     - The change's bench, delay-step case (stream 0: LOCK at window 15, no loss)
+   * - H7
+     - The metal fix's layers were misstated as M1 to M7 (V0 to V7). V0 lies inside the cells, signal routes use only V1 to V6, and V7 carries only supply vias, so holding only M8, M9 and V8 left V7 unheld.
+     - minor
+     - The fix changes M2 to M7 (V1 to V6), and its configurations hold M1, V7, M8, M9 and V8.
+     - ``[frozen]`` of ``signoff/tru_metal.toml`` and ``signoff/tru_fast_metal.toml``
+   * - H8
+     - The halo rule did not give the stated result. Moved to the nearest edge of the halo, the points at (124.88, 34.56) and (124.88, 77.76) go south and north by 4.16 and 2.00 um, and only the middle one goes west, because the two spectra buffers' halos overlap.
+     - editorial
+     - A point moves in x to the nearer side of the halos around it, merged where they touch, so all three go west to x = 116.48 um.
+     - Stage ``10_spare`` (prints each group's point)
+   * - H9
+     - Two model figures were misquoted. At 272 and 8 there are three early locks (0.4 sample seed 2, 0.5 seed 2 and 0.8 seed 3), not one, and ``lock`` prints rises from window 11, not 14, because at 0.3 sample seed 3 the error never exceeds 272.
+     - editorial
+     - The section now quotes ``lock-seeds`` and gives the clean signal's rises from window 11 on.
+     - ``lock-seeds``, ``lock``
+   * - H10
+     - The Vt shift was overstated. The spares move RVT from 92.17% to 92.26% on ``9_lock`` and from 86.34% to 86.49% on ``8_eco``, and SLVT from 1.45% to 1.43% and 5.64% to 5.58%, about 0.1 point, not 0.2.
+     - editorial
+     - 'About 0.1 point'.
+     - ``make vt-share-final`` and ``make fast-vt-share-final`` on both spare bases
+
+Checked without a fault: both databases store the true next state on D,
+so OR2 terms set and AND2 with an inverted rst clears; the grid's pitch
+(18.88 x 21.60 um), half-diagonal (14.34 um) and the sample rings' clearance;
+the standard-cell counts (56,967 and 57,809), the spare share (1.12% and
+1.11%), the free sites (376,703 and 370,801, with 3,226 and 3,176 runs of 25
+sites or more, and at least four such runs within 5 um of every grid point);
+the estimate of 440 nets rerouted by the spare stage (at most 652 M2 nets
+cross the groups' cells); the east groups against the taps (every spare
+within 24.7 um of a tap in its row, against 24.9 um for start cells and a
+limit of 30 um; IR not run); a reset in mid-traffic (rst clears LOCK and
+the run count without a loss and clears LOSS, and LOCKCFG returns to its
+reset value, so a top must write its own value again after every
+``rst_n``); and the Vt limits with the spares in.

@@ -132,7 +132,7 @@ Address   Name         Acc  Reset    Contents
 0x07      INTEG1       R    0x0000   integrator of stream 1, bits 23:8
 0x08      ERROR0       R    0x0000   last error e of stream 0
 0x09      ERROR1       R    0x0000   last error e of stream 1
-0x0A      LOCKCFG      RW   0x8040   bits 11:0 THRESH, bits 15:12 COUNT (lock detection)
+0x0A      LOCKCFG      RW   0xF110   bits 11:0 THRESH, bits 15:12 COUNT (lock detection)
 0x0B      LOCK         R    0x0000   bit 0 LOCK0, bit 1 LOCK1
 0x10      MISS0        C    0x0000   pairs sent with stream 0 enabled and its block missing
 0x11      MISS1        C    0x0000   the same for stream 1
@@ -157,7 +157,9 @@ and stop at 0xFFFF. A write of any value clears a counter.
 
 LOCKCFG, LOCK, LOSS0 and LOSS1 are the lock-detect change of release 1.2
 (database ``9_lock``). Releases 1.0 and 1.1 answer their addresses as
-unknown addresses, with an error.
+unknown addresses, with an error. LOCKCFG resets to 0xF110 (THRESH 272,
+COUNT 15) from release 1.4 on, and to 0x8040 (THRESH 64, COUNT 8) in
+releases 1.2 and 1.3.
 
 Lock detection
 --------------
@@ -174,9 +176,9 @@ is 32768), and keeps a run count from 0 to 15:
 * ``|e|`` above THRESH: the run count goes to 0. If LOCK was set, it is
   cleared and the stream's LOSS counter counts.
 
-For example, with the reset values (THRESH 64, COUNT 8) LOCK rises with the
-eighth window in a row whose ``|e|`` is 64 or less, and falls with the
-first window above 64 after that. The evaluation uses THRESH and COUNT as
+For example, with release 1.4's reset values (THRESH 272, COUNT 15) LOCK
+rises with the fifteenth window in a row whose ``|e|`` is 272 or less, and
+falls with the first window above 272 after that. The evaluation uses THRESH and COUNT as
 they were before the edge. So a COUNT written below the present run count
 takes effect at the next window at or below THRESH, and a COUNT raised
 above the run count while LOCK is set leaves LOCK set. A LOCKCFG write with

@@ -766,13 +766,87 @@ Each window is 128 cycles at the sustained rate, so LOCK rises about
 
 These figures come from the model's test signal, one period of 64 random
 symbols repeated, so that every block is an exact circular shift and the
-error sees no leakage at the block edges. The testbench's delay-step case
-sends new symbols in every block, and there the settled loop shows
-``|e|`` up to about 120, so with THRESH 64 LOCK did not rise again within
-60 windows of a 0.4-sample step. The reset value stays 0x040 as the change
-defines it, the bench runs that case at THRESH 128, and the integration
-notes tell the top to set THRESH to about twice the settled ``|e|`` of its
-own traffic.
+error sees no leakage at the block edges. Release 1.2 kept the reset value
+0x8040, the bench ran its delay-step case at THRESH 128, and the
+integration notes told the top to set THRESH to about twice the settled
+``|e|`` of its own traffic.
+
+Release 1.4 reset values
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 gives LOCKCFG the reset value 0xF110 (THRESH 272, COUNT 15), so
+that LOCK works from reset on a periodic signal at the level and noise of
+the testbench's traffic, and the bench's delay-step case runs at the reset
+values. No register, field, address or behaviour changes. The figures come
+from the patched ``model/loop_gains.py``, with the section's steps, the
+default gains and decisions that carry no noise, at the testbench's
+amplitude (24) and noise (uniform, within 4). ``lock-traffic`` gives four
+symbol sets a step:
+
+=================================== ======= ===== ==========================
+Traffic                             Settled rms   THRESH and COUNT by the
+                                    ``|e|``       rule
+One period throughout               136     41.8  272 and 12 meet it
+A new period every 48 blocks        726     98.6  none
+New symbols in every block          1,932   366.5 none
+=================================== ======= ===== ==========================
+
+The settled ``|e|`` is the largest from window 100 on, and the rms the
+largest of any run. In the model's 48-block traffic, a block that spans two
+periods is not a circular shift of either, so each change of period reads
+like an error of up to 0.7 sample. The testbench's case files change period
+at the same places, but with the loop already settled: in the delay-step
+case at the new reset value, stream 0 never loses lock.
+
+The largest settled ``|e|`` grows with the number of runs, so the rule is
+read over 40 symbol sets a step (``lock-seeds``, 240 runs), and asks that
+LOCK rises in every run and that at most one run in a hundred locks falsely
+(a loss after LOCK first rose) or sees no window above THRESH after a step
+of 0.3 sample or more:
+
+============ ========= ============= ========= ===============
+THRESH/COUNT Periodic: Periodic:     Live:     Live: losses
+             false     latest rise   runs with
+             locks     (window)      a rise
+64 / 8       239       199           14        18
+272 / 12     5         42            198       600
+272 / 15     1         45            167       402
+============ ========= ============= ========= ===============
+
+At 272 and 15 one periodic run locks falsely and one 0.3-sample step stays
+within THRESH throughout. LOCK rises within 45 windows (about 5,800 cycles)
+after a step of up to 0.8 sample, and after a small step at window 11 to
+16. COUNT 12, which the four-set table allows, gave five false locks in 240
+runs. THRESH 64 is below the noise of this signal, so the old value loses
+lock in almost every run.
+
+The price is a coarser meaning. 272 is about a quarter sample, and on the
+model's clean test signal (``lock``) LOCK now rises during the ringing
+(from window 11 on) rather than once the error stays within 1/16 sample. A
+top with a clean training signal can write 0x8040 back.
+
+On live traffic, with new symbols in every block, no reset value works.
+Each 64-sample block then holds the edges of symbols outside its own
+window, and that leakage grows with the fractional delay, so a settled loop
+and one still a quarter sample off give the same ``|e|`` in a single window,
+and no THRESH and COUNT meet the rule. The loop itself still settles,
+because its gains average over many windows. There the new default is
+worse than the old one: LOCK rises in 167 of 240 runs and falls 402 times,
+where THRESH 64 kept it low in all but 14. A top that runs live traffic
+must therefore write LOCKCFG itself, as before, and COUNT 0 keeps LOCK at 0.
+LOCK on live traffic needs the error averaged over several windows before
+the compare, which is a change of behaviour and not part of this release.
+
+Release 1.2's statement that the testbench's delay-step case sends new
+symbols in every block was wrong. Its case files repeat one period of 64
+symbols for 48 blocks at a time, with noise that the decisions do not
+carry. The settled ``|e|`` of about 120 that it measured comes from that
+noise at the bench's lower amplitude (24 against the model's 32).
+
+The interface description gives the reset value of each release (0x8040
+for 1.2 and 1.3, 0xF110 for 1.4), and the change's bench patch sets the
+bench's reset value, drops the delay-step case's LOCKCFG write and checks
+the windows above.
 
 ECO
 ---
@@ -1003,3 +1077,168 @@ What else stays
 The flow's margins stay as above. The database handed over is the Vt
 recovery ECO (``8_eco``). The power check runs the bench's workload with
 its clock at 833 ps.
+
+Spare cells and metal fixes (release 1.4)
+=========================================
+
+Both grades' handed-over databases (``9_lock`` at 941 ps and the 1.2 GHz
+grade's ``8_eco``) carry no spare cells, so a fix after tape-out would need
+new base layers. Release 1.4 adds spare cells to both, in a placement ECO
+stage that changes neither the placement of any start cell nor the clock
+tree, the scan chains or the M8 and M9 grid, and then makes its first fix,
+the LOCKCFG reset value under Threshold and count, in metal alone on each
+spare base. Both grades get the same spares and the same fix, so they stay
+one function at one footprint.
+
+Spare groups
+------------
+
+The spares come in groups of 16 cells, all RVT, which leak least and count
+towards the RVT floor, never towards the SLVT cap:
+
+============ ===== ======= ==================================================
+Cell         Count Sites   Use in a fix
+INVx1        2     3       inversion, and the select of the mux
+BUFx2        1     5       repeater on a long new wire
+NAND2x1      2     6       logic
+NOR2x1       2     6       logic
+AND2x2       1     6       a clear or enable term
+OR2x2        1     6       a set term
+XOR2x1       1     12      parity and compare
+AO22x1       1     9       2:1 mux with one of the inverters, as ASAP7 has no
+                           mux cell
+SDFHx1       2     25      a register, which a fix can also stitch into a scan
+                           chain
+ICGx1        1     18      a clock gate
+TIEHIx1      1     3       a constant 1 for a fix
+TIELOx1      1     3       ties the group's inputs
+============ ===== ======= ==================================================
+
+A group takes 142 sites (7.7 um of row). Its TIELOx1 drives every input
+of the group (32 pins), the clock pins of both flip-flops and of the clock
+gate included, so that the spares load neither the clock tree nor the
+scan enable and hold their outputs at a constant. Outputs are left open.
+
+There are 40 groups, 640 cells, which is 1.12% of the 56,967 standard
+cells of ``9_lock`` and 1.11% of the 57,809 of the grade's ``8_eco`` (taps
+and fillers not counted). Both databases have far more free room than
+that: fillers cover 376,703 sites of ``9_lock``, and 3,200 of its gaps are
+25 sites or wider, the width of a spare flip-flop.
+
+Placement
+---------
+
+The groups sit on a grid of 8 columns and 5 rows over the core, one group
+at the centre of each cell of the grid, 18.9 um apart in x and 21.6 um in
+y. A grid point inside a macro's 2 um halo moves in x to the nearer side of
+the halos around it, merged where they touch. That happens to three points
+of the column over the spectra buffers, whose halos touch, and all three
+go to their west side (x = 116.48 um), where the buffers' read logic is.
+The sample rings in the west column are narrow (5.5 um) and miss every
+grid point.
+
+A group's cells take free sites by query. A free site is one that a filler
+covers, so taps, macros, halos and the start cells are never touched. The
+stage collects the runs of filler sites in the rows around the grid point,
+and puts each cell, largest first, in the run nearest to the point that
+still has room for it, at the run's end nearest to the point. The cell
+takes the row's orientation, the fillers under it are removed, and the
+sites that those fillers covered beyond the cell are filled again, with the
+flavour of their left neighbour as in the fill stage. No start cell moves.
+
+From any point of the core, the nearest grid point is at most 14.4 um away
+(half the diagonal of a grid cell), and a group's cells lie within a few
+um of their point, so every register has a spare of every type within
+about 20 um. The stage measures and reports the largest distance from a
+register to the nearest group. At 833 ps, 20 um of M2 to M4 costs a fix
+about 10 ps, which the fix's timing below must leave room for.
+
+Routing the ties
+----------------
+
+The 40 tie nets are routed by the incremental router, with the start
+database's wires as its usage, on M2 to M7. The router keeps the other
+wires but may move a few neighbours to make room, so the estimate is 40
+new nets and up to 10 moved nets a group, 440 nets rerouted, and the
+sign-off goal is twice that. M8, M9 and V8 carry only the supply grid and
+do not change.
+
+Sign-off of the spare bases
+---------------------------
+
+``signoff/tru_spare.toml`` and ``signoff/tru_fast_spare.toml`` carry each
+grade's limits and hold placement, clock tree, pins, pin order and outline
+to the start database, with goals of exactly 640 cells added and the nets
+rerouted above. The spares are a little leakage (640 RVT cells), which
+moves the Vt shares by about 0.1 point towards RVT. Every own check runs
+on both spare bases, and each writes a spare table (instance, cell, group,
+place) as part of its hand-off.
+
+Metal fixes
+-----------
+
+A metal fix changes only the wires and vias of M2 to M7 (V1 to V6): the
+base layers, that is every cell, its place and the fill, stay as they
+are, and so do M1, V7 (which carries only the supply) and M8, M9 and V8. A fix therefore uses spare cells and
+reconnects existing ones, and never adds, removes, moves or resizes a
+cell. It is made as a scripted stage on the spare base:
+
+#. The new RTL is synthesized, and the change's logic is written as a
+   small patch between existing nets and the registers whose next state
+   changes. The equivalence check against the resynthesized netlist, and
+   the RTL check against the new design, prove the result.
+#. Each gate of the patch is mapped onto a spare of its type, the nearest
+   free one to the register that it drives, found by query.
+#. The pins are reconnected: the spare's inputs leave the tie net and join
+   their nets, and the register's input moves to the spare's output. A
+   signal that the patch takes from a buffer tree (the reset, say) is
+   tapped at the leaf net of that tree nearest to the spare, never at the
+   tree's source or a trunk, so that no shared path takes the new load.
+#. The wires of every net whose pins changed are removed, and the
+   incremental router routes them again, on M2 to M7.
+
+The fix is signed off in a configuration of its own with the grade's
+limits, holding base layers, pins, pin order and outline to the spare
+base and the M1, V7, M8, M9 and V8 layers, with goals of no cell added, removed,
+moved or resized and a ceiling on the nets rerouted of twice the fix's
+estimate. Equivalence and the RTL check use the new RTL, the bench
+catches the fix's planted fault (the old behaviour), and every own check
+runs on the result. Its database becomes the grade's hand-off.
+
+The LOCKCFG fix
+---------------
+
+The fix changes LOCKCFG's reset value from 0x8040 to 0xF110, which sets
+bits 4, 8, 12, 13 and 14 and clears bit 6. The 10 other bits keep their
+logic. Each LOCKCFG bit is a scan flip-flop whose next state, under rst,
+already takes the old reset value, so a set bit needs an OR2x2 of its
+present next state and rst, and the cleared bit an AND2x2 of its next
+state and rst inverted by an INVx1. The patch is synthesized from that
+description onto the spares' types alone and needs seven spares: five
+OR2x2, one AND2x2 and one INVx1. The 16 registers lie within about 11 x 14
+um at 941 ps and 7 x 6 um at 833 ps, and every group holds one OR2x2, so
+four of the OR2x2 come from neighbouring groups, 10 to 30 um from their
+registers.
+
+rst is taken from the leaf net of the reset tree nearest to each spare,
+with rst's polarity. The nets that change are the six old next-state nets,
+the six new ones, the inverter's output, up to six reset leaves and up to
+seven tie nets, 26 at most, and the router may move a few neighbours, so
+the estimate is 30 nets rerouted and the goal at most 60.
+
+An OR2x2 takes 40 to 57 ps at SS, its driver slows by about 20 ps on the
+new load, and new wire costs about 1 ps a um, so a changed register's
+next-state path or reset path loses about 60 ps with a spare 10 um away
+and 90 ps at 30 um. The registers start with about 110 to 135 ps of setup
+slack at 833 ps, so the fix must keep its farthest spares within about
+30 um, which the grid gives. Hold at FF on the changed paths gains from the
+added gate, and the reset leaves are far from the synchronizer, but both
+are measured rather than assumed: the stage reports setup and hold at the
+changed registers' D pins, and sign-off's slack check holds every path in
+both modes at both corners.
+
+The bench of the change reads the new reset value back, runs the
+delay-step case at the reset values and checks that LOCK rises from reset
+before the step and again within 45 windows of the step's first window
+above THRESH, runs every lock test of release 1.2, and fails when the old
+reset value is planted back (a sign-off fault).

@@ -74,6 +74,7 @@ include tools/sim.mk
 include flow/views.mk
 include scripts/pair.mk
 include flow/lock.mk
+include flow/spare.mk
 include flow/fast.mk
 
 # Synthesis

@@ -50,9 +50,11 @@ detail-place: $(PNR_DIR)/4_dpl.odb
 
 # Floorplan and scan targets on the placed design, or on a final layout
 # (make check-floorplan FLOORPLAN_STAGE=8_eco). The chains are held to the
-# list of the stitch, or to the lock-detect ECO's list on its layout.
+# list of the stitch, or to the lock-detect ECO's list on its layout and on
+# the spare base and metal fix built on it.
 FLOORPLAN_STAGE ?= 4_dpl
-FLOORPLAN_CHAINS = $(PNR_DIR)/$(if $(filter 9_lock,$(FLOORPLAN_STAGE)),9_lock_,)scan_chains.txt
+FLOORPLAN_CHAIN_STAGE = $(if $(filter $(SPARE_STAGE) $(METAL_STAGE),$(FLOORPLAN_STAGE)),$(SPARE_START),$(FLOORPLAN_STAGE))
+FLOORPLAN_CHAINS = $(PNR_DIR)/$(if $(filter 9_lock,$(FLOORPLAN_CHAIN_STAGE)),9_lock_,)scan_chains.txt
 check-floorplan: $(PNR_DIR)/$(FLOORPLAN_STAGE).def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl
 	@CHECK_DEF=$< FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def CHECK_CHAINS=$(FLOORPLAN_CHAINS) \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.$(FLOORPLAN_STAGE).log 2>&1; \

@@ -37,11 +37,34 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
+# A scan flop whose scan enable a tie cell holds is a spare and joins no
+# chain until a metal fix stitches it in
+proc tied {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[dict exists $scan_masters [[$inst getMaster] getName]]} {
-        lappend scan_flops [$inst getName]
+        if {[tied $inst SE]} {
+            incr spare_flops
+        } else {
+            lappend scan_flops [$inst getName]
+        }
     }
+}
+if {$spare_flops > 0} {
+    puts "scan view: $spare_flops spare scan flops with their scan enable tied, on no chain"
 }
 
 proc is_repeater {master} {

@@ -404,16 +404,49 @@ proc reach {net} {
     list $inputs $ports
 }
 
+# A pin that a tie cell holds
+proc tied {inst pin} {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        return 0
+    }
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Spare flops and clock gates hold their scan enable tied, and every input
+# must be tied so that they load neither the tree nor scan_en
+proc spare_tied {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && ![tied $inst [[$term getMTerm] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set reset_flops 2
 set scan_flops {}
 set other_flops {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[regexp {^(SDFH|ICG)} $master] && [tied $inst SE]} {
+        lappend spares $inst
+    } elseif {[string match SDFH* $master]} {
         lappend scan_flops [$inst getName]
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
         lappend other_flops [$inst getName]
     }
+}
+if {[llength $spares] > 0} {
+    set loose [lmap inst $spares {expr {[spare_tied $inst] ? [continue] : [$inst getName]}}]
+    check scan:spares [expr {[llength $loose] == 0}] \
+        "[llength $spares] spare flops and clock gates with the scan enable tied, [llength $loose] with an input not tied"
 }
 set kept_off [lmap name $other_flops {expr {[string match {u_reset_sync[./]*} $name] ? $name : [continue]}}]
 check scan:flops [expr {[llength $other_flops] == $reset_flops && [llength $kept_off] == $reset_flops}] \
@@ -491,7 +524,7 @@ set enable_pins 0
 set inverted_pins 0
 set enable_repeaters 0
 set gate_pins 0
-set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : ""}}] ?*]
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] && ![tied $inst SE] ? [$inst getName] : ""}}] ?*]
 set todo [list [[$block findBTerm scan_en] getNet] 0]
 while {[llength $todo] > 0} {
     set todo [lassign $todo net parity]

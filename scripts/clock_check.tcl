@@ -40,11 +40,21 @@ proc is_clock_gate {inst} {
     string match ICG* [get_property $inst ref_name]
 }
 
+# A clock pin held by a tie cell, as on a spare flip-flop
+proc tied {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIE* [get_property [$driver instance] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Register and macro clock pins; clock gates belong to the tree
 proc clock_sinks {} {
     set sinks {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {![is_clock_gate [$pin instance]]} {
+        if {![is_clock_gate [$pin instance]] && ![tied $pin]} {
             lappend sinks $pin
         }
     }

@@ -55,6 +55,10 @@ class Netlist:
                 if pin in outputs and net:
                     self.drivers[net] = (name, pin)
 
+    def tied(self, net):
+        driver = self.drivers.get(net)
+        return driver is not None and self.cells[driver[0]].startswith("TIE")
+
     def is_input(self, net):
         return not net.startswith("\\") and net.split("[")[0] in self.inputs
 
@@ -192,7 +196,9 @@ def main():
             findings[chain].append(f"the view says it {'inverts' if table[chain]['inverts'] else 'does not invert'}, "
                                    f"the netlist that it {'inverts' if inverted[chain] else 'does not invert'}")
 
-    scan_flops = [name for name, cell in netlist.cells.items() if "SI" in netlist.pins.get(cell, (set(),))[0]]
+    # A scan flop whose scan enable a tie cell holds is a spare, on no chain
+    scan_flops = [name for name, cell in netlist.cells.items() if "SI" in netlist.pins.get(cell, (set(),))[0]
+                  and not netlist.tied(netlist.connections[name].get("SE"))]
     left = [name for name in scan_flops if name not in seen]
     general = []
     if left:

@@ -69,3 +69,16 @@ mkdir -p $(LOCK_PATCH_DIR)
 	$(SYNTH) $(PATCH_SYNTH_SCRIPT) > $(LOCK_PATCH_DIR)/synth.log 2>&1 || { tail -20 $(LOCK_PATCH_DIR)/synth.log; exit 1; }
 @grep -h "FLOW-040" $(LOCK_PATCH_DIR)/synth.log || true
 endef
+
+# Synthesis of a metal fix's patch logic onto the spare cells' types alone
+METAL_PATCH_SYNTH_SCRIPT = tools/synth_metal_patch.tcl
+
+define run_synth_metal_patch
+rm -rf $(METAL_PATCH_DIR)
+mkdir -p $(METAL_PATCH_DIR)
+@echo "$(SYNTH) $(METAL_PATCH_SYNTH_SCRIPT): log in $(METAL_PATCH_DIR)/synth.log"
+@PATCH_OUT=$(METAL_PATCH_DIR) PATCH_LIBS="$(PATCH_LIBS)" PATCH_FILES=flow/11_metal_patch.v PATCH_CELLS="$(METAL_PATCH_CELLS)" \
+	PATCH_PARAMETERS="OLD=16'h$$($(METAL_RESET) $(LOCK_SRC)/rtl/tru_lock_regs.v) NEW=16'h$$($(METAL_RESET) $(METAL_SRC)/rtl/tru_lock_regs.v)" \
+	$(SYNTH) $(METAL_PATCH_SYNTH_SCRIPT) > $(METAL_PATCH_DIR)/synth.log 2>&1 || { tail -20 $(METAL_PATCH_DIR)/synth.log; exit 1; }
+@grep -h "PATCH\|FLOW-040" $(METAL_PATCH_DIR)/synth.log || true
+endef

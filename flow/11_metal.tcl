@@ -40,6 +40,24 @@ proc register {base} {
     dict get $::registers $base
 }
 
+# Worst setup at SS and hold at FF over the D pins of the registers whose
+# next state the patch changes
+proc report_changed {label} {
+    set pins {}
+    foreach gate $::gates {
+        dict for {pin net_name} [lindex $gate 2] {
+            if {[regexp {^next_new\[(\d+)\]$} $net_name -> bit]} {
+                lappend pins [get_pins [[register "$::register_base\[$bit\]"] getName]/D]
+            }
+        }
+    }
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner ss -to $pins] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner ff -to $pins] 0] slack]
+    puts [format "%s: changed registers' worst setup at SS %.1f ps, hold at FF %.1f ps (%d D pins)" \
+        $label $setup $hold [llength $pins]]
+    return $pins
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -71,6 +89,16 @@ puts "$stage: [llength $gates] patch gates"
 # next_old[k] is the net on the D pin of bit k of the changed register, which
 # next_new[k] takes over, and rst the synchronized reset.
 set register_base $::env(METAL_REGISTER)
+
+# The start's timing at the changed registers, in a run of its own, because
+# the router takes the parasitics that are loaded into account
+if {[info exists ::env(METAL_START_TIMING)]} {
+    foreach corner $corners {
+        read_spef -corner $corner $pnr_dir/$::env(METAL_START).spef
+    }
+    report_changed ${stage}_start
+    exit
+}
 set port_nets [dict create]
 set port_places [dict create]
 set touched [dict create]
@@ -325,14 +353,7 @@ foreach corner $corners {
 }
 check_clocks $stage
 report_corners $stage
-set d_pins {}
-foreach gate $gates {
-    dict for {pin net_name} [lindex $gate 2] {
-        if {[regexp {^next_new\[(\d+)\]$} $net_name -> bit]} {
-            lappend d_pins [get_pins [[register "$register_base\[$bit\]"] getName]/D]
-        }
-    }
-}
+set d_pins [report_changed $stage]
 report_checks -path_delay max -corner ss -to $d_pins -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner ff -to $d_pins -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout} -digits 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the lock-detect ECO's change area: start cells grey, new cells red, fillers black.
+"""Picture of an ECO's change area: start cells grey, new cells red, fillers black.
 
 Cells are drawn from the DEF's COMPONENTS and the cell LEFs' sizes, as a PNG
 written with zlib alone.
@@ -75,8 +75,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--scale", type=float, default=20.0, help="pixels per um")
+    parser.add_argument("--new", default=NEW.pattern, help="names of the new cells, as a regular expression")
+    parser.add_argument("--grow", type=int, default=0, help="pixels added round each new cell")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    new_cells = re.compile(args.new)
 
     sizes = macro_sizes(args.lef)
     x0, y0, x1, y1 = args.area
@@ -96,13 +99,14 @@ def main():
         if master.startswith("FILLER"):
             counts["filler"] += 1
             continue
-        new = bool(NEW.match(name))
+        new = bool(new_cells.match(name))
         counts["new" if new else "start"] += 1
         colour = RED if new else (BLUE if master.startswith("fakeram") else GREY)
-        left = max(0, int((x - x0) * args.scale))
-        right = min(width, int((x + w - x0) * args.scale))
-        top = max(0, int((y1 - y - h) * args.scale))
-        bottom = min(height, int((y1 - y) * args.scale))
+        grow = args.grow if new else 0
+        left = max(0, int((x - x0) * args.scale) - grow)
+        right = min(width, int((x + w - x0) * args.scale) + grow)
+        top = max(0, int((y1 - y - h) * args.scale) - grow)
+        bottom = min(height, int((y1 - y) * args.scale) + grow)
         # A dark line between cells keeps them apart
         for row in range(top, max(top, bottom - 1)):
             line = pixels[row]

@@ -88,3 +88,11 @@ signoff-metal-design: $(METAL_SRC)/design.json
 .PHONY: metal-unit
 metal-unit: $(METAL_SRC)/design.json
 	$(MAKE) --no-print-directory -C $(METAL_SRC) -f tests/unit/Makefile tru_lock
+
+# The changed registers' slack on the spare base, before the fix
+.PHONY: metal-start-timing
+metal-start-timing: $(PNR_DIR)/$(SPARE_STAGE).odb $(PNR_DIR)/$(SPARE_STAGE).spef $(METAL_PATCH_DIR)/patch.tsv
+	@METAL_START_TIMING=1 METAL_START=$(SPARE_STAGE) METAL_PATCH=$(METAL_PATCH_DIR)/patch.tsv METAL_REGISTER=$(METAL_REGISTER) \
+		$(PNR) -no_init -exit flow/11_metal.tcl > $(PNR_DIR)/$(METAL_STAGE)_start_timing.log 2>&1 || \
+		{ tail -n 20 $(PNR_DIR)/$(METAL_STAGE)_start_timing.log; exit 1; }
+	@grep "^$(METAL_STAGE)_start:" $(PNR_DIR)/$(METAL_STAGE)_start_timing.log

@@ -49,3 +49,9 @@ spare-tie-fails: $(PNR_DIR)/$(SPARE_STAGE).def $(PNR_DIR)/2_floorplan.def script
 		echo "scan view failed on the loose spare, but not for the spare"; outcome=1; \
 	fi; \
 	exit $$outcome
+
+# Picture of the spare groups over the whole die, small enough to commit
+.PHONY: spare-picture
+spare-picture: $(PNR_DIR)/$(SPARE_STAGE).def
+	python3 flow/lock_picture.py --def $< $(addprefix --lef ,$(LOCK_PICTURE_LEFS)) --new '^spare_' --grow 1 \
+		--area 0 0 155.358 112.32 --scale 5 --out runs/img/spare_groups.png

@@ -59,6 +59,36 @@ tru_fast_eco,setup_slack_ns,0.028506
 tru_fast_eco,synth_cells,52507
 tru_fast_eco,timed_endpoints,63586
 tru_fast_eco,wire_length_um,213921
+tru_fast_metal,bench_loop_latency_cycles,101
+tru_fast_metal,bench_pairs_per_kcycle,500
+tru_fast_metal,cell_area_um2,9361.45
+tru_fast_metal,core_area_um2,16312.1
+tru_fast_metal,die_area_um2,17449.8
+tru_fast_metal,excepted_endpoints,4
+tru_fast_metal,exceptions,4
+tru_fast_metal,hold_slack_ns,0.006785
+tru_fast_metal,max_delays_ns,0.833
+tru_fast_metal,period_ns,0.833
+tru_fast_metal,power_mw,45.3509
+tru_fast_metal,setup_slack_ns,0.029318
+tru_fast_metal,synth_cells,51861
+tru_fast_metal,timed_endpoints,63586
+tru_fast_metal,wire_length_um,214597
+tru_fast_spare,bench_loop_latency_cycles,101
+tru_fast_spare,bench_pairs_per_kcycle,500
+tru_fast_spare,cell_area_um2,9361.45
+tru_fast_spare,core_area_um2,16312.1
+tru_fast_spare,die_area_um2,17449.8
+tru_fast_spare,excepted_endpoints,4
+tru_fast_spare,exceptions,4
+tru_fast_spare,hold_slack_ns,0.006785
+tru_fast_spare,max_delays_ns,0.833
+tru_fast_spare,period_ns,0.833
+tru_fast_spare,power_mw,45.3515
+tru_fast_spare,setup_slack_ns,0.029619
+tru_fast_spare,synth_cells,52507
+tru_fast_spare,timed_endpoints,63586
+tru_fast_spare,wire_length_um,214357
 tru_lock,bench_loop_latency_cycles,101
 tru_lock,bench_pairs_per_kcycle,500
 tru_lock,cell_area_um2,9192.59
@@ -74,3 +104,33 @@ tru_lock,setup_slack_ns,0.022654
 tru_lock,synth_cells,52168
 tru_lock,timed_endpoints,63586
 tru_lock,wire_length_um,218236
+tru_metal,bench_loop_latency_cycles,101
+tru_metal,bench_pairs_per_kcycle,500
+tru_metal,cell_area_um2,9275.4
+tru_metal,core_area_um2,16312.1
+tru_metal,die_area_um2,17449.8
+tru_metal,excepted_endpoints,4
+tru_metal,exceptions,4
+tru_metal,hold_slack_ns,0.006944
+tru_metal,max_delays_ns,0.941
+tru_metal,period_ns,0.941
+tru_metal,power_mw,39.8046
+tru_metal,setup_slack_ns,0.022462
+tru_metal,synth_cells,51861
+tru_metal,timed_endpoints,63586
+tru_metal,wire_length_um,218896
+tru_spare,bench_loop_latency_cycles,101
+tru_spare,bench_pairs_per_kcycle,500
+tru_spare,cell_area_um2,9275.4
+tru_spare,core_area_um2,16312.1
+tru_spare,die_area_um2,17449.8
+tru_spare,excepted_endpoints,4
+tru_spare,exceptions,4
+tru_spare,hold_slack_ns,0.006914
+tru_spare,max_delays_ns,0.941
+tru_spare,period_ns,0.941
+tru_spare,power_mw,39.8051
+tru_spare,setup_slack_ns,0.022603
+tru_spare,synth_cells,52168
+tru_spare,timed_endpoints,63586
+tru_spare,wire_length_um,218672

@@ -6,31 +6,37 @@ include scripts/netlist_sim.mk
 SIGNOFF_FULL_DIR = $(SIGNOFF_RUNS)/full
 SIGNOFF_ECO_DIR = $(SIGNOFF_RUNS)/eco
 SIGNOFF_ECO_CONFIG = signoff/tru_eco.toml
-SIGNOFF_JOBS = 8
+SIGNOFF_JOBS ?= 8
 
 # A release run holds every check to the release bars, where nothing may be
 # open. make signoff SIGNOFF_FLAGS= runs without them.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS = $(OWN_DIR)/signoff
 
-# Own checks, each on the closed layout, the Vt ECO's and the lock-detect
-# ECO's (CHECK@STAGE), then those that read no layout, the hand-off views of
-# the lock-detect layout, their check and the two-instance top built from
-# them, and the planted faults that each check must catch
-LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
-SIGNOFF_CHECKS = signoff-command signoff-eco signoff-lock \
-	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
-	bench4 loop-latency-rtl lock-unit views check-views check-pair own-check-faults \
-	$(FAST_SIGNOFF_CHECKS)
+# The sign-off command on the nine configurations, a lane for each grade
+SIGNOFF_COMMANDS_GRADE = signoff-command signoff-eco signoff-lock signoff-spare signoff-metal
+SIGNOFF_COMMANDS_FAST = fast-signoff-command fast-signoff-eco fast-signoff-spare fast-signoff-metal
+SIGNOFF_COMMANDS = $(SIGNOFF_COMMANDS_GRADE) $(SIGNOFF_COMMANDS_FAST)
 
-# The 1.2 GHz grade's two configurations, the own checks on its closed and
-# Vt-recovered layouts, its hand-off views, their check and the
-# two-instance top built from them
-FAST_SIGNOFF_CHECKS = fast-signoff-command fast-signoff-eco \
-	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(addprefix fast-,$(LAYOUT_CHECKS)))) \
+# Own checks, each on the 1.0625 GHz grade's closed layout, the Vt ECO's, the
+# lock-detect ECO's, the spare base and the metal fix (CHECK@STAGE), then
+# those that read no layout, the hand-off views of the metal fix, their
+# check and the two-instance top built from them, and the planted faults
+# that each check must catch
+LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
+OWN_CHECKS = $(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_STAGE) $(METAL_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
+	bench4 loop-latency-rtl lock-unit metal-unit views check-views check-pair own-check-faults \
+	$(FAST_OWN_CHECKS)
+
+# The 1.2 GHz grade's own checks on its closed, Vt-recovered, spare and
+# metal-fix layouts, its hand-off views, their check and the two-instance
+# top built from them
+FAST_OWN_CHECKS = \
+	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(SPARE_STAGE) $(METAL_STAGE),$(addsuffix @$(stage),$(addprefix fast-,$(LAYOUT_CHECKS)))) \
 	fast-views fast-check-views fast-check-pair
+SIGNOFF_CHECKS = $(SIGNOFF_COMMANDS) $(OWN_CHECKS)
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
-	check-floorplan-fails bench4-fails check-views-fails check-pair-fails
+	check-floorplan-fails bench4-fails check-views-fails check-pair-fails spare-tie-fails fast-spare-tie-fails
 
 .PHONY: signoff signoff-command signoff-eco own-check-faults
 signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
@@ -38,6 +44,13 @@ signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
 
 signoff-eco: $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).gds $(PNR_DIR)/$(FINAL_STAGE).def
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_DIR) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-spare signoff-metal
+signoff-spare: $(PNR_DIR)/$(SPARE_STAGE).def $(PNR_DIR)/$(SPARE_STAGE).gds $(PNR_DIR)/$(SPARE_START).def
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/spare $(SIGNOFF_FLAGS)
+
+signoff-metal: $(PNR_DIR)/$(METAL_STAGE).def $(PNR_DIR)/$(METAL_STAGE).gds $(PNR_DIR)/$(SPARE_STAGE).def $(METAL_NETLIST)
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/metal $(SIGNOFF_FLAGS)
 
 # Figures of both configurations into runs/signoff.csv, in runs of their
 # own, because a release run compares its figures with that record
@@ -47,7 +60,13 @@ signoff-record: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds $(PN
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_eco
 	$(SIGNOFF) run $(LOCK_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_lock
-	$(MAKE) --no-print-directory fast-signoff-record-grade
+	$(MAKE) --no-print-directory signoff-record-spare fast-signoff-record-grade fast-signoff-record-spare
+
+# The spare base's and the metal fix's configurations of a grade
+.PHONY: signoff-record-spare
+signoff-record-spare: $(PNR_DIR)/$(SPARE_STAGE).gds $(PNR_DIR)/$(METAL_STAGE).gds $(METAL_NETLIST)
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_spare
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_metal
 
 # The 1.2 GHz grade's two configurations, run for that grade (make
 # fast-signoff-record-grade)
@@ -65,42 +84,60 @@ own-check-faults:
 	exit $$failed
 
 # Every check runs, whatever the one before it gave. The line of a check is
-# its first failure, or else its last result line.
-signoff: gds eco-gds lock-gds fast-gds fast-eco-gds
+# its first failure, or else its last result line. The sign-off command's
+# runs of each grade and the own checks go side by side in three lanes,
+# each in turn at four threads, so that a run takes about as long as the
+# longest lane. Sign-off copies the project for its planted faults, so the
+# lanes share no build step.
+define signoff_entry
+check=$${entry%@*}; stage=$${entry#*@}; \
+args=""; \
+if [ "$$stage" != "$$entry" ]; then \
+	args="OWN_STAGE=$$stage CLOCK_CHECK_STAGE=$$stage FLOORPLAN_STAGE=$$stage TIMING_STAGE=$$stage"; \
+fi; \
+name=$$(echo $$entry | tr @ .); \
+log=$(SIGNOFF_LOGS)/$$name.log; \
+start=$$(date +%s); \
+$(MAKE) --no-print-directory $$check $$args SIGNOFF_JOBS=4 > $$log 2>&1; \
+status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+case $${check#fast-} in \
+	signoff-command|signoff-eco|signoff-lock|signoff-spare|signoff-metal) pattern='^SIGNOFF ' ;; \
+	check-views) pattern='^check views [a-z]+: (pass|FAIL)' ;; \
+	lock-unit|metal-unit) pattern='^UNIT (PASS|FAIL)' ;; \
+	check-clocks) pattern='^clock check .*: (pass|FAIL)' ;; \
+	check-floorplan) pattern='^check floorplan: [0-9]+ passed' ;; \
+	own-check-faults) pattern='^=== ' ;; \
+	timing-paths) pattern='scan_en (setup|hold|latest)' ;; \
+	check-pair) pattern='^pair check: (signal connectivity|router violations|routing|verdict)' ;; \
+	*) pattern='[^[:space:]]' ;; \
+esac; \
+if [ $$status -eq 0 ]; then \
+	result=pass; \
+	line=$$(grep -E "$$pattern" $$log | tail -n 1); \
+	if [ $$check = own-check-faults ]; then line="$$(grep -c '^=== .* passed' $$log) faults caught"; fi; \
+else \
+	result=FAIL; \
+	line=$$(grep -E "$$pattern" $$log | grep "SIGNOFF\|FAIL" | tail -n 1); \
+	if [ -z "$$line" ]; then line=$$(grep -m 1 "FAIL" $$log || grep -E '[^[:space:]]' $$log | tail -n 1); fi; \
+fi; \
+printf "%-30s %-4s %5d s  %s\n" $$entry $$result $$seconds "$$(echo "$$line" | cut -c 1-140)" > $(SIGNOFF_LOGS)/$$name.result
+endef
+
+signoff: gds eco-gds lock-gds spare-gds metal-gds fast-gds fast-eco-gds fast-spare-gds fast-metal-gds \
+		$(LOCK_NETLIST) $(METAL_NETLIST) $(METAL_SRC)/design.json
 	@mkdir -p $(SIGNOFF_LOGS); \
+	rm -f $(SIGNOFF_LOGS)/*.result; \
+	( for entry in $(SIGNOFF_COMMANDS_GRADE); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
+	( for entry in $(SIGNOFF_COMMANDS_FAST); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
+	( for entry in $(OWN_CHECKS); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
+	wait; \
+	echo "=== summary"; \
 	passed=0; failed=0; \
 	for entry in $(SIGNOFF_CHECKS); do \
-		check=$${entry%@*}; stage=$${entry#*@}; \
-		args=""; \
-		if [ "$$stage" != "$$entry" ]; then \
-			args="OWN_STAGE=$$stage CLOCK_CHECK_STAGE=$$stage FLOORPLAN_STAGE=$$stage TIMING_STAGE=$$stage"; \
-		fi; \
-		log=$(SIGNOFF_LOGS)/$$(echo $$entry | tr @ .).log; \
-		start=$$(date +%s); \
-		$(MAKE) --no-print-directory $$check $$args > $$log 2>&1; \
-		status=$$?; \
-		seconds=$$(( $$(date +%s) - start )); \
-		case $${check#fast-} in \
-			signoff-command|signoff-eco|signoff-lock) pattern='^SIGNOFF ' ;; \
-			check-views) pattern='^check views [a-z]+: (pass|FAIL)' ;; \
-			lock-unit) pattern='^UNIT (PASS|FAIL)' ;; \
-			check-clocks) pattern='^clock check .*: (pass|FAIL)' ;; \
-			check-floorplan) pattern='^check floorplan: [0-9]+ passed' ;; \
-			own-check-faults) pattern='^=== ' ;; \
-			timing-paths) pattern='scan_en (setup|hold|latest)' ;; \
-			check-pair) pattern='^pair check: (signal connectivity|router violations|routing|verdict)' ;; \
-			*) pattern='[^[:space:]]' ;; \
-		esac; \
-		if [ $$status -eq 0 ]; then \
-			passed=$$((passed + 1)); result=pass; \
-			line=$$(grep -E "$$pattern" $$log | tail -n 1); \
-			if [ $$check = own-check-faults ]; then line="$$(grep -c '^=== .* passed' $$log) faults caught"; fi; \
-		else \
-			failed=$$((failed + 1)); result=FAIL; \
-			line=$$(grep -E "$$pattern" $$log | grep "SIGNOFF\|FAIL" | tail -n 1); \
-			if [ -z "$$line" ]; then line=$$(grep -m 1 "FAIL" $$log || grep -E '[^[:space:]]' $$log | tail -n 1); fi; \
-		fi; \
-		printf "%-30s %-4s %5d s  %s\n" $$entry $$result $$seconds "$$(echo "$$line" | cut -c 1-140)"; \
+		file=$(SIGNOFF_LOGS)/$$(echo $$entry | tr @ .).result; \
+		if [ -f $$file ] && grep -q "^[^ ]* *pass " $$file; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		cat $$file 2>/dev/null || printf "%-30s FAIL  no result\n" $$entry; \
 	done; \
 	echo "$$passed passed, $$failed failed (logs in $(SIGNOFF_LOGS))"; \
 	test $$failed -eq 0

@@ -20,7 +20,7 @@ gds = "build/pnr/$layout.gds"
 [frozen]
 start = "build/pnr/10_spare.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V7", "M8", "M9", "V8"]
+layers = ["V7", "M8", "M9", "V8"]
 reason = "a metal-only fix: spares take the patch's gates by rewiring, so only wires and vias of M1 to M7 change"
 
 [[goal]]

@@ -319,7 +319,7 @@ model run or stage that covers each fault.
    * - H7
      - The metal fix's layers were misstated as M1 to M7 (V0 to V7). V0 lies inside the cells, signal routes use only V1 to V6, and V7 carries only supply vias, so holding only M8, M9 and V8 left V7 unheld.
      - minor
-     - The fix changes M2 to M7 (V1 to V6), and its configurations hold M1, V7, M8, M9 and V8.
+     - The fix changes M2 to M7 and the vias V1 to V6, and its configurations hold V7, M8, M9 and V8. M1 cannot be held: sign-off counts the new V1 vias onto the cells' M1 pins as changes of M1 (21 in the first run on the 1.2 GHz grade).
      - ``[frozen]`` of ``signoff/tru_metal.toml`` and ``signoff/tru_fast_metal.toml``
    * - H8
      - The halo rule did not give the stated result. Moved to the nearest edge of the halo, the points at (124.88, 34.56) and (124.88, 77.76) go south and north by 4.16 and 2.00 um, and only the middle one goes west, because the two spectra buffers' halos overlap.

@@ -6,13 +6,14 @@ Tringa-TRU is one flat block, ``tru``, with a single core clock. The modem
 top level carries two instances, one per polarization. These notes say
 what the top level must provide and what it can rely on. Port meanings
 are in the interface description. The block comes in two speed grades
-with one footprint. The 1.0625 GHz grade's database handed over is the
-lock-detect ECO (``9_lock``) on its Vt-recovered database (``8_eco``), and
-the 1.2 GHz grade's is its own Vt recovery ECO (``build/fast/pnr/8_eco``,
-section Speed grades). Figures without a run named are the 1.0625 GHz
-grade's, from release run 12 in ``runs/``, and the two ECOs left the
-outline, the pins, the supply grid and the clock tree's insertion and
-skew as they were.
+with one footprint. From release 1.4 each grade's database handed over is
+its metal fix of LOCKCFG's reset value (``11_metal``) on its spare base
+(``10_spare``). The 1.0625 GHz grade's spare base is built on the
+lock-detect ECO (``9_lock``) and the 1.2 GHz grade's on its own Vt
+recovery ECO (``build/fast/pnr/8_eco``, section Speed grades). Figures
+without a run named are the 1.0625 GHz grade's, from release run 12 in
+``runs/``, and the ECOs since left the outline, the pins, the supply grid
+and the clock tree's insertion and skew as they were.
 
 Outline and pins
 ================
@@ -108,24 +109,29 @@ Speed grades
 ============
 
 The block comes in two speed grades of the same function, release 1.2
-with the lock detector. The 1.2 GHz grade is synthesized and laid out on
-its own under ``build/fast``, with its own constraints and flow settings,
-and ``make fast-TARGET`` runs any make target for it. Its RTL already
-contains the lock detector, so its last stage is its own Vt recovery ECO.
+with the lock detector and, from release 1.4, LOCKCFG's new reset value.
+The 1.2 GHz grade is synthesized and laid out on its own under
+``build/fast``, with its own constraints and flow settings, and ``make
+fast-TARGET`` runs any make target for it. Its RTL already contains the
+lock detector, so its spare base is built on its own Vt recovery ECO.
+Both grades carry the same spares and the same metal fix.
 
-======================= ============================= ===============================
-Item                    1.0625 GHz grade              1.2 GHz grade
-======================= ============================= ===============================
-Clock period            941 ps                        833 ps
-Database handed over    ``9_lock`` in ``build/pnr``   ``8_eco`` in ``build/fast/pnr``
-Views built by          ``make views``                ``make fast-views``
-Folder of the views     ``build/views``               ``build/fast/views``
-Checks of the views     ``make check-views``,         ``make fast-check-views``,
-                        ``make check-pair``           ``make fast-check-pair``
-Sign-off configurations ``signoff/tru.toml``,         ``signoff/tru_fast.toml``,
-                        ``signoff/tru_eco.toml``,     ``signoff/tru_fast_eco.toml``
-                        ``signoff/tru_lock.toml``
-======================= ============================= ===============================
+======================= ================================ ================================
+Item                    1.0625 GHz grade                 1.2 GHz grade
+======================= ================================ ================================
+Clock period            941 ps                           833 ps
+Database handed over    ``11_metal`` in ``build/pnr``    ``11_metal`` in ``build/fast/pnr``
+Spare base              ``10_spare`` on ``9_lock``       ``10_spare`` on ``8_eco``
+Views built by          ``make views``                   ``make fast-views``
+Folder of the views     ``build/views``                  ``build/fast/views``
+Checks of the views     ``make check-views``,            ``make fast-check-views``,
+                        ``make check-pair``              ``make fast-check-pair``
+Sign-off configurations ``signoff/tru.toml``,            ``signoff/tru_fast.toml``,
+                        ``signoff/tru_eco.toml``,        ``signoff/tru_fast_eco.toml``,
+                        ``signoff/tru_lock.toml``,       ``signoff/tru_fast_spare.toml``,
+                        ``signoff/tru_spare.toml``,      ``signoff/tru_fast_metal.toml``
+                        ``signoff/tru_metal.toml``
+======================= ================================ ================================
 
 Both build folders use the same stage names, and ``8_eco`` under
 ``build/pnr`` is release 1.1's database, so a stage should always be
@@ -280,27 +286,60 @@ below THRESH, and it clears with the first window above. A top can use
 it as follows.
 
 * Read LOCK instead of judging ``ERROR`` itself, for example before it
-  trusts the equalizer's training of a stream. With the reset values LOCK
-  rises 8 windows after the loop has settled within 1/16 sample, 35 to 45
-  windows after a large delay step in the model (4,500 to 5,800 cycles at
-  the sustained rate).
+  trusts the equalizer's training of a stream on a periodic signal. With
+  release 1.4's reset values (THRESH 272, COUNT 15) LOCK rises 15 windows
+  after the loop holds within about a quarter sample, within 45 windows of
+  a delay step of up to 0.8 sample in the model (about 5,800 cycles at the
+  sustained rate), at the testbench's level and noise.
+* On live traffic, with new symbols in every block, LOCK says nothing at
+  any setting. Each window's error then carries leakage from symbols
+  outside the block, an rms of 260 to 320 at a fractional delay of 0.3 to
+  0.8 sample, so a settled loop and an unsettled one look alike. At the
+  release 1.4 reset values LOCK then rises and falls at random (in the
+  model, 167 of 240 runs rose and LOCK fell 402 times), where release 1.2's
+  0x8040 mostly stayed low. A top that runs live traffic must write
+  LOCKCFG itself, as with release 1.2, and COUNT 0 keeps LOCK at 0 and LOSS
+  still. The loop itself settles on live traffic as before.
 * Qualify LOCK with ``WIN_OK`` of that lane advancing, and with FREEZE.
   LOCK holds its last value while no window is used (decisions stopped,
   windows refused or spoiled), and it can rise while the stream is frozen.
-* Set THRESH to about twice the settled ``|e|`` of the real traffic. The
-  reset value of 64 suits the model's periodic test signal, whose settled
-  ``|e|`` stays within 32. In the testbench's delay-step case, with new
-  symbols in every block, the settled ``|e|`` reached about 120 and LOCK
-  did not rise at THRESH 64; that run uses 128.
+* For a clean training signal, THRESH 64 and COUNT 8 (0x8040) give a
+  tighter LOCK: it rises 8 windows after the loop has settled within 1/16
+  sample, 35 to 45 windows after a large step. THRESH should be about twice
+  the settled ``|e|`` of the signal in use.
 * Keep COUNT at 5 or more. A SLOPE write or a restart clears the detector,
   and the windows still in flight then carry errors of the old slope.
 * Count LOSS, not LOCK edges, for statistics. A single loss soon after a
-  small delay step is normal, because the loop's overshoot on a step of
-  0.1 to 0.2 sample reaches about THRESH; steady counting means the loop
-  does not hold within THRESH.
+  small delay step is possible, because the loop's overshoot on a step of
+  0.1 to 0.2 sample comes near THRESH; steady counting means the loop does
+  not hold within THRESH.
+* rst and ``rst_n`` put LOCKCFG back to its reset value, so a top with its
+  own value writes it again after every reset.
 * A top that must work with earlier releases can tell them apart by a read
-  of LOCKCFG: release 1.2 answers 0x8040 after reset, and 1.0 and 1.1
-  answer with an error status word.
+  of LOCKCFG after reset: release 1.4 answers 0xF110, releases 1.2 and 1.3
+  answer 0x8040, and 1.0 and 1.1 answer with an error status word.
+
+Spare cells and metal fixes
+===========================
+
+From release 1.4 both grades carry 640 spare cells in 40 groups of 16, on
+a grid of 8 columns and 5 rows over the core (every register is within
+about 15 um of a group's point). Each group holds two INVx1, a BUFx2, two
+NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an XOR2x1, an AO22x1 (a 2:1 mux
+with one of the inverters), two SDFHx1, an ICGx1, a TIEHIx1 and a TIELOx1,
+all RVT. The TIELOx1 holds every input of its group, clock and scan enable
+pins included, so the spares load neither the clock tree nor ``scan_en``
+and are on no scan chain. ``tru_spares.tsv`` among the views lists every
+spare with its group, place and whether a fix uses it.
+
+A later fix in metal alone is made as release 1.4's LOCKCFG fix was
+(``flow/11_metal.tcl``): the new RTL goes into ``eco/metal/`` as a patch,
+the change's logic is written as a small patch between existing nets and
+the changed registers and synthesized onto the spares' types, each gate
+takes the nearest free spare of its type, and only the touched nets are
+routed again on M2 to M7. The base layers, V7 and the M8 and M9 grid
+stay. The first fix used seven spares (five OR2x2, an AND2x2 and an
+INVx1), so 633 remain free.
 
 Loop latency
 ============
@@ -336,8 +375,8 @@ Views
 
 ``make views`` builds the hand-off views of one layout into
 ``build/views/``. The layout is the stage named by ``VIEWS_STAGE``, by
-default the lock-detect ECO (``9_lock``), and ``make views
-VIEWS_STAGE=8_eco`` builds them from release 1.1's database. Make compares
+default the metal fix (``11_metal``), and ``make views
+VIEWS_STAGE=9_lock`` builds them from release 1.2's database. Make compares
 the dates of the stage's DEF, netlist and GDS but never reruns the layout
 for a view, and it builds every view again when ``VIEWS_STAGE`` changes.
 The views are built, not committed, and ``manifest.txt`` lists each file
@@ -373,6 +412,9 @@ and the ``_ff`` files
 ``loop_latency.txt``     Loop latency on the RTL and on ``tru.v``
                          (``make loop-latency-rtl`` and
                          ``loop-latency-netlist``, with their logs)
+``tru_spares.tsv``       The spare cells of a spare base or metal fix:
+                         instance, cell, group, place and whether a fix
+                         uses them (``flow/spare_table.py``)
 ======================== ================================================
 
 The port budgets count from the register nearest the mean clock arrival,

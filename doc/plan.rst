@@ -1177,9 +1177,10 @@ place) as part of its hand-off.
 Metal fixes
 -----------
 
-A metal fix changes only the wires and vias of M2 to M7 (V1 to V6): the
-base layers, that is every cell, its place and the fill, stay as they
-are, and so do M1, V7 (which carries only the supply) and M8, M9 and V8. A fix therefore uses spare cells and
+A metal fix changes only the signal wires of M2 to M7 and the vias V1 to
+V6, where V1 lands on the cells' M1 pins: the base layers, that is every
+cell, its place and the fill, stay as they are, and so do V7 (which
+carries only the supply) and M8, M9 and V8. A fix therefore uses spare cells and
 reconnects existing ones, and never adds, removes, moves or resizes a
 cell. It is made as a scripted stage on the spare base:
 
@@ -1199,7 +1200,7 @@ cell. It is made as a scripted stage on the spare base:
 
 The fix is signed off in a configuration of its own with the grade's
 limits, holding base layers, pins, pin order and outline to the spare
-base and the M1, V7, M8, M9 and V8 layers, with goals of no cell added, removed,
+base and the V7, M8, M9 and V8 layers, with goals of no cell added, removed,
 moved or resized and a ceiling on the nets rerouted of twice the fix's
 estimate. Equivalence and the RTL check use the new RTL, the bench
 catches the fix's planted fault (the old behaviour), and every own check

@@ -111,7 +111,7 @@ LOCKCFG reset value of release 1.4: the top-level testbench, with the delay-step
              end else begin
                  count_event(C_WIN_LATE0 + s, f.start, f.last + 120, 1'b0);
              end
-@@ -2384,13 +2407,18 @@
+@@ -2384,13 +2407,21 @@
  
      // 2 delay_step
  
@@ -121,8 +121,11 @@ LOCKCFG reset value of release 1.4: the top-level testbench, with the delay-step
 +
      task automatic run_delay_step();
          longint first;
++        longint last;
++        longint at_edge;
          int value;
 +        int relock;
++        bit moved;
          begin_run("step", 6, 40000);
  
 -        // The settled loops of this case show |e| up to about 120 at times, so THRESH is 128 here
@@ -132,7 +135,37 @@ LOCKCFG reset value of release 1.4: the top-level testbench, with the delay-step
          forbid_zero[0] = 1'b1;
          forbid_zero[1] = 1'b1;
          auto_on = 1'b1;
-@@ -2412,11 +2440,37 @@
+@@ -2398,25 +2429,67 @@
+         smp_stop[0] = 48 * 124;
+         smp_stop[1] = 48 * 124;
+         start_both(1);
++        moved = 1'b0;
+         /* verilator unroll_disable */
+         while (pairs_seen < 76) begin
+             wait_more_pairs(1);
++            // While stream 1 counts its way back to LOCK after the step, a
++            // GAIN1 write of its own value in the first cycle of an update
++            // moves an evaluation one edge later, so that two evaluations lie
++            // an odd number of cycles apart. It comes at a run count of 6, so
++            // that a run count read wrong there would raise LOCK early.
++            if (pairs_seen > STEP_BLOCK + 2 && !moved && lat_known && !locked[1] && run_count[1] == 6) begin
++                next_flight(1, last);
++                at_edge = last + lat - 1;
++                write_at(A_GAIN1, 16'h0703, at_edge - 2);
++                wait_cycle(at_edge + 6);
++                wait_commands();
++                moved = 1'b1;
++            end
+             if (pairs_seen < 76) begin
+                 read_reg(A_LOCK);
+                 read_reg(A_LOSS0);
+                 read_reg(A_LOSS1);
+             end
+         end
++        if (!moved)
++            fail("the GAIN1 write that moves an evaluation of stream 1 was not made");
+         expect_settled(0, 102, 100);
+         expect_settled(1, 410, 100);
          if (!lat_known)
              fail("loop latency not measured");
  
@@ -170,7 +203,18 @@ LOCKCFG reset value of release 1.4: the top-level testbench, with the delay-step
  
          // Slope writes at sixteen points of the frame, so that some land inside a block
          /* verilator unroll_disable */
-@@ -3578,6 +3632,13 @@
+@@ -2666,6 +2739,10 @@
+         longint count_edge;
+         int delta;
+         begin_run("base", 6, 60000);
++
++        // Release 1.2's LOCKCFG, so that both detectors also run at COUNT 8,
++        // where the run count passes 8 before LOCK rises
++        write_reg(A_LOCKCFG, 16'h8040);
+         auto_on = 1'b1;
+         auto_k = 40;
+         smp_stop[0] = 48 * 150;
+@@ -3578,6 +3655,13 @@
              lock_falls[s] = 0;
              lock_evaluations[s] = 0;
              lock_ignored[s] = 0;
@@ -186,7 +230,7 @@ LOCKCFG reset value of release 1.4: the top-level testbench, with the delay-step
          dw.blk = 0;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -55,9 +55,22 @@
+@@ -55,9 +55,29 @@
  in the cycle that the read returns. Before the loop latency is known, an
  evaluation has the same range of edges as its update, and the read may take
  any value within that range. The detector is live in every run, with the
@@ -206,11 +250,18 @@ LOCKCFG reset value of release 1.4: the top-level testbench, with the delay-step
 +window above THRESH or that window comes after block 17, or if LOCK1 takes
 +more than 45 windows from there to rise again. It prints the windows it
 +measured.
++While stream 1 counts back to LOCK after the step, the run writes GAIN1
++with its own value in the first cycle of an update at a run count of 6,
++which moves that evaluation one edge later, so that the detector also sees
++two evaluations an odd number of cycles apart. The cfg_sts run writes release 1.2's LOCKCFG
++(0x8040) before it starts
++the streams, so that both detectors still run at COUNT 8, where the run
++count passes 8 before LOCK rises.
 +
  To place a window exactly against THRESH, a run waits for the next window of
  a lane, takes the ``e`` that the bench computed for it at its first beat and
  writes LOCKCFG 40 edges before its evaluation, for example THRESH = ``|e|``
-@@ -80,10 +93,10 @@
+@@ -80,10 +100,10 @@
  delay_step   A 0.4-sample delay step on stream 1 (stream 0 at 0.1), pulled in by  R2
               the loop (mean of the last 32 slopes within 100 of 410 and 102),
               then 16 slope writes at 8-cycle steps through the frame so that some
@@ -225,7 +276,7 @@ LOCKCFG reset value of release 1.4: the top-level testbench, with the delay-step
  cfg_sts      Every register under random ``sts_ready``, writes and read-back,     -
               unused bits, errors (operations 0, 3, 7, 15, unknown addresses,
               writes to read-only registers), four words waiting with
-@@ -171,7 +184,7 @@
+@@ -171,7 +191,7 @@
  windows      Refused windows in the run count and with LOCK set (above).
  pause        Spoiled windows with LOCK1 set and THRESH 0 (below).
  resets       ``rst_n`` clears LOCK, LOSS and LOCKCFG.
@@ -234,7 +285,7 @@ LOCKCFG reset value of release 1.4: the top-level testbench, with the delay-step
  ============ ====================================================================
  
  The pause run then breaks the bus rule on purpose. Stream 0 is disabled and
-@@ -242,11 +255,6 @@
+@@ -242,11 +262,6 @@
  * The LOCK values of the overrun segment are checked against the counters
    that the DUT reports, not against the bench's model.
  

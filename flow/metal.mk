@@ -96,3 +96,16 @@ metal-start-timing: $(PNR_DIR)/$(SPARE_STAGE).odb $(PNR_DIR)/$(SPARE_STAGE).spef
 		$(PNR) -no_init -exit flow/11_metal.tcl > $(PNR_DIR)/$(METAL_STAGE)_start_timing.log 2>&1 || \
 		{ tail -n 20 $(PNR_DIR)/$(METAL_STAGE)_start_timing.log; exit 1; }
 	@grep "^$(METAL_STAGE)_start:" $(PNR_DIR)/$(METAL_STAGE)_start_timing.log
+
+# Sign-off of the spare base and the metal fix, and their figures into
+# runs/signoff.csv
+.PHONY: signoff-spare signoff-metal signoff-record-spare
+signoff-spare: $(PNR_DIR)/$(SPARE_STAGE).def $(PNR_DIR)/$(SPARE_STAGE).gds $(PNR_DIR)/$(SPARE_START).def
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/spare $(SIGNOFF_FLAGS)
+
+signoff-metal: $(PNR_DIR)/$(METAL_STAGE).def $(PNR_DIR)/$(METAL_STAGE).gds $(PNR_DIR)/$(SPARE_STAGE).def $(METAL_NETLIST)
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/metal $(SIGNOFF_FLAGS)
+
+signoff-record-spare: $(PNR_DIR)/$(SPARE_STAGE).gds $(PNR_DIR)/$(METAL_STAGE).gds $(METAL_NETLIST)
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_spare
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_metal

@@ -45,28 +45,14 @@ signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
 signoff-eco: $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).gds $(PNR_DIR)/$(FINAL_STAGE).def
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_DIR) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff-spare signoff-metal
-signoff-spare: $(PNR_DIR)/$(SPARE_STAGE).def $(PNR_DIR)/$(SPARE_STAGE).gds $(PNR_DIR)/$(SPARE_START).def
-	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/spare $(SIGNOFF_FLAGS)
-
-signoff-metal: $(PNR_DIR)/$(METAL_STAGE).def $(PNR_DIR)/$(METAL_STAGE).gds $(PNR_DIR)/$(SPARE_STAGE).def $(METAL_NETLIST)
-	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/metal $(SIGNOFF_FLAGS)
-
 # Figures of both configurations into runs/signoff.csv, in runs of their
 # own, because a release run compares its figures with that record
 .PHONY: signoff-record
-signoff-record: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds $(PNR_DIR)/$(ECO_STAGE).gds \
-		$(PNR_DIR)/$(LOCK_STAGE).gds $(LOCK_NETLIST)
+signoff-record: gds eco-gds lock-gds spare-gds metal-gds lock-synth metal-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_eco
 	$(SIGNOFF) run $(LOCK_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_lock
 	$(MAKE) --no-print-directory signoff-record-spare fast-signoff-record-grade fast-signoff-record-spare
-
-# The spare base's and the metal fix's configurations of a grade
-.PHONY: signoff-record-spare
-signoff-record-spare: $(PNR_DIR)/$(SPARE_STAGE).gds $(PNR_DIR)/$(METAL_STAGE).gds $(METAL_NETLIST)
-	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_spare
-	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_metal
 
 # The 1.2 GHz grade's two configurations, run for that grade (make
 # fast-signoff-record-grade)
@@ -124,8 +110,7 @@ fi; \
 printf "%-30s %-4s %5d s  %s\n" $$entry $$result $$seconds "$$(echo "$$line" | cut -c 1-140)" > $(SIGNOFF_LOGS)/$$name.result
 endef
 
-signoff: gds eco-gds lock-gds spare-gds metal-gds fast-gds fast-eco-gds fast-spare-gds fast-metal-gds \
-		$(LOCK_NETLIST) $(METAL_NETLIST) $(METAL_SRC)/design.json
+signoff: gds eco-gds lock-gds spare-gds metal-gds fast-gds fast-eco-gds fast-spare-gds fast-metal-gds lock-synth metal-synth
 	@mkdir -p $(SIGNOFF_LOGS); \
 	rm -f $(SIGNOFF_LOGS)/*.result; \
 	( for entry in $(SIGNOFF_COMMANDS_GRADE); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \

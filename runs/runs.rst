@@ -38,6 +38,10 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
                release          +22.7 /              +6.9 /                    9,279
                                 +39.8 /              +5.4 /
                                 +28.5                +6.8
+15    e258c9f  spares, metal    +22.6 /    0         +6.9 /   0        0 / 0   9,275 /     ``15_spares_and_metal_fix.rst``
+               fix, sign-off    +22.5 /              +6.9 /                    9,275 /
+               (PASS, four)     +29.6 /              +6.8 /                    9,361 /
+                                +29.3                +6.8                      9,361
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.

@@ -135,8 +135,9 @@ Sign-off configurations ``signoff/tru.toml``,            ``signoff/tru_fast.toml
 
 Both build folders use the same stage names, and ``8_eco`` under
 ``build/pnr`` is release 1.1's database, so a stage should always be
-named together with its folder. On the 1.2 GHz grade's views the views
-check passed at SS and FF in run 13, and so did the check with two
+named together with its folder. On both grades' views of ``11_metal``
+the views check passed at SS and FF in release run 16 (worst difference
++1.7 ps at SS and +0.7 ps at FF), and so did the check with two
 instances.
 
 Both grades have the same outline, signal pins and supply pins, and the

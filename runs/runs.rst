@@ -42,6 +42,15 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
                fix, sign-off    +22.5 /              +6.9 /                    9,275 /
                (PASS, four)     +29.6 /              +6.8 /                    9,361 /
                                 +29.3                +6.8                      9,361
+16    7a6e045  sign-off (PASS)  +48.2 /    0         +7.4 /   0        0 / 0   9,117 /     ``16_release_1_4.rst``
+               all nine,        +28.3 /              +7.5 /                    9,193 /
+               release          +22.7 /              +6.9 /                    9,275 /
+                                +22.6 /              +6.9 /                    9,275 /
+                                +22.5 /              +6.9 /                    9,279 /
+                                +39.8 /              +5.4 /                    9,361 /
+                                +28.5 /              +6.8 /                    9,361
+                                +29.6 /              +6.8 /
+                                +29.3                +6.8
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.

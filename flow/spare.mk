@@ -50,6 +50,31 @@ spare-tie-fails: $(PNR_DIR)/$(SPARE_STAGE).def $(PNR_DIR)/2_floorplan.def script
 	fi; \
 	exit $$outcome
 
+# A working register, on a chain and in use, gets its clock pin on a spare
+# group's tie net in a copy of the spare base. The clock check leaves the
+# spares' tied clock pins out, and must still fail this one as unclocked.
+SPARE_CLOCK_SINK = u_ctrl.gain_ki1[1]$$_DFFE_PP_
+SPARE_CLOCK_TIE = spare_g00_tielox1_0
+.PHONY: spare-clock-tie-fails
+spare-clock-tie-fails: $(PNR_DIR)/$(SPARE_STAGE).odb scripts/clock_tie_fault.tcl scripts/clock_check.tcl
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@grep -qxF '$(SPARE_CLOCK_SINK)' $(PNR_DIR)/$(if $(filter 9_lock,$(SPARE_START)),9_lock_,)scan_chains.txt || \
+		{ echo 'spare clock fault: $(SPARE_CLOCK_SINK) is on no scan chain'; exit 1; }
+	@FAULT_INPUT=$< FAULT_OUTPUT=$(SPARE_FAULT_DIR)/clock_tie.odb FAULT_SINK='$(SPARE_CLOCK_SINK)' FAULT_TIE=$(SPARE_CLOCK_TIE) \
+		$(PNR) -no_init -exit scripts/clock_tie_fault.tcl > $(SPARE_FAULT_DIR)/clock_tie.log 2>&1 || \
+		{ tail -n 5 $(SPARE_FAULT_DIR)/clock_tie.log; exit 1; }
+	@grep "^clock tie fault" $(SPARE_FAULT_DIR)/clock_tie.log
+	@log=$(SPARE_FAULT_DIR)/clock_tie.clock_check.log; \
+	if CLOCK_CHECK_LAYOUT=$(SPARE_FAULT_DIR)/clock_tie.odb $(PNR) -no_init -exit scripts/clock_check.tcl > $$log 2>&1; then \
+		grep "^clock check" $$log; echo "clock check passed the copy with a working register's clock tied low"; exit 1; \
+	fi; \
+	grep "^clock check" $$log; \
+	if grep -F 'clock check clock_tie ss: FAIL, 1 of ' $$log | grep -qF 'sinks get no clock, first $(SPARE_CLOCK_SINK)/CLK'; then \
+		echo "clock check fails on the tied working register, as it must"; \
+	else \
+		echo "clock check failed on the copy, but not on the tied working register alone"; exit 1; \
+	fi
+
 # Picture of the spare groups over the whole die, small enough to commit
 .PHONY: spare-picture
 spare-picture: $(PNR_DIR)/$(SPARE_STAGE).def

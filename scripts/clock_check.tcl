@@ -40,8 +40,19 @@ proc is_clock_gate {inst} {
     string match ICG* [get_property $inst ref_name]
 }
 
-# A clock pin held by a tie cell, as on a spare flip-flop
+# A clock pin held by a tie cell on a register that loads nothing, as on a
+# spare flip-flop. A working register with a tied clock stays a sink, so
+# that it fails as unclocked.
 proc tied {pin} {
+    set inst [$pin instance]
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        foreach net [get_nets -quiet -of_objects $output] {
+            if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                || [llength [get_ports -quiet -of_objects $net]]} {
+                return 0
+            }
+        }
+    }
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
         if {[string match TIE* [get_property [$driver instance] ref_name]]} {
             return 1

@@ -36,7 +36,8 @@ FAST_OWN_CHECKS = \
 	fast-views fast-check-views fast-check-pair
 SIGNOFF_CHECKS = $(SIGNOFF_COMMANDS) $(OWN_CHECKS)
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
-	check-floorplan-fails bench4-fails check-views-fails check-pair-fails spare-tie-fails fast-spare-tie-fails
+	check-floorplan-fails bench4-fails check-views-fails check-pair-fails spare-tie-fails fast-spare-tie-fails \
+	spare-clock-tie-fails fast-spare-clock-tie-fails
 
 .PHONY: signoff signoff-command signoff-eco own-check-faults
 signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds

@@ -20,6 +20,8 @@ layers = ["M8", "M9", "V8"]
 except = ["spare_*"]
 reason = "a placement ECO in free sites: new spare cells and their tie nets on M1 to M7 only, every start cell, the tree, the pins, outline and upper grid as handed over; the spare flip-flops and clock gates count as added to the tree, although their clock pins are tied low and no clock reaches them"
 
+# 600 of the 640 spares, as for the 1.0625 GHz grade, because the 40
+# TIEHIx1 have no pin on a net and cells_added leaves them out
 [[goal]]
 figure = "cells_added"
 min = 600

@@ -23,9 +23,11 @@ layers = ["M8", "M9", "V8"]
 except = ["spare_*"]
 reason = "a placement ECO in free sites: new spare cells and their tie nets on M1 to M7 only, every start cell, the tree, the pins, outline and upper grid as released; the spare flip-flops and clock gates count as added to the tree, although their clock pins are tied low and no clock reaches them"
 
-# The planned spares, 40 groups of 16 (640 cells, of which sign-off's
-# cells_added figure counts 600), and a ceiling of twice the estimate of
-# nets rerouted (40 tie nets and up to 10 moved nets a group)
+# The planned spares, 40 groups of 16 (640 cells). Sign-off's cells_added
+# counts only new cells with a pin on a net, fillers aside, so it leaves
+# out each group's TIEHIx1, whose output no net takes, and gives 600. The
+# ceiling on nets rerouted is twice the estimate (40 tie nets and up to 10
+# moved nets a group).
 [[goal]]
 figure = "cells_added"
 min = 600

@@ -350,3 +350,98 @@ limit of 30 um; IR not run); a reset in mid-traffic (rst clears LOCK and
 the run count without a loss and clears LOSS, and LOCKCFG returns to its
 reset value, so a top must write its own value again after every
 ``rst_n``); and the Vt limits with the spares in.
+
+Averaged lock detection (release 1.5)
+=====================================
+
+The plan's section on the averaged lock detector and the interface's
+Lock detection were reviewed before the change's first script, by working
+the cases of the section through it and through the change's model
+(bounds of the sum, clears at both edges, GAIN and FREEZE, traffic that
+switches between periodic and live, EN on one stream, a delay step after
+lock, the new paths at 833 ps, the scan hops and chain balance, the spares
+and every table). Its faults are L1 to L12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - L1
+     - A delay step after LOCK has risen is rarely seen. With the runs settled and locked at window 100 and a step there, LOCK fell in none of 120 live runs at 0.1 to 0.8 sample (seeds 1 to 20), and on the periodic signal in 16 of 20 at 0.8 sample and 0 to 2 of 20 at 0.3 to 0.5, 29 to 37 windows late. From a settled average the error must sit at the limit for 18 windows before the average passes 2 THRESH, and the loop removes a step in about 10. The rule only steps from reset.
+     - serious
+     - No fix. A second way to fall, on N judgements in a row above THRESH, catches the periodic steps but makes 111 (N 10) to 32 (N 15) of 480 live runs lose lock falsely, because the settled live average stays above THRESH for long stretches. The plan, the integration notes and the README state the limit with the figures, and a top that must know of a step learns of it elsewhere or clears the detector with a SLOPE write.
+     - ``loop_gains.py lock-after`` in the change's copy (40 symbol sets a step)
+   * - L2
+     - The longest new path was misnamed, and no budget was given at 833 ps. The adder of 3 THRESH from LOCKCFG lies ahead of the limit compares, so that path is longer than the one from ``ERROR``, and 20 gates at 37 ps exceed the about 685 ps that 833 ps leaves.
+     - serious
+     - The plan names both paths and requires the stage's repair to size or lower the Vt of new cells on them, within the SLVT cap. A registered 3 THRESH was not taken, because it would add 14 flip-flops for a path that repair can close.
+     - Stage ``12_live`` on both grades (worst new endpoints reported); sign-off's slack check of ``signoff/tru_live.toml`` and ``signoff/tru_fast_live.toml``
+   * - L3
+     - The settle value was wrong. With ``e = -32768`` at THRESH 4095 the sum settles at -196,545, not -196,560, because for a negative constant ``x`` the fixed points are ``16 x`` to ``16 x + 15``.
+     - minor
+     - The plan and the interface give the range and -196,545; 196,560 is reached from ``e = 32767``.
+     - The change's unit bench (longest run at both extremes)
+   * - L4
+     - The weakest large step's peak average was quoted as 19; it is 29 (live, seed 37, 0.3 sample).
+     - editorial
+     - Corrected.
+     - ``lock-seeds``
+   * - L5
+     - The live slope's wander was understated as 0.14 sample; it reaches 0.22 sample rms from window 100 in 25 of 240 runs above 0.14, with excursions of 0.5 sample.
+     - editorial
+     - The plan gives 0.22 rms and half-sample excursions.
+     - The change's model (slope of every live run)
+   * - L6
+     - The metal fix used seven spares on LOCKCFG, not five, and only four LOCKCFG bits change their reset value, yet all 16 D pins move.
+     - minor
+     - Seven. The 16 moves are kept: the 12 unchanged bits get logic of the same function for about 30 cells and 12 nets, and the wrapper needs no per-bit list of reset values. Equivalence proves all 16.
+     - Equivalence in sign-off of both ``12_live`` configurations
+   * - L7
+     - COUNT 13, 14 and 15 tie at THRESH 32 by the stated criterion, so the rule did not single out 14.
+     - editorial
+     - The plan gives the tie and takes the middle value.
+     - ``lock-seeds``
+   * - L8
+     - The plan's list of cleared state left out the judge strobe. A SLOPE write at the averaging edge with the strobe kept would judge the cleared sum and raise LOCK one judgement early.
+     - minor
+     - The strobe is cleared with the sum, as the interface already said.
+     - The change's unit bench (clear at the averaging edge)
+   * - L9
+     - The plan said a GAIN write does not touch the average because the window still lands, while the interface has a GAIN write move the landing by an edge.
+     - editorial
+     - The plan says a GAIN write does not clear the average and refers to the interface for the edge.
+     - The change's bench, GAIN writes next to an update
+   * - L10
+     - The scan split and the chains' inversion were not stated. With five new flip-flops a chain, chains 0 and 1 (1,570) stop inverting and chains 2 to 7 (1,569) start to.
+     - minor
+     - The plan and the integration notes give the split and the inversion.
+     - ``make scan-shift`` on both ``12_live`` layouts (chain view traced from the layout)
+   * - L11
+     - 'One window moves A by at most about L/16' is false near the extremes: at THRESH 32 with A = 96, one window of ``e = -32768`` moves A by 12.
+     - editorial
+     - 'A window's own pull on A is at most L/16'.
+     - None needed
+   * - L12
+     - The cost's arithmetic did not add up: 38 full adders and 66 majority gates are 104 adder cells, not 130, and 967 cells and 130 taps are 1,097, not 1,150.
+     - editorial
+     - The plan uses the synthesized counts and shows the estimate as 967 + 130 taps + 50 scan and repair cells.
+     - Stage ``12_live`` (cells added by type)
+
+Checked without a fault: the sum's bounds at THRESH 0, 1, 32 and 4095 with
+constant and alternating extreme errors (within 19 bits, ``A`` within 15);
+clears at the averaging and the judging edge (the clear wins, the window
+is not judged, no loss); FREEZE under a sustained error (LOCK falls after
+18 windows at the limit); traffic switching between periodic and live at
+window 100 (no fall in 80 runs, peak ``|A|`` 63 and 55); EN on one stream
+(the clears are per stream, and at most about four zero windows after a
+restart count); relock after a fall (within 70 windows); the judge path
+(about 15 gates); hold on the new scan hops (an RVT hop has about 45 ps
+against a -6.4 ps hold requirement at FF); the spares' counts and reach
+(80 flip-flops, 40 XOR2 and no adder cell over the core, at most four
+groups within 20 um of a point); and every table of the section, which
+reproduces from the change's model at its pairs.

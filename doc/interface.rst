@@ -132,7 +132,7 @@ Address   Name         Acc  Reset    Contents
 0x07      INTEG1       R    0x0000   integrator of stream 1, bits 23:8
 0x08      ERROR0       R    0x0000   last error e of stream 0
 0x09      ERROR1       R    0x0000   last error e of stream 1
-0x0A      LOCKCFG      RW   0xF110   bits 11:0 THRESH, bits 15:12 COUNT (lock detection)
+0x0A      LOCKCFG      RW   0xE020   bits 11:0 THRESH, bits 15:12 COUNT (lock detection)
 0x0B      LOCK         R    0x0000   bit 0 LOCK0, bit 1 LOCK1
 0x10      MISS0        C    0x0000   pairs sent with stream 0 enabled and its block missing
 0x11      MISS1        C    0x0000   the same for stream 1
@@ -147,7 +147,7 @@ Address   Name         Acc  Reset    Contents
 0x1A      PAIRS        C    0x0000   pairs sent
 0x1B      WIN_SPOIL0   C    0x0000   windows of lane 0 dropped because their slot was reused first
 0x1C      WIN_SPOIL1   C    0x0000   the same for lane 1
-0x1D      LOSS0        C    0x0000   times LOCK0 fell because a window's error was above THRESH
+0x1D      LOSS0        C    0x0000   times LOCK0 fell because the average error was above 2 THRESH
 0x1E      LOSS1        C    0x0000   the same for stream 1
 ========= ============ ==== ======== ==================================================
 
@@ -157,69 +157,96 @@ and stop at 0xFFFF. A write of any value clears a counter.
 
 LOCKCFG, LOCK, LOSS0 and LOSS1 are the lock-detect change of release 1.2
 (database ``9_lock``). Releases 1.0 and 1.1 answer their addresses as
-unknown addresses, with an error. LOCKCFG resets to 0xF110 (THRESH 272,
-COUNT 15) from release 1.4 on, and to 0x8040 (THRESH 64, COUNT 8) in
-releases 1.2 and 1.3.
+unknown addresses, with an error. LOCKCFG resets to 0xE020 (THRESH 32,
+COUNT 14) from release 1.5 on, to 0xF110 (THRESH 272, COUNT 15) in release
+1.4, and to 0x8040 (THRESH 64, COUNT 8) in releases 1.2 and 1.3. Release
+1.5 also changes what THRESH and COUNT are compared with (Lock detection).
 
 Lock detection
 --------------
 
 Each stream has a lock detector, so that the modem's top can see when the
-stream's loop has settled without polling ``ERROR``. It looks at every
-window whose error the stream's loop takes, which are the windows that
-``WIN_OK`` counts, at the clock edge at which ``ERROR`` takes that error.
-There it compares ``|e|`` with THRESH, in the units of ``e`` (``|-32768|``
-is 32768), and keeps a run count from 0 to 15:
+stream's loop has settled without polling ``ERROR``. It takes the error of
+every window that the stream's loop takes, which are the windows that
+``WIN_OK`` counts, at the clock edge at which ``ERROR`` takes that error, and
+keeps a leaky average of it over about 16 windows. One window's error says
+little on live traffic, where every block holds the edges of symbols outside
+its own window, but its average does. The average is judged at the next edge.
 
-* ``|e|`` at or below THRESH: the run count goes up by one and stops at 15.
+Averaging works in the units of ``e``. The error is first limited to
+``L = 3 THRESH``, so that ``x`` is ``e`` within -L to L and -L or L beyond. The
+detector's sum ``S``, which is 0 after a clear, then becomes
+``S - floor(S / 16) + x``, and the average is ``A = floor(S / 16)``. A
+constant ``x`` brings ``S`` to ``16 x``, or for a negative ``x`` to a value from
+``16 x`` to ``16 x + 15``, and ``|A|`` never exceeds L, so the sum needs no
+saturation: with THRESH 4095 and ``e = -32768`` in every window, ``S``
+settles at -196,545. A window's own pull on ``A`` is at most L/16.
+
+At the edge after each averaged window the detector compares ``|A|`` with
+THRESH and with 2 THRESH, and keeps a run count from 0 to 15:
+
+* ``|A|`` at or below THRESH: the run count goes up by one and stops at 15.
   If it is then at least COUNT, and COUNT is not 0, LOCK is set.
-* ``|e|`` above THRESH: the run count goes to 0. If LOCK was set, it is
-  cleared and the stream's LOSS counter counts.
+* ``|A|`` above THRESH: the run count goes to 0, and LOCK stays as it is.
+* ``|A|`` above 2 THRESH as well: LOCK is cleared too, and if it was set the
+  stream's LOSS counter counts.
 
-For example, with release 1.4's reset values (THRESH 272, COUNT 15) LOCK
-rises with the fifteenth window in a row whose ``|e|`` is 272 or less, and
-falls with the first window above 272 after that. The evaluation uses THRESH and COUNT as
-they were before the edge. So a COUNT written below the present run count
-takes effect at the next window at or below THRESH, and a COUNT raised
-above the run count while LOCK is set leaves LOCK set. A LOCKCFG write with
-COUNT 0 clears LOCK at the edge at which it takes effect, without counting
-a loss. While COUNT is 0, LOCK stays 0 and the run count goes on, and after
-COUNT is made non-zero again LOCK rises only with the next window at or
-below THRESH after which the run count is at least COUNT.
+For example, with the reset values (THRESH 32, COUNT 14) each window's error
+counts as at most 96, and LOCK rises at the fourteenth judgement in a row
+with ``|A|`` at or below 32. After that the average may wander up to 64
+without clearing LOCK, and LOCK falls at the first judgement above 64.
 
-A spoiled window (counted in ``WIN_SPOIL``) leaves the run count and LOCK
-as they are, and so does a window that a lane refuses. FREEZE does not stop
-the detector. These clear the stream's run count and LOCK without counting
-a loss:
+The average is taken with THRESH as it was before its edge, and the
+judgement with THRESH and COUNT as they were before the judging edge. So a
+COUNT written below the present run count takes effect at the next
+judgement at or below THRESH, and a COUNT raised above the run count while
+LOCK is set leaves LOCK set. A LOCKCFG write with COUNT 0 clears LOCK at the
+edge at which it takes effect, without counting a loss. While COUNT is 0,
+LOCK stays 0 and the run count goes on, and after COUNT is made non-zero
+again LOCK rises only with the next judgement at or below THRESH after which
+the run count is at least COUNT. THRESH 0 limits every error to 0, so the
+average stays 0 and LOCK rises COUNT windows after a clear and stays, which
+makes 0 a setting without meaning.
+
+A spoiled window (counted in ``WIN_SPOIL``) leaves the average, the run
+count and LOCK as they are, and so does a window that a lane refuses.
+FREEZE does not stop the detector, and neither does a GAIN write. These
+clear the stream's average, run count and LOCK without counting a loss:
 
 * ``rst``,
 * a write to the stream's SLOPE register,
 * a CTRL write with the stream's EN bit at 0, and a CTRL write that
   restarts the stream (EN from 0 to 1).
 
-A window whose evaluation edge comes while the stream's EN is 0 (EN as it
-is in the cycle before that edge) is ignored. Which pair the window belongs
+A window whose averaging edge comes while the stream's EN is 0 (EN as it is
+in the cycle before that edge) is ignored. Which pair the window belongs
 to does not matter, so a window of a pair that left before a disable and
-lands after the stream was enabled again is evaluated. An evaluation
-changes LOCK at the same edge as ``ERROR``, and LOSS counts at the next
-edge, as every counter counts one edge after its event.
+lands after the stream was enabled again is averaged and judged. LOCK
+changes one edge after ``ERROR`` takes the window's error, and LOSS counts at
+the edge after that, as every counter counts one edge after its event.
 
-The evaluation edge moves with the loop update. A SLOPE or GAIN write one
-edge before it moves the update, and with it the evaluation, one edge later
-(the plan, under Loop filter). A window whose error ``ERROR`` never shows is
-not evaluated either. That happens only when SLOPE or GAIN writes in every
+The averaging edge moves with the loop update. A SLOPE or GAIN write one
+edge before it moves the update, and with it the averaging and the
+judgement, one edge later (the plan, under Loop filter). A window whose error ``ERROR`` never shows is
+not averaged either. That happens only when SLOPE or GAIN writes in every
 cycle hold off the window's update until the next window's error has
 arrived. SLOPE writes clear the detector anyway, but GAIN writes do not, so
 the detector then stays as it was.
 
-LOCK describes the windows that were evaluated, and holds its value while
+LOCK describes the windows that were averaged, and holds its value while
 none is. While every window is refused or spoiled, or while no decisions
 come, LOCK keeps its last value, and it can rise while the stream is
 frozen. A window in flight at a SLOPE write was measured with the old
 slope, and the loop sees its own correction about four windows late (the
-plan, under Loop filter). Up to four windows evaluated after a SLOPE write
-can therefore still carry errors of the old slope, so COUNT must be 5 or
-more for LOCK to describe the written slope.
+plan, under Loop filter). Up to four windows averaged after a SLOPE write
+can therefore still carry errors of the old slope, each within L, and they
+weigh in the average for about 16 windows more. With COUNT 14 they have
+lost at least half their weight before LOCK can rise.
+
+Releases 1.2 to 1.4 had no average. They compared each window's ``|e|`` with
+THRESH at the edge at which ``ERROR`` takes it: at or below THRESH the run
+count went up, and above it the run count and LOCK went to 0 and a set LOCK
+counted a loss, with LOCK changing at that same edge.
 
 Where requests meet
 -------------------
@@ -239,16 +266,19 @@ Where requests meet
 * A CTRL write that enables a disabled stream restarts it (the plan, under
   Reset). A write that leaves EN unchanged does not.
 * A GAIN or FREEZE change applies to the next loop update after it.
-* A LOCKCFG write at the edge of a window's evaluation: the evaluation uses
+* A LOCKCFG write at the averaging edge: the window's error is limited
+  with the old THRESH, and the judgement at the next edge uses the new
+  THRESH and COUNT. A LOCKCFG write at the judging edge: the judgement uses
   THRESH and COUNT from before the write. If the write sets COUNT to 0,
-  LOCK reads 0 from then on, whatever the evaluation did, and a window
-  above the old THRESH with LOCK set still counts its loss.
+  LOCK reads 0 from then on, whatever the judgement did, and an average
+  above the old 2 THRESH with LOCK set still counts its loss.
 * A SLOPE write, or a CTRL write that disables or restarts the stream, at
-  the edge of a window's evaluation: the clear wins. The run count and
-  LOCK are 0 afterwards, and no loss is counted, even where the window's
-  ``|e|`` was above THRESH with LOCK set.
-* A read of LOCK at the edge of a window's evaluation returns LOCK from
-  before the evaluation, as a read of ERROR does.
+  the averaging edge or the judging edge: the clear wins. The average, the
+  run count and LOCK are 0 afterwards, the window is not judged, and no
+  loss is counted, even where the average was above 2 THRESH with LOCK set.
+* A read of LOCK at the judging edge returns LOCK from before the
+  judgement, as a read of ERROR at the averaging edge returns ``ERROR``
+  from before it.
 * A LOSS clear at the edge at which LOCK falls, or at the next edge (the
   edge of the count), leaves LOSS at 1. A clear one edge earlier leaves it
   at 0 and the fall then counts it to 1.

@@ -1243,3 +1243,257 @@ delay-step case at the reset values and checks that LOCK rises from reset
 before the step and again within 45 windows of the step's first window
 above THRESH, runs every lock test of release 1.2, and fails when the old
 reset value is planted back (a sign-off fault).
+
+Averaged lock detection (release 1.5)
+=====================================
+
+Release 1.4 found that LOCK says nothing on live traffic, the modem's normal
+state. With new symbols in every block, one window's error is dominated by
+the leakage of symbols from outside the block, so a settled loop and one a
+quarter sample off look alike in a single window. The loop itself settles
+because its gains average over many windows. Release 1.5 makes the
+detector do the same: it judges a leaky average of the signed error instead
+of one window's error, so that LOCK works from reset on live traffic and on
+the periodic signal alike. The behaviour at the registers is specified in
+the interface description, under Lock detection. No address or field
+position changes and no field is added. LOCKCFG's reset value becomes
+0xE020 (THRESH 32, COUNT 14).
+
+The average
+-----------
+
+The detector takes each window's error ``e`` at the edge at which ``ERROR``
+takes it, frozen or not, as before. The error is first limited to
+``L = 3 THRESH``, and the limited value ``x`` goes into a sum:
+
+.. code-block:: text
+
+   S = S - floor(S / 16) + x
+   A = floor(S / 16)
+
+``S`` holds 16 times the average, so the average spans about 16 windows
+(a window's weight halves in 11). Both floors are arithmetic shifts, which
+round towards minus infinity, and bias ``A`` by half a unit at most. With
+``|x| <= L`` the sum stays within ``16 L`` by induction, since
+``S - floor(S / 16)`` is at most ``15 L`` plus a fraction when ``S`` is at its
+bound. With THRESH 4095, L is 12,285 and ``16 L`` is 196,560, which fits in
+19 signed bits. A constant ``x`` brings ``S`` to ``16 x`` when ``x`` is positive and
+to a value from ``16 x`` to ``16 x + 15`` when it is negative, because the floor
+of a negative sum stops the last steps short. The longest run at the
+largest error, ``e = -32768`` in every window at THRESH 4095, brings ``S`` to
+-196,545 and holds it there, and ``e = 32767`` brings it to 196,560, so the
+sum needs no saturation. ``A`` then lies within ``L`` and fits 15 bits.
+
+The average is judged at the next edge, from the registered sum, so the
+compare does not follow the limit and the adder in one cycle. There the
+run count and LOCK change as follows:
+
+============================ ============= ====================================
+``|A|``                      Run count     LOCK
+At or below THRESH           up by 1, to   set once the run count reaches
+                             15 at most    COUNT (COUNT 0 keeps it low)
+Above THRESH, at most        0             unchanged
+2 THRESH
+Above 2 THRESH               0             cleared, and LOSS counts if it was
+                                           set
+============================ ============= ====================================
+
+So LOCK rises as before, on COUNT judgements in a row within THRESH, but it
+falls only when the average leaves twice that. Clears (``rst``, a SLOPE
+write, a CTRL write with the stream's EN at 0, or a restart) set ``S``, the
+judge strobe, the run count and LOCK to 0, as does a disabled stream. A
+clear at the edge at which a window is averaged or judged wins, so that
+window is not judged. A GAIN write and FREEZE do not clear the average.
+The window still lands, at the edge that the interface description gives
+for a GAIN write next to an update. Traffic that switches between the periodic signal and live traffic
+needs nothing of its own: each window enters the average with its own
+error, and the average of the new traffic takes over within about 16
+windows.
+
+Why a limit and two levels
+--------------------------
+
+The rule of release 1.4 asks, over 40 symbol sets for each of the steps
+0.1, 0.2, 0.3, 0.4, 0.5 and 0.8 sample (240 runs), at the default gains,
+that LOCK rises in every run and that at most one run in a hundred locks
+falsely (a loss after LOCK first rose) or sees no average above THRESH
+after a step of 0.3 sample or more. Release 1.5 reads it on both traffics
+of the testbench's level and noise, and adds live traffic without a step,
+where LOCK must rise once and stay. Three detectors were tried in turn,
+each the answer to what the previous one showed. For each the table gives
+the best THRESH and COUNT by the rule over both traffics, with the number
+of runs that lose lock falsely and that miss a large step:
+
+=========================================== ============ ============= =========
+Detector                                    Best THRESH, Periodic:     Live:
+                                            COUNT        false, missed false,
+                                                                       missed
+One window's ``|e|`` (release 1.4)          1024, 15     0, 144        165, 18
+Leaky average over 16 windows               144, 14      0, 75         74, 50
+The same of the error limited to 3 THRESH   120, 15      9, 62         69, 68
+Limited average, LOCK cleared above         32, 14       0, 0          1, 1
+2 THRESH
+=========================================== ============ ============= =========
+
+THRESH was searched from 8 to 1,024 in steps of 8 with every COUNT, and the
+best pair is the one whose largest count of the four is least. For the
+last detector COUNT 13, 14 and 15 tie at THRESH 32 (twelve pairs from
+THRESH 32 to 48 and COUNT 12 to 15 meet the rule), and 14 keeps a window of
+margin either way.
+
+The plain average fails on live traffic because the leakage has a long
+tail. A settled loop's ``|e|`` has a median of about 150 at a residual
+delay of 0.3 sample but reaches 2,000 in one window in a thousand, and one
+such window moves a 16-window average by 125. Limiting the error bounds
+that pull to L/16. The limited average still loses lock falsely, because
+the settled ``|A|`` and the peak of ``|A|`` after a large step overlap. At
+THRESH 32, over seeds 1 to 80, a settled live run reaches 64 from window 100
+on, while a step of 0.3 sample or more lifts the average above 32 in all
+runs but one (whose peak is 29). One level cannot separate them, so LOCK
+rises on THRESH and falls on 2 THRESH. With 8
+windows (a shift of 3) no pair of values met the rule, and with 32 windows
+the average rose too slowly to see the smaller large steps.
+
+At the reset values the rule's figures, from the patched
+``model/loop_gains.py`` (``lock-seeds``), are:
+
+=============================== ======== ======== ======= ===========
+Run set                         Runs     False    Missed  Latest rise
+                                         locks    steps   (window)
+Periodic, seeds 1 to 40         240      0        0       69
+Live, seeds 1 to 40             240      1        1       97
+Live without a step, seeds 1    40       0        none    13
+to 40
+=============================== ======== ======== ======= ===========
+
+Without a step every live run rises once and stays.
+
+
+On seeds 41 to 80 the same values give no false lock and no missed step
+on either traffic (latest rise at window 74 periodic and 71 live), and live
+traffic without a step again rises once and stays in all 40 runs.
+
+The integration notes recommend no other gains, and the plan names kp 2,
+ki 8 as the other stable pair. There the loop removes most of a step within
+a few windows, so the limited average often stays within THRESH: LOCK rises
+in every run and never falls falsely, by window 23 (periodic) and 56
+(live), but 43 periodic and 16 live steps of 0.3 sample or more never lift
+the average above THRESH. In none of those periodic runs was LOCK set while
+the loop's slope was more than a quarter sample from its final value, so
+LOCK there still rises only once the loop has settled to that degree.
+Release 1.4's value 0xF110 on the new detector misses 160 periodic and 143
+live steps, because its limit of 816 lets nothing but the largest steps
+reach 272, so a top that wrote 0xF110 itself must move to the new value.
+
+What LOCK means now
+-------------------
+
+On the periodic signal LOCK says, as in release 1.2, that the loop has
+settled: in none of the periodic runs that step from reset was LOCK set
+while the loop's slope was more than a quarter sample from its final
+value. On live traffic the loop does not settle that closely. Its slope
+wanders around its final value by up to 0.22 sample (rms) from window 100
+on, with single excursions of half a sample, and the leakage biases that
+value, so LOCK there says that the loop is as settled as the traffic
+allows, and that the average of its error has stayed within 1/32 sample for
+14 windows. LOCK rises about 14 windows after the average settles, which is
+within 97 windows of a step of up to 0.8 sample on live traffic and within
+69 on the periodic signal, against 45 for one window's error in release
+1.4. A top with a clean training signal that wants the old meaning writes
+COUNT and THRESH as before, and LOCK then falls above 2 THRESH.
+
+LOCK is slow to fall. From a settled average, the error must sit at the
+limit for 18 windows in a row before the average passes 2 THRESH, while the
+loop removes a step in about 10. A delay step after LOCK has risen
+therefore rarely clears it (``lock-after``, a step at window 100 of 300 over
+40 symbol sets): on the periodic signal LOCK fell in 32 of 40 runs after a
+0.8-sample step, 29 to 37 windows after it, and in at most 2 of 40 at 0.3
+to 0.5 sample, and on live traffic in 1 of 40 at 0.8 sample and in none at
+smaller steps. A second way to fall, on N judgements in a row above THRESH,
+was tried in the model and not kept. It catches every periodic step of 0.3
+sample or more at N 10, but then 111 of 480 live runs lose lock falsely
+from reset, and 32 still at N 15, because
+the settled live average stays above THRESH for long stretches. So on live
+traffic the detector can tell that the loop has acquired, but not that a
+settled loop was disturbed by less than about a sample, and a top that
+needs to know of a step must learn of it elsewhere or clear the detector
+with a SLOPE write.
+
+The cost
+--------
+
+The change needs, for each stream, the limit (an adder for 3 THRESH, two
+17-bit compares and a 15-bit multiplexer), the 19-bit sum with its
+three-input adder, the two compares of ``|A|`` and the next-state logic of
+the run count and lock flag. Both streams share the LOCKCFG decode. The patch synthesizes, in RVT alone, to 967 cells, of which 40 are flip-flops
+(the two 19-bit sums and the two judge strobes), 38 full adders and 66
+majority gates, and 238 are inverters, most of them for register values
+that arrive as QN. Each register bit that the patch reads gets one tap
+buffer, about 130, and scan links and timing repair add some 50 more, so
+the estimate is 967 + 130 + 50, about 1,150 cells added.
+
+The run counts, lock flags, loss events and LOCKCFG keep their registers,
+and the patch drives their 28 D pins. Their old next-state logic stays in
+place without loads, because the ECO removes no cell. LOCKCFG's 16 D pins
+move, the reset value's included, so the release 1.4 metal fix's seven
+spares on LOCKCFG are among the cells left without loads. Only bits 4, 5,
+8 and 12 change their reset value, and the other 12 D pins move to new
+logic of the same function. That costs about 30 cells and 12 nets, and
+keeps the wrapper free of a per-bit list of the reset values.
+
+The spares cannot carry the change. The 40 groups hold 80 flip-flops, 40
+XOR2 and no full adder or majority gate over the whole core, and the patch
+needs 40 flip-flops and 104 adder cells beside the lock registers,
+where at most four groups lie within 20 um. So the change is a functional
+ECO with new cells, as in release 1.2, and every spare that is free on
+``11_metal`` stays free and in place for the next metal fix.
+
+The new cells go beside the lock registers and the loop's ERROR registers
+that they read, in free sites. The nets that change are the new cells'
+(about 1,150), the 28 D-pin nets, the tapped register nets and a few scan
+links, and the router may move some neighbours, so the estimate is 1,400
+nets rerouted. The sign-off goals are twice the estimates: at most 2,300
+cells added and 2,800 nets rerouted, with no cell removed or moved.
+
+The ECO
+-------
+
+The change is a functional ECO on each grade's handed-over database
+(``11_metal``), in the stages ``12_live_place`` and ``12_live``, made as in
+release 1.2 (under Lock detection, ECO): the patch logic is synthesized
+alone in RVT from the change's own modules (``tru_lock_average`` and
+``tru_lock_state``) and a wrapper (``flow/12_live_patch.v``), its inputs tap
+the registers that it reads, its 40 flip-flops become scan flip-flops on the
+nearest leaves of the ungated tree and join the chains so that the eight
+stay within one flip-flop of each other, the new cells take free sites
+beside the cells they connect to, and only the changed nets are routed
+again, with M8 and M9 untouched. The timing target is each grade's slack on
+``11_metal``: no worse worst setup slack at SS or hold slack at FF in either
+mode. The longest new paths end at the sums: from ``ERROR``'s registers
+through the limit compares, the multiplexer and the three-input adder, and
+from LOCKCFG's THRESH bits through the adder of 3 THRESH ahead of the
+same compares, some 20 to 26 gates. At about 37 ps a gate at SS in RVT
+that is more than the 685 ps that 833 ps leaves after the clock-to-output
+time, setup and uncertainty, so the stage's repair must size or lower the
+Vt of the new cells on these paths, within the SLVT cap. The judgement
+reads the registered sum and is about 15 gates.
+
+The 40 new flip-flops join the chains five each, so that the chains of
+1,565 and 1,564 flip-flops become two of 1,570 and six of 1,569. Every
+ASAP7 scan flip-flop drives the chain from QN, so chains 0 and 1 stop
+inverting and chains 2 to 7 start to.
+
+Each grade's ``12_live`` is signed off in its own configuration
+(``signoff/tru_live.toml`` and ``signoff/tru_fast_live.toml``) and becomes
+its hand-off, with the views, the spare table and the own checks.
+
+The bench
+---------
+
+The change's bench reads the reset value back, runs the delay-step case on
+the periodic signal at the reset values, runs a live-traffic case (new
+symbols in every block, from a generator with a stated seed) with a delay
+step, where LOCK must rise from reset and again after the step within the
+windows above and must not fall after it, and runs every lock test of
+releases 1.2 to 1.4 against the averaged detector. A detector that judges
+one window's error, as release 1.4 did, is its planted fault.

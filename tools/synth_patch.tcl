@@ -1,4 +1,4 @@
-# Synthesis of the lock-detect ECO's patch logic, RVT only
+# Synthesis of a functional ECO's patch logic, RVT only
 set out_dir $env(PATCH_OUT)
 set_thread_count 4
 
@@ -14,7 +14,18 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
-read_slang -top tru_lock_patch {*}$env(PATCH_FILES)
+# The lock-detect patch by default, another patch by its top and parameters
+set top tru_lock_patch
+if {[info exists env(PATCH_TOP)]} {
+    set top $env(PATCH_TOP)
+}
+set parameters {}
+if {[info exists env(PATCH_PARAMETERS)]} {
+    foreach parameter $env(PATCH_PARAMETERS) {
+        lappend parameters -G $parameter
+    }
+}
+read_slang -top $top {*}$parameters {*}$env(PATCH_FILES)
 # A shorter period than the block's, because the patch meets wires to far
 # registers that its own synthesis does not see
 create_clock -name clk -period $env(PATCH_PERIOD_PS) [get_ports clk]

@@ -70,6 +70,17 @@ mkdir -p $(LOCK_PATCH_DIR)
 @grep -h "FLOW-040" $(LOCK_PATCH_DIR)/synth.log || true
 endef
 
+# Synthesis of the averaged lock detector's patch logic
+define run_synth_live_patch
+rm -rf $(LIVE_PATCH_DIR)
+mkdir -p $(LIVE_PATCH_DIR)
+@echo "$(SYNTH) $(PATCH_SYNTH_SCRIPT): log in $(LIVE_PATCH_DIR)/synth.log"
+@PATCH_OUT=$(LIVE_PATCH_DIR) PATCH_LIBS="$(PATCH_LIBS)" PATCH_FILES="$(LIVE_PATCH_RTL)" PATCH_PERIOD_PS=$(PATCH_PERIOD_PS) \
+	PATCH_TOP=tru_live_patch PATCH_PARAMETERS="CONFIG_RESET=16'h$$($(LIVE_RESET) $(LIVE_SRC)/rtl/tru_lock_regs.v)" \
+	$(SYNTH) $(PATCH_SYNTH_SCRIPT) > $(LIVE_PATCH_DIR)/synth.log 2>&1 || { tail -20 $(LIVE_PATCH_DIR)/synth.log; exit 1; }
+@grep -h "FLOW-040" $(LIVE_PATCH_DIR)/synth.log || true
+endef
+
 # Synthesis of a metal fix's patch logic onto the spare cells' types alone
 METAL_PATCH_SYNTH_SCRIPT = tools/synth_metal_patch.tcl
 

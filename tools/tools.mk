@@ -70,7 +70,9 @@ mkdir -p $(LOCK_PATCH_DIR)
 @grep -h "FLOW-040" $(LOCK_PATCH_DIR)/synth.log || true
 endef
 
-# Synthesis of the averaged lock detector's patch logic
+# Synthesis of the averaged lock detector's patch logic, with timed ports
+LIVE_PATCH_SYNTH_SCRIPT = tools/synth_live_patch.tcl
+
 define run_synth_live_patch
 rm -rf $(LIVE_PATCH_DIR)
 mkdir -p $(LIVE_PATCH_DIR)

@@ -76,6 +76,7 @@ include scripts/pair.mk
 include flow/lock.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/live.mk
 include flow/fast.mk
 
 # Synthesis
@@ -133,7 +134,7 @@ signoff-placed: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PLACED_STAGE) --out $(SIGNOFF_RUNS)/placed
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = model-check signoff-design signoff-lock-design signoff-metal-design synth synth-checks vt-share place signoff-placed equiv \
+CI_STEPS = model-check signoff-design signoff-lock-design signoff-metal-design signoff-live-design synth synth-checks vt-share place signoff-placed equiv \
 	signoff-early check-floorplan check-floorplan-fails \
 	fast-synth fast-synth-checks fast-vt-share fast-place fast-equiv fast-signoff-early fast-check-floorplan
 .PHONY: model-check unit

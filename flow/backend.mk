@@ -101,7 +101,7 @@ clean-backend:
 
 # Layout picture of the database handed over for the README, small enough
 # to commit
-PICTURE_STAGE = 11_metal
+PICTURE_STAGE = 12_live
 PICTURE_FILE = doc/img/layout.png
 .PHONY: picture
 picture: $(PNR_DIR)/$(PICTURE_STAGE).def

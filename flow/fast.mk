@@ -14,9 +14,9 @@ FAST_CONFIG = signoff/tru_fast.toml
 FAST_ECO_CONFIG = signoff/tru_fast_eco.toml
 FAST_SYNTH_VT ?= RVT LVT SLVT
 
-# The database handed over, the metal fix on the spare base, which the
-# spare stage builds on the Vt recovery ECO
-FAST_VIEWS_STAGE = 11_metal
+# The database handed over, the averaged detector's ECO on the metal fix
+# of the spare base, which the spare stage builds on the Vt recovery ECO
+FAST_VIEWS_STAGE = 12_live
 FAST_SPARE_START = 8_eco
 
 # Port budgets (ps) for the views check, as the grade's constraints set them
@@ -37,7 +37,7 @@ FAST_VARS = PNR_DIR=$(FAST_PNR_DIR) SYNTH_DIR=$(FAST_SYNTH_DIR) SYNTH_NETLIST=$(
 	VIEWS_CLOCK_PERIOD=833 VIEWS_PORT_BUDGETS="$(FAST_PORT_BUDGETS)" \
 	PICTURE_STAGE=$(FAST_VIEWS_STAGE) PICTURE_FILE=doc/img/layout_fast.png \
 	SPARE_START=$(FAST_SPARE_START) SPARE_CONFIG=signoff/tru_fast_spare.toml \
-	METAL_CONFIG=signoff/tru_fast_metal.toml
+	METAL_CONFIG=signoff/tru_fast_metal.toml LIVE_CONFIG=signoff/tru_fast_live.toml
 
 fast-%: $(LOCK_SRC)/design.json FORCE
 	@$(MAKE) --no-print-directory $(FAST_VARS) RTL_FILES="$(LOCK_RTL_FILES)" $*

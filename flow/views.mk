@@ -1,6 +1,6 @@
 # Hand-off views of tru and their check as the modem top reads them
 
-VIEWS_STAGE ?= 11_metal
+VIEWS_STAGE ?= 12_live
 VIEWS_DIR = build/views
 VIEWS_CHECK_DIR = build/views_check
 VIEWS_CORNERS = ss ff
@@ -16,7 +16,7 @@ VIEWS_STAMP = $(VIEWS_DIR)/stage
 
 VIEW_FILES = tru.gds tru.v tru.lef $(foreach corner,$(VIEWS_CORNERS),tru_$(corner).lib tru_$(corner).spef \
 	tru_func_$(corner).sdc tru_shift_$(corner).sdc tru_model_$(corner).sdc) tru.scandef tru_scan_chains.tsv \
-	$(if $(filter 10_spare 11_metal,$(VIEWS_STAGE)),tru_spares.tsv)
+	$(if $(filter 10_spare 11_metal 12_live,$(VIEWS_STAGE)),tru_spares.tsv)
 
 .PHONY: views views-latency views-stage check-views check-views-fails
 

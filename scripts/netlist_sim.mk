@@ -117,7 +117,7 @@ loop-latency-fails: $(BENCH_BIN)
 	fi
 
 # Vt shares of the final layout. The RVT floor holds after the ECO.
-RVT_MIN_PCT = $(if $(filter $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_STAGE) $(METAL_STAGE),$(OWN_STAGE)),30,0)
+RVT_MIN_PCT = $(if $(filter $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(OWN_STAGE)),30,0)
 vt-share-final: $(PNR_DIR)/$(OWN_STAGE).def
 	@mkdir -p $(OWN_DIR)/$(OWN_STAGE)
 	@VT_INPUT=$< VT_REPORT=$(OWN_DIR)/$(OWN_STAGE)/vt_share.txt VT_SLVT_MAX=$(SLVT_MAX_PCT) VT_RVT_MIN=$(RVT_MIN_PCT) \

@@ -13,26 +13,30 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS = $(OWN_DIR)/signoff
 
-# The sign-off command on the nine configurations, a lane for each grade
-SIGNOFF_COMMANDS_GRADE = signoff-command signoff-eco signoff-lock signoff-spare signoff-metal
-SIGNOFF_COMMANDS_FAST = fast-signoff-command fast-signoff-eco fast-signoff-spare fast-signoff-metal
+# The sign-off command on the eleven configurations, in three lanes of
+# about equal length
+SIGNOFF_COMMANDS_GRADE = signoff-command signoff-eco signoff-lock signoff-spare signoff-metal signoff-live
+SIGNOFF_COMMANDS_FAST = fast-signoff-command fast-signoff-eco fast-signoff-spare fast-signoff-metal fast-signoff-live
 SIGNOFF_COMMANDS = $(SIGNOFF_COMMANDS_GRADE) $(SIGNOFF_COMMANDS_FAST)
+SIGNOFF_LANE_1 = signoff-command signoff-eco signoff-lock signoff-spare
+SIGNOFF_LANE_2 = signoff-metal signoff-live fast-signoff-command fast-signoff-eco
+SIGNOFF_LANE_3 = fast-signoff-spare fast-signoff-metal fast-signoff-live
 
 # Own checks, each on the 1.0625 GHz grade's closed layout, the Vt ECO's, the
-# lock-detect ECO's, the spare base and the metal fix (CHECK@STAGE), then
-# those that read no layout, the hand-off views of the metal fix, their
-# check and the two-instance top built from them, and the planted faults
-# that each check must catch
+# lock-detect ECO's, the spare base, the metal fix and the averaged
+# detector's ECO (CHECK@STAGE), then those that read no layout, the hand-off
+# views, their check and the two-instance top built from them, and the
+# planted faults that each check must catch
 LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
-OWN_CHECKS = $(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_STAGE) $(METAL_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
-	bench4 loop-latency-rtl lock-unit metal-unit views check-views check-pair own-check-faults \
+OWN_CHECKS = $(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
+	bench4 loop-latency-rtl lock-unit metal-unit live-unit live-model-check views check-views check-pair own-check-faults \
 	$(FAST_OWN_CHECKS)
 
-# The 1.2 GHz grade's own checks on its closed, Vt-recovered, spare and
-# metal-fix layouts, its hand-off views, their check and the two-instance
-# top built from them
+# The 1.2 GHz grade's own checks on its closed, Vt-recovered, spare,
+# metal-fix and averaged-detector layouts, its hand-off views, their check
+# and the two-instance top built from them
 FAST_OWN_CHECKS = \
-	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(SPARE_STAGE) $(METAL_STAGE),$(addsuffix @$(stage),$(addprefix fast-,$(LAYOUT_CHECKS)))) \
+	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(addsuffix @$(stage),$(addprefix fast-,$(LAYOUT_CHECKS)))) \
 	fast-views fast-check-views fast-check-pair
 SIGNOFF_CHECKS = $(SIGNOFF_COMMANDS) $(OWN_CHECKS)
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
@@ -49,11 +53,12 @@ signoff-eco: $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).gds $(PNR_DIR)/
 # Figures of both configurations into runs/signoff.csv, in runs of their
 # own, because a release run compares its figures with that record
 .PHONY: signoff-record
-signoff-record: gds eco-gds lock-gds spare-gds metal-gds lock-synth metal-synth
+signoff-record: gds eco-gds lock-gds spare-gds metal-gds live-gds lock-synth metal-synth live-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_eco
 	$(SIGNOFF) run $(LOCK_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/record_lock
-	$(MAKE) --no-print-directory signoff-record-spare fast-signoff-record-grade fast-signoff-record-spare
+	$(MAKE) --no-print-directory signoff-record-spare signoff-record-live fast-signoff-record-grade fast-signoff-record-spare \
+		fast-signoff-record-live
 
 # The 1.2 GHz grade's two configurations, run for that grade (make
 # fast-signoff-record-grade)
@@ -72,9 +77,8 @@ own-check-faults:
 
 # Every check runs, whatever the one before it gave. The line of a check is
 # its first failure, or else its last result line. The sign-off command's
-# runs of each grade and the own checks go side by side in three lanes,
-# each in turn at four threads, so that a run takes about as long as the
-# longest lane. Sign-off copies the project for its planted faults, so the
+# runs and the own checks go side by side in four lanes, each in turn at
+# four threads, so that a run takes about as long as the longest lane. Sign-off copies the project for its planted faults, so the
 # lanes share no build step.
 define signoff_entry
 check=$${entry%@*}; stage=$${entry#*@}; \
@@ -89,9 +93,10 @@ $(MAKE) --no-print-directory $$check $$args SIGNOFF_JOBS=4 > $$log 2>&1; \
 status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
 case $${check#fast-} in \
-	signoff-command|signoff-eco|signoff-lock|signoff-spare|signoff-metal) pattern='^SIGNOFF ' ;; \
+	signoff-command|signoff-eco|signoff-lock|signoff-spare|signoff-metal|signoff-live) pattern='^SIGNOFF ' ;; \
 	check-views) pattern='^check views [a-z]+: (pass|FAIL)' ;; \
-	lock-unit|metal-unit) pattern='^UNIT (PASS|FAIL)' ;; \
+	lock-unit|metal-unit|live-unit) pattern='^UNIT (PASS|FAIL)' ;; \
+	live-model-check) pattern='^LOCK SEEDS thresh' ;; \
 	check-clocks) pattern='^clock check .*: (pass|FAIL)' ;; \
 	check-floorplan) pattern='^check floorplan: [0-9]+ passed' ;; \
 	own-check-faults) pattern='^=== ' ;; \
@@ -111,11 +116,13 @@ fi; \
 printf "%-30s %-4s %5d s  %s\n" $$entry $$result $$seconds "$$(echo "$$line" | cut -c 1-140)" > $(SIGNOFF_LOGS)/$$name.result
 endef
 
-signoff: gds eco-gds lock-gds spare-gds metal-gds fast-gds fast-eco-gds fast-spare-gds fast-metal-gds lock-synth metal-synth
+signoff: gds eco-gds lock-gds spare-gds metal-gds live-gds fast-gds fast-eco-gds fast-spare-gds fast-metal-gds fast-live-gds \
+		lock-synth metal-synth live-synth
 	@mkdir -p $(SIGNOFF_LOGS); \
 	rm -f $(SIGNOFF_LOGS)/*.result; \
-	( for entry in $(SIGNOFF_COMMANDS_GRADE); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
-	( for entry in $(SIGNOFF_COMMANDS_FAST); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
+	( for entry in $(SIGNOFF_LANE_1); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
+	( for entry in $(SIGNOFF_LANE_2); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
+	( for entry in $(SIGNOFF_LANE_3); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
 	( for entry in $(OWN_CHECKS); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
 	wait; \
 	echo "=== summary"; \

@@ -6,8 +6,9 @@ Tringa-TRU is one flat block, ``tru``, with a single core clock. The modem
 top level carries two instances, one per polarization. These notes say
 what the top level must provide and what it can rely on. Port meanings
 are in the interface description. The block comes in two speed grades
-with one footprint. From release 1.4 each grade's database handed over is
-its metal fix of LOCKCFG's reset value (``11_metal``) on its spare base
+with one footprint. From release 1.5 each grade's database handed over is
+its ECO of the averaged lock detector (``12_live``), made on release 1.4's
+metal fix of LOCKCFG's reset value (``11_metal``) on its spare base
 (``10_spare``). The 1.0625 GHz grade's spare base is built on the
 lock-detect ECO (``9_lock``) and the 1.2 GHz grade's on its own Vt
 recovery ECO (``build/fast/pnr/8_eco``, section Speed grades). Figures
@@ -109,18 +110,21 @@ Speed grades
 ============
 
 The block comes in two speed grades of the same function, release 1.2
-with the lock detector and, from release 1.4, LOCKCFG's new reset value.
+with the lock detector, release 1.4's reset value and, from release 1.5,
+the averaged detector.
 The 1.2 GHz grade is synthesized and laid out on its own under
 ``build/fast``, with its own constraints and flow settings, and ``make
 fast-TARGET`` runs any make target for it. Its RTL already contains the
 lock detector, so its spare base is built on its own Vt recovery ECO.
-Both grades carry the same spares and the same metal fix.
+Both grades carry the same spares, the same metal fix and the same
+averaged-detector ECO.
 
 ======================= ================================ ================================
 Item                    1.0625 GHz grade                 1.2 GHz grade
 ======================= ================================ ================================
 Clock period            941 ps                           833 ps
-Database handed over    ``11_metal`` in ``build/pnr``    ``11_metal`` in ``build/fast/pnr``
+Database handed over    ``12_live`` in ``build/pnr``     ``12_live`` in ``build/fast/pnr``
+Metal fix below it      ``11_metal``                     ``11_metal``
 Spare base              ``10_spare`` on ``9_lock``       ``10_spare`` on ``8_eco``
 Views built by          ``make views``                   ``make fast-views``
 Folder of the views     ``build/views``                  ``build/fast/views``
@@ -129,8 +133,9 @@ Checks of the views     ``make check-views``,            ``make fast-check-views
 Sign-off configurations ``signoff/tru.toml``,            ``signoff/tru_fast.toml``,
                         ``signoff/tru_eco.toml``,        ``signoff/tru_fast_eco.toml``,
                         ``signoff/tru_lock.toml``,       ``signoff/tru_fast_spare.toml``,
-                        ``signoff/tru_spare.toml``,      ``signoff/tru_fast_metal.toml``
-                        ``signoff/tru_metal.toml``
+                        ``signoff/tru_spare.toml``,      ``signoff/tru_fast_metal.toml``,
+                        ``signoff/tru_metal.toml``,      ``signoff/tru_fast_live.toml``
+                        ``signoff/tru_live.toml``
 ======================= ================================ ================================
 
 Both build folders use the same stage names, and ``8_eco`` under
@@ -215,15 +220,21 @@ and flip-flops in shift order. ASAP7's scan flip-flop has only an
 inverted output, so a chain with an odd number of flip-flops inverts the
 shifted data. The lock-detect ECO added 60 flip-flops, each chain taking
 a run of 7 or 8 of them, so the chains of ``9_lock`` differ from those of
-the closed and the Vt-recovered layout, which are the same.
+the closed and the Vt-recovered layout, which are the same. The spares
+are on no chain. The averaged detector's ECO adds 40 more, five to each
+chain, on both grades, so the chains of ``12_live`` differ from those of
+``11_metal`` (which equal ``9_lock``'s on the 1.0625 GHz grade) in length
+and in polarity. The 1.2 GHz grade's chains have the same lengths in a
+different order of flip-flops.
 
-======== ================== =============== ====================== ===================
-Chains   9_lock flip-flops  9_lock inverts  8_eco flip-flops       8_eco inverts
-======== ================== =============== ====================== ===================
-0, 1     1,565 each         yes             1,557 each             yes
-2 to 5   1,564 each         no              1,557 each             yes
-6, 7     1,564 each         no              1,556 each             no
-======== ================== =============== ====================== ===================
+======== ============ ========= ================== ========= ============ =========
+Chains   12_live      12_live   9_lock, 11_metal   inverts   8_eco (941   inverts
+         flip-flops   inverts   flip-flops                   ps)
+======== ============ ========= ================== ========= ============ =========
+0, 1     1,570 each   no        1,565 each         yes       1,557 each   yes
+2 to 5   1,569 each   yes       1,564 each         no        1,557 each   yes
+6, 7     1,569 each   yes       1,564 each         no        1,556 each   no
+======== ============ ========= ================== ========= ============ =========
 
 A test of the block runs as follows. ``rst_n`` stays high throughout.
 
@@ -281,44 +292,53 @@ Lock indicator
 ==============
 
 Release 1.2 adds LOCKCFG (0x0A), LOCK (0x0B), LOSS0 (0x1D) and LOSS1
-(0x1E), specified in the interface description under Lock detection. Bit
-s of LOCK is set once COUNT windows in a row of stream s had ``|e|`` at or
-below THRESH, and it clears with the first window above. A top can use
-it as follows.
+(0x1E), specified in the interface description under Lock detection.
+From release 1.5 the detector judges a leaky average of each stream's
+window errors over about 16 windows, each error limited to 3 THRESH. Bit
+s of LOCK is set once COUNT averages in a row of stream s were within
+THRESH, and it clears when the average leaves 2 THRESH. A top can use it
+as follows.
 
-* Read LOCK instead of judging ``ERROR`` itself, for example before it
-  trusts the equalizer's training of a stream on a periodic signal. With
-  release 1.4's reset values (THRESH 272, COUNT 15) LOCK rises 15 windows
-  after the loop holds within about a quarter sample, within 45 windows of
-  a delay step of up to 0.8 sample in the model (about 5,800 cycles at the
-  sustained rate), at the testbench's level and noise.
-* On live traffic, with new symbols in every block, LOCK says nothing at
-  any setting. Each window's error then carries leakage from symbols
-  outside the block, an rms of 260 to 320 at a fractional delay of 0.3 to
-  0.8 sample, so a settled loop and an unsettled one look alike. At the
-  release 1.4 reset values LOCK then rises and falls at random (in the
-  model, 167 of 240 runs rose and LOCK fell 402 times), where release 1.2's
-  0x8040 mostly stayed low. A top that runs live traffic must write
-  LOCKCFG itself, as with release 1.2, and COUNT 0 keeps LOCK at 0 and LOSS
-  still. The loop itself settles on live traffic as before.
+* Read LOCK instead of judging ``ERROR`` itself, on live traffic and on a
+  periodic training signal alike. With the reset values (THRESH 32, COUNT
+  14, LOCKCFG 0xE020) LOCK rises in the model within 97 windows of reset
+  or of a delay step of up to 0.8 sample on live traffic (about 12,400
+  cycles at the sustained rate) and within 69 windows on the periodic
+  signal, at the testbench's level and noise and the default gains. It
+  then stays set: over 240 runs of each traffic one live run lost lock
+  after it first rose, and on live traffic without a step every run rose
+  once and stayed.
+* On live traffic the loop's own slope wanders by up to 0.14 sample (rms),
+  so LOCK there means that the loop is as settled as the traffic allows,
+  not that it holds within 1/32 sample. On the periodic signal LOCK was
+  never set while the loop was more than a quarter sample from its final
+  slope.
+* A top needs no LOCKCFG write of its own. THRESH scales with the error's
+  level, so a top whose traffic has a level far from the testbench's
+  (amplitude 24, noise within 4) may set THRESH in proportion. Release
+  1.4's 0xF110 does not work with the averaged detector (it misses most
+  large steps), so a top that wrote it must stop. THRESH 0 has no meaning
+  (LOCK then rises COUNT windows after a clear and stays).
+* With gains of kp 2 and ki 8 the loop removes most of a step within a few
+  windows, and LOCK rises by window 56 in the model without falling, but
+  a step may then not lift the average above THRESH at all.
 * Qualify LOCK with ``WIN_OK`` of that lane advancing, and with FREEZE.
   LOCK holds its last value while no window is used (decisions stopped,
   windows refused or spoiled), and it can rise while the stream is frozen.
-* For a clean training signal, THRESH 64 and COUNT 8 (0x8040) give a
-  tighter LOCK: it rises 8 windows after the loop has settled within 1/16
-  sample, 35 to 45 windows after a large step. THRESH should be about twice
-  the settled ``|e|`` of the signal in use.
-* Keep COUNT at 5 or more. A SLOPE write or a restart clears the detector,
-  and the windows still in flight then carry errors of the old slope.
-* Count LOSS, not LOCK edges, for statistics. A single loss soon after a
-  small delay step is possible, because the loop's overshoot on a step of
-  0.1 to 0.2 sample comes near THRESH; steady counting means the loop does
-  not hold within THRESH.
+* A SLOPE write or a restart clears the detector and its average. The
+  windows still in flight then carry errors of the old slope into the
+  fresh average, so keep COUNT at 5 or more.
+* LOCK changes one clock edge after ``ERROR`` takes a window's error, and
+  LOSS counts one edge after that.
+* Count LOSS, not LOCK edges, for statistics. Steady counting means that
+  the average keeps leaving 2 THRESH, which a settled loop does not do.
 * rst and ``rst_n`` put LOCKCFG back to its reset value, so a top with its
   own value writes it again after every reset.
 * A top that must work with earlier releases can tell them apart by a read
-  of LOCKCFG after reset: release 1.4 answers 0xF110, releases 1.2 and 1.3
-  answer 0x8040, and 1.0 and 1.1 answer with an error status word.
+  of LOCKCFG after reset: release 1.5 answers 0xE020, release 1.4 0xF110,
+  releases 1.2 and 1.3 answer 0x8040, and 1.0 and 1.1 answer with an error
+  status word. Releases 1.2 to 1.4 judge each window's error alone, which
+  says nothing on live traffic.
 
 Spare cells and metal fixes
 ===========================

@@ -1430,7 +1430,12 @@ the run count and lock flag. Both streams share the LOCKCFG decode. The patch sy
 majority gates, and 238 are inverters, most of them for register values
 that arrive as QN. Each register bit that the patch reads gets one tap
 buffer, about 130, and scan links and timing repair add some 50 more, so
-the estimate is 967 + 130 + 50, about 1,150 cells added.
+the estimate is 967 + 130 + 50, about 1,150 cells added. Synthesized
+for area, with its ports untimed, the patch put about 40 levels of logic
+between LOCKCFG and the sums, so the ECO synthesizes it against a 700 ps
+clock with its ports timed as the registers and their tap buffers drive
+them, and it grows to 1,309 cells. The stage then adds 1,442 cells at
+941 ps and 1,488 at 833 ps, within the goal of twice the estimate.
 
 The run counts, lock flags, loss events and LOCKCFG keep their registers,
 and the patch drives their 28 D pins. Their old next-state logic stays in

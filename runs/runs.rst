@@ -51,6 +51,9 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
                                 +28.5 /              +6.8 /                    9,361
                                 +29.6 /              +6.8 /
                                 +29.3                +6.8
+17    993588e  averaged lock    +20.6 /    0         +6.3 /   0        0 / 0   9,431 /     ``17_live_eco.rst``
+               ECO, sign-off    +29.3                +6.8                      9,524
+               (layout items)
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -69,6 +72,11 @@ its Vt recovery ECO's. Run 14 is release 1.3, both grades and all five
 configurations at the release bars. ``07_fixed_outline.rst`` records the outline, the
 own checks' planted faults, the survivors and the margins of the closed
 database.
+
+Run 17 made release 1.5's averaged lock detector as an ECO on both
+grades' metal fixes; its sign-off runs passed every layout item and failed
+the change's bench in the coverage and gate-level items, which 73acdde
+fixed.
 
 Run 2 ran the flow of commit 24d458f without its floorplan change first,
 which stopped in detailed routing with one violation; the table gives the

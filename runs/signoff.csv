@@ -59,6 +59,21 @@ tru_fast_eco,setup_slack_ns,0.028506
 tru_fast_eco,synth_cells,52507
 tru_fast_eco,timed_endpoints,63586
 tru_fast_eco,wire_length_um,213921
+tru_fast_live,bench_loop_latency_cycles,101
+tru_fast_live,bench_pairs_per_kcycle,500
+tru_fast_live,cell_area_um2,9524.02
+tru_fast_live,core_area_um2,16312.1
+tru_fast_live,die_area_um2,17449.8
+tru_fast_live,excepted_endpoints,4
+tru_fast_live,exceptions,4
+tru_fast_live,hold_slack_ns,0.006786
+tru_fast_live,max_delays_ns,0.833
+tru_fast_live,period_ns,0.833
+tru_fast_live,power_mw,45.4794
+tru_fast_live,setup_slack_ns,0.0293
+tru_fast_live,synth_cells,52727
+tru_fast_live,timed_endpoints,63786
+tru_fast_live,wire_length_um,227165
 tru_fast_metal,bench_loop_latency_cycles,101
 tru_fast_metal,bench_pairs_per_kcycle,500
 tru_fast_metal,cell_area_um2,9361.45
@@ -89,6 +104,21 @@ tru_fast_spare,setup_slack_ns,0.029619
 tru_fast_spare,synth_cells,52507
 tru_fast_spare,timed_endpoints,63586
 tru_fast_spare,wire_length_um,214357
+tru_live,bench_loop_latency_cycles,101
+tru_live,bench_pairs_per_kcycle,500
+tru_live,cell_area_um2,9431.28
+tru_live,core_area_um2,16312.1
+tru_live,die_area_um2,17449.8
+tru_live,excepted_endpoints,4
+tru_live,exceptions,4
+tru_live,hold_slack_ns,0.006343
+tru_live,max_delays_ns,0.941
+tru_live,period_ns,0.941
+tru_live,power_mw,39.8927
+tru_live,setup_slack_ns,0.020637
+tru_live,synth_cells,52727
+tru_live,timed_endpoints,63786
+tru_live,wire_length_um,229226
 tru_lock,bench_loop_latency_cycles,101
 tru_lock,bench_pairs_per_kcycle,500
 tru_lock,cell_area_um2,9192.59

@@ -54,6 +54,9 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
 17    993588e  averaged lock    +20.6 /    0         +6.3 /   0        0 / 0   9,431 /     ``17_live_eco.rst``
                ECO, sign-off    +29.3                +6.8                      9,524
                (layout items)
+18    78848b6  sign-off (PASS)  as runs    0         as runs  0        0 / 0   as runs     ``18_release_1_5.rst``
+               all eleven,      16, 17               16, 17                    16, 17
+               release
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -76,7 +79,8 @@ database.
 Run 17 made release 1.5's averaged lock detector as an ECO on both
 grades' metal fixes; its sign-off runs passed every layout item and failed
 the change's bench in the coverage and gate-level items, which 73acdde
-fixed.
+fixed. Run 18 is release 1.5, all eleven configurations at the release
+bars, with every DEF equal to the development build's.
 
 Run 2 ran the flow of commit 24d458f without its floorplan change first,
 which stopped in detailed routing with one violation; the table gives the

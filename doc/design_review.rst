@@ -445,3 +445,86 @@ against a -6.4 ps hold requirement at FF); the spares' counts and reach
 (80 flip-flops, 40 XOR2 and no adder cell over the core, at most four
 groups within 20 um of a point); and every table of the section, which
 reproduces from the change's model at its pairs.
+
+Power revision (release 1.6)
+============================
+
+The plan's section on the power revision was reviewed before the
+revision's first script was committed, by working its cases through the
+section, the patched RTL, the synthesized netlist and the first layout
+(the gate's enable at the first valid after idle, a stream switched off in
+mid-block, reset and the cycles after it, scan shift and capture through
+gates behind gates, the enable path of a gate behind a stream gate at SS,
+hold on a gate's enable at FF, a circular line's read at its wrap, LOCKCFG
+and GAIN writes into a gated group, and the loop latency). Its faults are
+P1 to P9. The first layout had gates behind the stream gates, which the
+second attempt moved beside them (``runs/20_power_revision.rst``), and
+the figures below are the first layout's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - P1
+     - Synthesis without the restriction on gates behind gates also gated 34 register sets on the free clock that have a synchronous reset (550 bits: the event and loss counters, GAIN, LOCKCFG, the lock averages, the loops' accumulators and error registers, the status word, step counters), which the plan credited to nothing and whose event counters it listed as not gated. No write is missed: GAIN's gate enables keep +282 ps at SS and +130 ps at FF, LOCKCFG's +202 and +117 ps, the worst new gate +66 ps (``u_ingest1``'s idle count).
+     - minor
+     - The plan states the free-clock gates and their saving. They stay, because they save about 0.6 mW and sign-off's equivalence and gate-level runs judge them.
+     - Sign-off's equiv, rtl and gatesim on both layouts; the bench's cfg_sts and resets runs
+   * - P2
+     - After a reset a stage's output differs from the shifting line's for up to 2 DELAY edges, not DELAY, because a word read in the first DELAY edges goes back into the line with the butterfly's difference. Only positions with ``valid`` low differ.
+     - minor
+     - The plan says 2 DELAY, at positions that are not valid.
+     - The trace compare of both RTL copies (ports equal in every cycle)
+   * - P3
+     - Only a four-state run sees the pointer's reset. In two states the line equals the shifting one from any pointer, so the bench and the trace compare pass without the reset, and the four-state corner run fails at cycle 424.
+     - minor
+     - The four-state run of the revision's copy is an own check, with the pointer's reset taken away as its planted fault.
+     - ``make power-bench4``, ``make power-bench4-fails``
+   * - P4
+     - The read multiplexer's path was about three times the plan's 200 ps: 588 ps of logic after the pointer's 122 ps, +158 ps at SS, and the enable decode five cells, not three levels (+262 ps). At the 1.2 GHz grade's period the same path would keep about 50 ps.
+     - minor
+     - The plan gives the measured paths and says the structure is not for the 833 ps grade as it stands.
+     - The own timing path report of each layout (``timing-paths``)
+   * - P5
+     - Clock insertion at hand-off rose by 52 ps at SS (269.7 to 321.6 ps) and 36 ps at FF, 8 ps under the limit at ``5_cts``, while the integration notes said the insertion was unchanged.
+     - minor
+     - The second attempt put no gate behind another (287.3 ps at SS). The integration notes give the revision's insertion and skew, and the top reads it from the timing models.
+     - The own clock check on both layouts; ``check-views`` and ``check-pair`` on the revision's views
+   * - P6
+     - The estimate left out what the layout adds (about 800 more hold buffers, twice the clock buffers, the new gates) and the free-clock gates of P1. The first layout's 7_final gave 16.51 mW with an unbalanced tree, below the estimate's range, so the goal of 17.9 mW no longer tested it.
+     - minor
+     - The goal is the estimate itself, 17.3 mW, and the plan names what the estimate leaves out.
+     - The power goal of both configurations
+   * - P7
+     - The clock figure's parts added to 4.44 mW, not 4.519 mW, and the lanes' row left out stage 6 where the main FFT's included it.
+     - editorial
+     - The plan names the rest (0.08 mW in the gates and the buffers' leakage) and both rows cover stages 4 to 6.
+     - None needed
+   * - P8
+     - Not every gate has its test enable on ``scan_en``: the 40 spare gates have every input tied low.
+     - editorial
+     - The plan excepts the spares and says a metal fix that uses one must move its test enable.
+     - The floorplan and scan check on both layouts (tied spares)
+   * - P9
+     - The plan's verification named neither the equivalence checker nor the gate-level runs, and three synthesis warnings on reads past the end of the circular entries (the all-ones pointer code, which no state after a reset reaches) need the equivalence job to accept them.
+     - minor
+     - The plan lists the equivalence proof of the placed netlist, sign-off's equiv, rtl and gatesim, the scan shift run and the loop latency on the final netlist. The placed netlist's proof passes with the warnings.
+     - ``make power-equiv``; sign-off on both layouts
+
+Checked without a fault: the gate's first edge after idle comes four edges
+before beat 0 is written, and the line does not depend on where the pointer
+stands; a stream switched off in mid-block (the FFT gate follows the
+scheduler, the lane gate its hold, the pointers stand, and the ports do not
+differ); reset (both gate levels open at the first reset edge, the pointer
+takes 0 at every reset edge); scan (every design gate's test enable on
+``scan_en``, chains of 1,573 and 1,574, hold in shift mode +7.2 ps at FF);
+the enable paths at SS (gates behind a stream gate 55 to 102 ps ahead of
+their registers, entries' enables at least +262 ps); hold on the enables at
+FF (at least +64 ps); the wrap at DELAY 8, edge by edge against the shifting
+line from edge 8 after a reset; the loop latency (101 cycles on the RTL and
+on the ``8_eco`` netlist); and the plan's synthesis counts and arithmetic.

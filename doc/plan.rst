@@ -1502,3 +1502,248 @@ step, where LOCK must rise from reset and again after the step within the
 windows above and must not fall after it, and runs every lock test of
 releases 1.2 to 1.4 against the averaged detector. A detector that judges
 one window's error, as release 1.4 did, is its planted fault.
+
+Power revision (release 1.6)
+============================
+
+Release 1.6 is a power revision of the 1.0625 GHz grade: release 1.5's
+function, cycle for cycle at every port, with less clock and register
+power, implemented anew from its RTL at the grade's outline, pins and
+macro places, as the 1.2 GHz grade was. If its Vt recovery ECO signs off
+and meets the goals below, it replaces ``12_live`` as the grade's hand-off.
+The 1.2 GHz grade stays as it is. The RTL changes live in
+``eco/power/``, applied after ``eco/``, ``eco/metal/`` and ``eco/live/`` to
+a copy of their own, and release 1.5's bench and model judge the copy
+unchanged.
+
+Where the power goes
+--------------------
+
+Sign-off's power of ``12_live`` on the workload at TT, with both streams,
+with stream 1 idle and with both idle (run 17 and the measurement of run
+19):
+
+======================= ========== ============== ==========
+Figure (mW)             Both       Stream 1 idle  Both idle
+======================= ========== ============== ==========
+Clock network           4.519      3.433          1.194
+Registers               11.352     7.650          1.529
+Logic                   4.885      2.834          0.082
+Standard cells          20.756     13.917         2.805
+Macros                  19.137     15.832         12.515
+Total                   39.893     29.749         15.319
+Leakage, TT (in total)  0.817      0.822          0.832
+======================= ========== ============== ==========
+
+The registers are the largest part that we can change. Per bit, a flip-flop
+whose clock runs on every edge takes 0.7 to 1.3 uW on the workload, and one
+behind a closed gate about 0.12 uW, as the write queue's entries show. The
+groups that take most are the delay lines of the two FFTs, which shift
+every word on every edge of their gate's clock, and the cross-spectrum's
+even-bin stores, whose entries have enables but no gate, because synthesis
+adds gates only on the free clock:
+
+=================================== ====== ======= ==========
+Register group                      Bits   mW      uW per bit
+=================================== ====== ======= ==========
+``u_fft`` delay lines, stages 1-3   1,568  1.858   1.18
+``u_fft`` delay lines, stages 4-6   196    0.243   1.24
+``u_dec_fft`` lines, stages 1-3     1,280  1.216   0.95
+``u_dec_fft`` lines, stages 4-6     268    0.269   1.00
+``u_xspec0/1.even_store``           1,280  0.920   0.72
+``u_ctrl`` event counters           208    0.266   1.28
+``u_ramp.data_line``                175    0.208   1.19
+FFT valid and stream lines          304    0.209   0.69
+=================================== ====== ======= ==========
+
+The FFT gate is open in 55% of the cycles on the workload, and within that
+time ``valid`` is high in 97% of them, so the pipelines' data registers
+would gain almost nothing from being held while ``valid`` is low. The
+clock network's 4.52 mW is 1.77 mW of the buffers' internal power, 2.67
+mW of the clock nets' switching, which includes every register's clock
+pin, and 0.08 mW in the 88 gates and the buffers' leakage. The tree is 386
+SLVT BUFx12f and about 140 others.
+
+Candidates
+----------
+
+=============================================== ============= ============================ ==============
+Candidate                                       Saving (mW)   Cost                         Chosen
+=============================================== ============= ============================ ==============
+Circular delay lines of 8 words or more         2.4           read multiplexers, one       yes
+                                                              pointer a line
+Gates on the stores' entries and lines'         0.8, and the  their stream's condition in  yes
+entries (synthesis)                             lines' gates  the enable
+Gates for groups under eight bits               under 0.1     one gate per 4 to 7 bits     no
+Data registers held while ``valid`` is low      under 0.05    an enable on every pipeline  no
+Delay lines of 4 words or fewer circular        0.05          as above, for 2 to 4 words   no
+Delay lines' inverters                          in the lines  QN polarity kept             no
+Clock tree buffers in LVT or RVT, smaller       0.2 to 0.35   insertion up by about 30%    no
+Event counters gated on their events            0.2           16-bit gate enables          (by synthesis)
+Spectra macros' clock gated while empty         up to 6 (by   macro clock timing, a gate   no
+                                                the model)    on the macro leaves
+=============================================== ============= ============================ ==============
+
+Gates for groups under eight: synthesis leaves 270 bits in small sets in
+the revision, most of them counters and flags that
+change often, so a gate per set saves little over its own clock pin. The
+short delay lines (4, 2 and 1 words) clock all of their words on every edge
+either way, and a circular line of 4 saves two words' clock pins against
+three gates and a pointer. The inverters of the delay lines come from the
+QN flip-flops, whose polarity synthesis keeps so that the RTL check can
+pair the registers. In a circular line an entry's inverters switch only
+when the entry is written, so that saving comes with the lines. The clock
+tree's buffers are SLVT because the tree builder chose them to meet the
+insertion limit, and the revision's gates raise the insertion (below), so
+slower buffers would bring it close to 350 ps. The event counters were not
+gated by synthesis in release 1.5, and their 0.27 mW is too small to
+justify our own gate in the RTL, but the revision's synthesis gates them
+(below).
+
+The memories' model charges an energy on every clock edge, whatever the
+chip enable, so by the model the two spectra macros take about 6 mW even
+with both streams idle. A real memory's chip enable takes most of that
+energy, so a clock gate on the macros would save much less in silicon than
+the model says. The revision leaves the macros' clocks as they are, and any
+such saving would be reported apart as the model's estimate and not
+counted toward the goal.
+
+Circular delay lines
+--------------------
+
+A stage's delay line of DELAY words becomes DELAY - 1 entries written in
+turn by a pointer, and one output register. On each edge the entry under
+the pointer takes the new word, and the same edge moves the entry's old
+word, written DELAY - 1 edges earlier, into the output register, so the
+word leaves the line DELAY edges after it came in, as in the shifting line.
+Only the written entry and the output register are clocked. The lines of
+8, 16 and 32 words in the main FFT (stages 3, 2 and 1) and in both
+decision lanes become circular: 7, 15 and 31 entries.
+
+The pointer counts 0 to DELAY - 2 and wraps. ``rst`` sets it to 0 and
+nothing else, because the line holds no valid word after a reset either:
+every word that the butterfly reads while ``valid`` is high was written by
+a beat of the same or the previous block. The pointer and the output
+register run on the stage's gated clock, and the entries are written only
+on the edges that the gate passes (below), so while the gate is closed the
+line stands, as the shifting line did. After a reset a stage's output differs from the
+shifting line's for up to 2 DELAY edges, because a word read in the first
+DELAY edges goes back into the line with the butterfly's difference, and
+only at positions whose ``valid`` is low, so nothing reaches a port.
+
+The read is a multiplexer of DELAY - 1 entries ahead of the output
+register, so the butterfly still starts from a register and its path does
+not change. The multiplexer path starts at the pointer and takes a full
+cycle. On the first layout the 31-way multiplexer of the main FFT's stage
+1 is the longest, with 588 ps of logic in eight cells after the pointer's
+122 ps and +158 ps of slack at SS, so this structure would keep only about
+50 ps at the 1.2 GHz grade's period. The entry enables are a decode of the
+pointer in five cells, 412 ps after the pointer's output, which keeps +262
+ps to each entry's gate.
+
+Gates beside the stream gates
+-----------------------------
+
+Synthesis gates the register sets that share an enable, eight to 32 bits
+a gate. For the revision it also gates registers on the free clock that
+have a synchronous reset beside their enable, which it left ungated in
+release 1.5: the 13 event counters and two loss counters, GAIN, LOCKCFG,
+the lock averages, the loops' accumulators and error registers, the status
+output word and a few step counters, 34 gates for 550 bits.
+
+A gate behind an RTL gate would take the RTL gate's output as its clock,
+and the tree would have two gate levels there. The first layout was built
+that way, with 242 gates behind the stream and FFT gates: the insertion at
+SS rose from 270 ps to 342 ps after the tree and 322 ps once routed, and
+because the tree builder balances every sink against the latest, the
+clock network took 5.21 mW on ``7_final`` against 3.91 mW with the same
+gates unbalanced. So the revision puts no gate behind another. The
+circular entries and the even-bin stores run on the free clock, with their
+gate's condition (its enable, or ``rst``, which forces every gate open) in
+their own enable, so that their gates hang on the free clock beside the
+stream gate, and each entry's gate passes an edge exactly when the stream
+gate and the entry's enable both would. The other register sets behind the
+RTL's gates that synthesis could gate (the sample side's hold registers,
+the CORDIC's x, y and angle, the cross-spectrum's C and held word, the
+ramp's slope) keep their enables' multiplexers, as in release 1.5, and the
+flow names them to synthesis. That gives 340 gates for 6,676 bits (83 for
+2,158 in release 1.5) and 48,801 cells against 52,733, because the
+enables' multiplexers go. The insertion is 287 ps at SS and 172 ps at FF
+once routed, 18 and 9 ps more than ``12_live``'s, with 40 ps of skew. The
+modem top reads it from the block's timing models, as it reads any
+block's. The clock tree stage still builds gated nets deepest first,
+should a gate ever sit behind another.
+
+Each gate is placed by global placement beside the registers that it
+drives, and the tree builder puts a small tree below it. A gate's enable
+must arrive before its clock pin's edge, about 60 ps ahead of its
+registers' clock, which the enable's path loses at SS. The entry enables
+are the pointer's decode and the stream's condition. A write to GAIN or
+LOCKCFG reaches its gate's enable well within the cycle (+282 and +202 ps
+on the first layout). At FF the enable's hold is against the gate's own
+clock, which is earlier than the registers', so hold at the gate is easier
+than at its registers.
+
+Scan
+----
+
+The flow's scan stage ties every gate's test enable to ``scan_en``, those
+from synthesis included, so in shift mode every gate is open and the
+chains shift through every entry. The 40 spare gates are the exception,
+with every input tied low, so a metal fix that uses one must move its test
+enable to ``scan_en``. In capture at speed each gate follows
+its enable. The eight chains stay balanced within one flip-flop.
+
+What the bench exercises
+------------------------
+
+Every bench run that sends a block wraps each circular line's pointer,
+every 7, 15 and 31 edges, so every entry and its gate are written and
+read. The RTL gates close and reopen in the idle, pause, missing and
+restart runs, and the stream gates with them. The even-bin stores are
+written in every window. Release 1.5's bench and model are unchanged and
+judge the revision, and a trace compare of the two RTLs' ports in every
+cycle of every run shows that the revision is release 1.5 cycle for cycle.
+
+Some of it only other runs can see. In two states a circular line equals
+the shifting one from any start value of its pointer, so only the
+four-state run of the revision's copy sees the pointer's reset, and the
+pointer without it is that run's planted fault. The equivalence checker
+proves the placed netlist against the revision's RTL, and sign-off's
+equivalence and RTL checks prove the final netlist. The gates' enables at
+speed are judged by sign-off's gate-level runs and timing, the chains by
+the scan shift run on each layout, and the loop latency on the RTL and on
+the final netlist.
+
+Goals
+-----
+
+The estimate from the per-bit figures above is a saving of 3.5 mW (2.9 to
+4.1) on the workload: 1.49 mW in the main FFT's lines, 0.95 mW in the
+decision lanes', 0.8 mW in the even-bin stores, about 0.5 mW in the clock
+tree below the new gates, less about 0.2 mW for the read multiplexers.
+That is 17.3 mW (16.7 to 17.9) of standard-cell power against 20.756 mW.
+The estimate leaves out what the layout adds (about 800 more hold buffers,
+more clock buffers below the new gates, and the gates themselves) and
+the free-clock gates above, which save about 0.6 mW. The goals are:
+
+* standard-cell power (sign-off's clock, register and logic figures) on
+  the workload at TT at most 17.3 mW, the estimate, 17% below ``12_live``,
+* no higher than ``12_live``'s with stream 1 idle (13.917 mW) or with both
+  idle (2.805 mW),
+* total power, macro power and TT leakage reported before and after,
+* worst setup slack at SS and hold slack at FF, in both modes, no lower
+  than ``12_live``'s (+20.6 and +6.3 ps), and every mission target of the
+  grade.
+
+Implementation
+--------------
+
+The revision is synthesized from its copy and implemented anew with the
+1.0625 GHz grade's flow and settings: the same die and core, macro places,
+power grid and pins (from the grade's pin table), scan swap and stitch.
+The 640 spare cells go in with the placement: the 40 groups start on the
+spare bases' grid points, tied as there, and detailed placement legalizes
+them with the design. Then the clock tree with one gate level as above,
+repair, routing, ``7_final`` and the Vt recovery ECO ``8_eco``, the
+hand-off candidate. Sign-off runs on both in their own configurations.

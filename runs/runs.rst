@@ -57,6 +57,8 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
 18    78848b6  sign-off (PASS)  as runs    0         as runs  0        0 / 0   as runs     ``18_release_1_5.rst``
                all eleven,      16, 17               16, 17                    16, 17
                release
+19    cb61e18  power of         --         --        --       --       --      --          ``19_power_measurement.rst``
+               12_live
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -80,7 +82,8 @@ Run 17 made release 1.5's averaged lock detector as an ECO on both
 grades' metal fixes; its sign-off runs passed every layout item and failed
 the change's bench in the coverage and gate-level items, which 73acdde
 fixed. Run 18 is release 1.5, all eleven configurations at the release
-bars, with every DEF equal to the development build's.
+bars, with every DEF equal to the development build's. Run 19 measured
+where ``12_live``'s power goes, for the power revision's plan.
 
 Run 2 ran the flow of commit 24d458f without its floorplan change first,
 which stopped in detailed routing with one violation; the table gives the

@@ -21,10 +21,19 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Register-level clock gates
-# Only on the free clock, never behind the RTL's own gates. A set of enables
-# is split where the gate would drive too much, and without a ceiling of 32
-# some halves fell below the eight registers a gate must serve.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 32 -not_behind_gates
+# Only on the free clock, never behind the RTL's own gates, unless
+# SYNTH_GATES_BEHIND is 1 (the power revision), and never on the registers
+# that SYNTH_GATES_EXCEPT names. A set of enables is split
+# where the gate would drive too much, and without a ceiling of 32 some
+# halves fell below the eight registers a gate must serve.
+set gating [list -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 32]
+if {![info exists ::env(SYNTH_GATES_BEHIND)] || $::env(SYNTH_GATES_BEHIND) != 1} {
+    lappend gating -not_behind_gates
+}
+if {[info exists ::env(SYNTH_GATES_EXCEPT)] && $::env(SYNTH_GATES_EXCEPT) ne ""} {
+    lappend gating -except $::env(SYNTH_GATES_EXCEPT)
+}
+set_clock_gating {*}$gating
 
 # Cells keep their unit's name in the flat netlist
 set_keep_hierarchy -all -across

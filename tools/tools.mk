@@ -7,13 +7,15 @@ EQUIV = eqcheck
 
 # Synthesis
 SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_GATES_BEHIND ?= 0
+SYNTH_GATES_EXCEPT ?=
 
 define run_synth
 rm -rf $(SYNTH_DIR)
 mkdir -p $(SYNTH_DIR)
 @echo "$(SYNTH) $(SYNTH_SCRIPT): log in $(SYNTH_DIR)/synth.log"
 @SYNTH_OUT=$(SYNTH_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" RTL_FILES="$(RTL_FILES)" FUNC_SDC=$(FUNC_SDC) \
-	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_GATES_BEHIND=$(SYNTH_GATES_BEHIND) SYNTH_GATES_EXCEPT="$(SYNTH_GATES_EXCEPT)" $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 @grep -h "FLOW-040\|PROOF-001\|SEQ-011" $(SYNTH_DIR)/synth.log || true
 endef
 

@@ -22,7 +22,7 @@ live-copy: $(LIVE_SRC)/design.json
 $(LIVE_SRC)/design.json: $(call content,$(LOCK_FROZEN) $(LOCK_PATCHES) $(METAL_PATCHES) $(LIVE_PATCHES) scripts/lock_copy.py)
 	rm -rf $(LIVE_SRC)
 	mkdir -p $(LIVE_SRC)
-	cp -r $(LOCK_COPIED) $(LIVE_SRC)/
+	cp -r --parents $(LOCK_COPIED) $(LIVE_SRC)/
 	for patch in $(LOCK_PATCHES) $(METAL_PATCHES) $(LIVE_PATCHES); do \
 		patch -d $(LIVE_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done

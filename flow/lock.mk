@@ -8,7 +8,10 @@ LOCK_STAGE = 9_lock
 LOCK_DIR = build/lock
 LOCK_SRC = $(LOCK_DIR)/src
 LOCK_PATCHES = $(sort $(wildcard eco/*.patch))
-LOCK_COPIED = rtl model tb tests design.json
+# A copy holds what its bench, model, unit benches and synthesis read, and
+# depends on those files alone, so that a new file elsewhere under tests/ (a
+# planted fault, say) leaves the copies and every stage after them as built
+LOCK_COPIED = rtl model tb tests/cases tests/unit tests/gen_cases.py design.json
 LOCK_FROZEN := $(shell git ls-files $(LOCK_COPIED) 2>/dev/null)
 LOCK_SYNTH_DIR = $(LOCK_DIR)/synth
 LOCK_NETLIST = $(LOCK_SYNTH_DIR)/tru.v
@@ -25,7 +28,7 @@ lock-copy: $(LOCK_SRC)/design.json
 $(LOCK_SRC)/design.json: $(call content,$(LOCK_FROZEN) $(LOCK_PATCHES) scripts/lock_copy.py)
 	rm -rf $(LOCK_SRC)
 	mkdir -p $(LOCK_SRC)
-	cp -r $(LOCK_COPIED) $(LOCK_SRC)/
+	cp -r --parents $(LOCK_COPIED) $(LOCK_SRC)/
 	for patch in $(LOCK_PATCHES); do \
 		patch -d $(LOCK_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done

@@ -23,7 +23,7 @@ metal-copy: $(METAL_SRC)/design.json
 $(METAL_SRC)/design.json: $(call content,$(LOCK_FROZEN) $(LOCK_PATCHES) $(METAL_PATCHES) scripts/lock_copy.py)
 	rm -rf $(METAL_SRC)
 	mkdir -p $(METAL_SRC)
-	cp -r $(LOCK_COPIED) $(METAL_SRC)/
+	cp -r --parents $(LOCK_COPIED) $(METAL_SRC)/
 	for patch in $(LOCK_PATCHES) $(METAL_PATCHES); do \
 		patch -d $(METAL_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done

@@ -78,6 +78,7 @@ include flow/spare.mk
 include flow/metal.mk
 include flow/live.mk
 include flow/fast.mk
+include flow/power.mk
 
 # Synthesis
 .PHONY: synth synth-checks vt-share
@@ -133,10 +134,19 @@ signoff-early: $(PLACED_DEF)
 signoff-placed: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PLACED_STAGE) --out $(SIGNOFF_RUNS)/placed
 
-# CI: every step runs, and the last line counts them
-CI_STEPS = model-check signoff-design signoff-lock-design signoff-metal-design signoff-live-design synth synth-checks vt-share place signoff-placed equiv \
-	signoff-early check-floorplan check-floorplan-fails \
+# CI: every step runs, and the last line counts them. The 1.0625 GHz grade,
+# the changes' designs with the 1.2 GHz grade, and the power revision go in
+# three lanes side by side, each step's output in a log of its own. The
+# copies and content stamps that more than one lane reads are made first.
+CI_LANE_GRADE = model-check signoff-design synth synth-checks vt-share place signoff-placed equiv \
+	signoff-early check-floorplan check-floorplan-fails
+CI_LANE_CHANGES = signoff-lock-design signoff-metal-design signoff-live-design \
 	fast-synth fast-synth-checks fast-vt-share fast-place fast-equiv fast-signoff-early fast-check-floorplan
+CI_LANE_POWER = signoff-power-design power-bench4 power-synth power-synth-checks power-vt-share power-place power-equiv \
+	power-signoff-early power-check-floorplan
+CI_STEPS = $(CI_LANE_GRADE) $(CI_LANE_CHANGES) $(CI_LANE_POWER)
+CI_LOGS = build/ci
+CI_SHARED = $(shell git ls-files constraints flow scripts tools tb design.json 2>/dev/null)
 .PHONY: model-check unit
 # The reference model against floating point and its bounds, and the
 # derived queue depth and loop gains
@@ -151,12 +161,23 @@ unit:
 	$(MAKE) -f tests/unit/sample_side.mk all
 	$(MAKE) -f tests/unit/decision.mk all
 
-.PHONY: ci
-ci:
-	@passed=0; failed=0; \
+.PHONY: ci ci-prepare
+ci-prepare: $(call content,$(CI_SHARED)) $(LOCK_SRC)/design.json $(METAL_SRC)/design.json $(LIVE_SRC)/design.json \
+	$(POWER_SRC)/design.json
+
+ci: ci-prepare
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status; \
+	for lane in "$(CI_LANE_GRADE)" "$(CI_LANE_CHANGES)" "$(CI_LANE_POWER)"; do \
+		( for step in $$lane; do \
+			$(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status; \
+		done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
+		cat $(CI_LOGS)/$$step.log 2>/dev/null; \
+		if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
 			passed=$$((passed + 1)); echo "=== $$step passed"; \
 		else \
 			failed=$$((failed + 1)); echo "=== $$step FAILED"; \

@@ -25,10 +25,19 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -m
 repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilization -skip_pin_swap
 global_connect
 
+# Spare groups, where the grade's settings place them with the design
+set with_spares [expr {[info exists spares_in_placement] && $spares_in_placement}]
+if {$with_spares} {
+    source [file join [file dirname [info script]] place_spares.tcl]
+}
+
 # Legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {$with_spares} {
+    report_spare_spread
+}
 
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 write_stage 4_dpl

@@ -79,13 +79,25 @@ foreach inst $trunk_buffers {
 set_dont_touch $clock_trunk_nets
 puts "clock trunk: [llength $trunk_buffers] x $trunk_cell over [format %.1f $length] um, tap net [$tap_net getName]"
 
-# Gated nets
+# Gated nets, and how many gates lie above each
+proc gate_depth {gate} {
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+            return [expr {[gate_depth $driver] + 1}]
+        }
+    }
+    return 1
+}
+
 set gated_nets {}
+set gated_depths {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set net [[$inst findITerm GCLK] getNet]
         if {$net ne "NULL"} {
             lappend gated_nets [$net getName]
+            lappend gated_depths [gate_depth $inst]
         }
     }
 }
@@ -99,10 +111,19 @@ if {[info exists ::env(PRE_CTS_TCL)] && $::env(PRE_CTS_TCL) ne ""} {
 # behind them as they are. Given the tap alone, the gated nets get no tree,
 # and given with the tap, they are not balanced against it. So the gated
 # nets are built first, and the tree from the tap then balances the whole
-# clock against them.
+# clock against them. Where a gate lies behind another gate, the nets
+# behind the deepest gates are built first, so that each level balances
+# against the trees below it.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-if {[llength $gated_nets]} {
-    clock_tree_synthesis -clk_nets $gated_nets {*}$cts_args
+for {set depth [tcl::mathfunc::max 0 {*}$gated_depths]} {$depth >= 1} {incr depth -1} {
+    set nets {}
+    foreach net $gated_nets net_depth $gated_depths {
+        if {$net_depth == $depth} {
+            lappend nets $net
+        }
+    }
+    puts "clock tree: [llength $nets] gated nets behind $depth gates"
+    clock_tree_synthesis -clk_nets $nets {*}$cts_args
 }
 clock_tree_synthesis -clk_nets [$tap_net getName] {*}$cts_args
 

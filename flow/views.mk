@@ -5,6 +5,9 @@ VIEWS_DIR = build/views
 VIEWS_CHECK_DIR = build/views_check
 VIEWS_CORNERS = ss ff
 
+# A layout with spare cells hands over their table too
+VIEWS_SPARES ?= $(filter 10_spare 11_metal 12_live,$(VIEWS_STAGE))
+
 # The stage's files are named by absolute path, which no rule of the back end
 # matches, so make compares their dates but never reruns the layout for a view.
 VIEWS_SOURCE = $(abspath $(PNR_DIR))/$(VIEWS_STAGE)
@@ -16,7 +19,7 @@ VIEWS_STAMP = $(VIEWS_DIR)/stage
 
 VIEW_FILES = tru.gds tru.v tru.lef $(foreach corner,$(VIEWS_CORNERS),tru_$(corner).lib tru_$(corner).spef \
 	tru_func_$(corner).sdc tru_shift_$(corner).sdc tru_model_$(corner).sdc) tru.scandef tru_scan_chains.tsv \
-	$(if $(filter 10_spare 11_metal 12_live,$(VIEWS_STAGE)),tru_spares.tsv)
+	$(if $(VIEWS_SPARES),tru_spares.tsv)
 
 .PHONY: views views-latency views-stage check-views check-views-fails
 

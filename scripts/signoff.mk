@@ -13,14 +13,11 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS = $(OWN_DIR)/signoff
 
-# The sign-off command on the eleven configurations, in three lanes of
-# about equal length
+# The sign-off command on the thirteen configurations
 SIGNOFF_COMMANDS_GRADE = signoff-command signoff-eco signoff-lock signoff-spare signoff-metal signoff-live
 SIGNOFF_COMMANDS_FAST = fast-signoff-command fast-signoff-eco fast-signoff-spare fast-signoff-metal fast-signoff-live
-SIGNOFF_COMMANDS = $(SIGNOFF_COMMANDS_GRADE) $(SIGNOFF_COMMANDS_FAST)
-SIGNOFF_LANE_1 = signoff-command signoff-eco signoff-lock signoff-spare
-SIGNOFF_LANE_2 = signoff-metal signoff-live fast-signoff-command fast-signoff-eco
-SIGNOFF_LANE_3 = fast-signoff-spare fast-signoff-metal fast-signoff-live
+SIGNOFF_COMMANDS_POWER = power-signoff-command power-signoff-eco
+SIGNOFF_COMMANDS = $(SIGNOFF_COMMANDS_GRADE) $(SIGNOFF_COMMANDS_FAST) $(SIGNOFF_COMMANDS_POWER)
 
 # Own checks, each on the 1.0625 GHz grade's closed layout, the Vt ECO's, the
 # lock-detect ECO's, the spare base, the metal fix and the averaged
@@ -28,9 +25,8 @@ SIGNOFF_LANE_3 = fast-signoff-spare fast-signoff-metal fast-signoff-live
 # views, their check and the two-instance top built from them, and the
 # planted faults that each check must catch
 LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
-OWN_CHECKS = $(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
-	bench4 loop-latency-rtl lock-unit metal-unit live-unit live-model-check views check-views check-pair own-check-faults \
-	$(FAST_OWN_CHECKS)
+GRADE_OWN_CHECKS = $(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
+	bench4 loop-latency-rtl lock-unit metal-unit live-unit live-model-check views check-views check-pair
 
 # The 1.2 GHz grade's own checks on its closed, Vt-recovered, spare,
 # metal-fix and averaged-detector layouts, its hand-off views, their check
@@ -38,10 +34,28 @@ OWN_CHECKS = $(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_S
 FAST_OWN_CHECKS = \
 	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(addsuffix @$(stage),$(addprefix fast-,$(LAYOUT_CHECKS)))) \
 	fast-views fast-check-views fast-check-pair
+
+# The power revision's own checks on its closed and Vt-recovered layouts,
+# the four-state run of its copy, the Vt swap, the trace compare with
+# release 1.5's RTL, its hand-off views, their check and the two-instance
+# top
+POWER_OWN_CHECKS = \
+	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(addprefix power-,$(LAYOUT_CHECKS)))) \
+	power-bench4 power-check-vt-swap power-views power-check-views power-check-pair
+
+OWN_CHECKS = $(GRADE_OWN_CHECKS) own-check-faults $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS)
+
+# Six lanes of about equal length from the times of the last release run
+SIGNOFF_LANE_1 = signoff-command signoff-eco signoff-lock signoff-spare
+SIGNOFF_LANE_2 = signoff-metal signoff-live fast-signoff-command fast-signoff-eco
+SIGNOFF_LANE_3 = fast-signoff-spare fast-signoff-metal fast-signoff-live
+SIGNOFF_LANE_4 = power-signoff-command power-signoff-eco $(POWER_OWN_CHECKS)
+SIGNOFF_LANE_5 = $(GRADE_OWN_CHECKS)
+SIGNOFF_LANE_6 = $(FAST_OWN_CHECKS) own-check-faults
 SIGNOFF_CHECKS = $(SIGNOFF_COMMANDS) $(OWN_CHECKS)
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
 	check-floorplan-fails bench4-fails check-views-fails check-pair-fails spare-tie-fails fast-spare-tie-fails \
-	spare-clock-tie-fails fast-spare-clock-tie-fails
+	spare-clock-tie-fails fast-spare-clock-tie-fails power-bench4-fails power-check-vt-swap-fails
 
 .PHONY: signoff signoff-command signoff-eco own-check-faults
 signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
@@ -77,9 +91,10 @@ own-check-faults:
 
 # Every check runs, whatever the one before it gave. The line of a check is
 # its first failure, or else its last result line. The sign-off command's
-# runs and the own checks go side by side in four lanes, each in turn at
-# four threads, so that a run takes about as long as the longest lane. Sign-off copies the project for its planted faults, so the
-# lanes share no build step.
+# runs and the own checks go side by side in six lanes, each entry at four
+# threads, so that a run takes about as long as the longest lane. Sign-off
+# copies the project for its planted faults, so the lanes share no build
+# step.
 define signoff_entry
 check=$${entry%@*}; stage=$${entry#*@}; \
 args=""; \
@@ -92,7 +107,7 @@ start=$$(date +%s); \
 $(MAKE) --no-print-directory $$check $$args SIGNOFF_JOBS=4 > $$log 2>&1; \
 status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
-case $${check#fast-} in \
+case $$(echo $$check | sed 's/^\(fast\|power\)-//') in \
 	signoff-command|signoff-eco|signoff-lock|signoff-spare|signoff-metal|signoff-live) pattern='^SIGNOFF ' ;; \
 	check-views) pattern='^check views [a-z]+: (pass|FAIL)' ;; \
 	lock-unit|metal-unit|live-unit) pattern='^UNIT (PASS|FAIL)' ;; \
@@ -117,13 +132,13 @@ printf "%-30s %-4s %5d s  %s\n" $$entry $$result $$seconds "$$(echo "$$line" | c
 endef
 
 signoff: gds eco-gds lock-gds spare-gds metal-gds live-gds fast-gds fast-eco-gds fast-spare-gds fast-metal-gds fast-live-gds \
-		lock-synth metal-synth live-synth
+		power-gds power-eco-gds lock-synth metal-synth live-synth
 	@mkdir -p $(SIGNOFF_LOGS); \
 	rm -f $(SIGNOFF_LOGS)/*.result; \
-	( for entry in $(SIGNOFF_LANE_1); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
-	( for entry in $(SIGNOFF_LANE_2); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
-	( for entry in $(SIGNOFF_LANE_3); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
-	( for entry in $(OWN_CHECKS); do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
+	for lane in "$(SIGNOFF_LANE_1)" "$(SIGNOFF_LANE_2)" "$(SIGNOFF_LANE_3)" "$(SIGNOFF_LANE_4)" "$(SIGNOFF_LANE_5)" \
+			"$(SIGNOFF_LANE_6)"; do \
+		( for entry in $$lane; do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
+	done; \
 	wait; \
 	echo "=== summary"; \
 	passed=0; failed=0; \

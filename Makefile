@@ -79,6 +79,7 @@ include flow/metal.mk
 include flow/live.mk
 include flow/fast.mk
 include flow/power.mk
+include scripts/trace.mk
 
 # Synthesis
 .PHONY: synth synth-checks vt-share

@@ -41,7 +41,7 @@ FAST_OWN_CHECKS = \
 # top
 POWER_OWN_CHECKS = \
 	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(addprefix power-,$(LAYOUT_CHECKS)))) \
-	power-bench4 power-check-vt-swap power-views power-check-views power-check-pair
+	power-bench4 power-check-vt-swap power-trace power-views power-check-views power-check-pair
 
 OWN_CHECKS = $(GRADE_OWN_CHECKS) own-check-faults $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS)
 
@@ -55,7 +55,7 @@ SIGNOFF_LANE_6 = $(FAST_OWN_CHECKS) own-check-faults
 SIGNOFF_CHECKS = $(SIGNOFF_COMMANDS) $(OWN_CHECKS)
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
 	check-floorplan-fails bench4-fails check-views-fails check-pair-fails spare-tie-fails fast-spare-tie-fails \
-	spare-clock-tie-fails fast-spare-clock-tie-fails power-bench4-fails power-check-vt-swap-fails
+	spare-clock-tie-fails fast-spare-clock-tie-fails power-bench4-fails power-check-vt-swap-fails power-trace-fails
 
 .PHONY: signoff signoff-command signoff-eco own-check-faults
 signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds

@@ -6,15 +6,21 @@ Tringa-TRU is one flat block, ``tru``, with a single core clock. The modem
 top level carries two instances, one per polarization. These notes say
 what the top level must provide and what it can rely on. Port meanings
 are in the interface description. The block comes in two speed grades
-with one footprint. From release 1.5 each grade's database handed over is
-its ECO of the averaged lock detector (``12_live``), made on release 1.4's
-metal fix of LOCKCFG's reset value (``11_metal``) on its spare base
-(``10_spare``). The 1.0625 GHz grade's spare base is built on the
-lock-detect ECO (``9_lock``) and the 1.2 GHz grade's on its own Vt
-recovery ECO (``build/fast/pnr/8_eco``, section Speed grades). Figures
-without a run named are the 1.0625 GHz grade's, from release run 12 in
-``runs/``, and the ECOs since left the outline, the pins, the supply grid
-and the clock tree's insertion and skew as they were.
+with one footprint. From release 1.6 the 1.0625 GHz grade's database
+handed over is its power revision's Vt recovery ECO (``8_eco`` under
+``build/power/pnr``, section Power revision), which implements release
+1.5's function cycle for cycle at the same outline and pins. The 1.2 GHz
+grade's database handed over is, from release 1.5, its ECO of the averaged
+lock detector (``12_live``), made on release 1.4's metal fix of LOCKCFG's
+reset value (``11_metal``) on its spare base (``10_spare``) on its own Vt
+recovery ECO (``build/fast/pnr/8_eco``, section Speed grades). The
+1.0625 GHz grade's ``12_live`` (on ``11_metal``, ``10_spare`` and the
+lock-detect ECO ``9_lock``) was its hand-off in release 1.5 and is still
+built and signed off. Figures without a run named are the 1.0625 GHz
+grade's, from release run 12 in ``runs/``, and the ECOs up to release 1.5
+left the outline, the pins, the supply grid and the clock tree's insertion
+and skew as they were. The power revision keeps the outline, pins and
+grid, and its clock figures are in its section.
 
 Outline and pins
 ================
@@ -119,24 +125,28 @@ lock detector, so its spare base is built on its own Vt recovery ECO.
 Both grades carry the same spares, the same metal fix and the same
 averaged-detector ECO.
 
-======================= ================================ ================================
-Item                    1.0625 GHz grade                 1.2 GHz grade
-======================= ================================ ================================
-Clock period            941 ps                           833 ps
-Database handed over    ``12_live`` in ``build/pnr``     ``12_live`` in ``build/fast/pnr``
-Metal fix below it      ``11_metal``                     ``11_metal``
-Spare base              ``10_spare`` on ``9_lock``       ``10_spare`` on ``8_eco``
-Views built by          ``make views``                   ``make fast-views``
-Folder of the views     ``build/views``                  ``build/fast/views``
-Checks of the views     ``make check-views``,            ``make fast-check-views``,
-                        ``make check-pair``              ``make fast-check-pair``
-Sign-off configurations ``signoff/tru.toml``,            ``signoff/tru_fast.toml``,
-                        ``signoff/tru_eco.toml``,        ``signoff/tru_fast_eco.toml``,
-                        ``signoff/tru_lock.toml``,       ``signoff/tru_fast_spare.toml``,
-                        ``signoff/tru_spare.toml``,      ``signoff/tru_fast_metal.toml``,
-                        ``signoff/tru_metal.toml``,      ``signoff/tru_fast_live.toml``
-                        ``signoff/tru_live.toml``
-======================= ================================ ================================
+======================= ================================== ================================
+Item                    1.0625 GHz grade                   1.2 GHz grade
+======================= ================================== ================================
+Clock period            941 ps                             833 ps
+Database handed over    ``8_eco`` in ``build/power/pnr``   ``12_live`` in ``build/fast/pnr``
+                        (power revision, release 1.6)
+Release 1.5's hand-off  ``12_live`` in ``build/pnr``       the same
+Metal fix below it      ``11_metal``                       ``11_metal``
+Spare base              ``10_spare`` on ``9_lock``         ``10_spare`` on ``8_eco``
+Views built by          ``make power-views``               ``make fast-views``
+Folder of the views     ``build/power/views``              ``build/fast/views``
+Checks of the views     ``make power-check-views``,        ``make fast-check-views``,
+                        ``make power-check-pair``          ``make fast-check-pair``
+Sign-off configurations ``signoff/tru.toml``,              ``signoff/tru_fast.toml``,
+                        ``signoff/tru_eco.toml``,          ``signoff/tru_fast_eco.toml``,
+                        ``signoff/tru_lock.toml``,         ``signoff/tru_fast_spare.toml``,
+                        ``signoff/tru_spare.toml``,        ``signoff/tru_fast_metal.toml``,
+                        ``signoff/tru_metal.toml``,        ``signoff/tru_fast_live.toml``
+                        ``signoff/tru_live.toml``,
+                        ``signoff/tru_power.toml``,
+                        ``signoff/tru_power_eco.toml``
+======================= ================================== ================================
 
 Both build folders use the same stage names, and ``8_eco`` under
 ``build/pnr`` is release 1.1's database, so a stage should always be
@@ -204,6 +214,67 @@ the launch and capture pulses of the 1.2 GHz grade may be 833 ps apart.
 The other figures in these notes, such as the slacks, the clock
 insertion, the scan-enable tree, the Vt mix and the views check's
 table, are those of the 1.0625 GHz grade.
+
+Power revision (release 1.6)
+============================
+
+The 1.0625 GHz grade's power revision implements release 1.5's function,
+averaged lock detector and LOCKCFG reset value 0xE020 included, cycle for
+cycle at every port: a compare of the two RTLs' ports in every cycle of
+every bench run finds no difference. It was synthesized and laid out anew
+under ``build/power`` from release 1.5's RTL with the patches in
+``eco/power/`` (``make power-TARGET`` runs any make target for it), at
+941 ps, with the grade's constraints, outline, macro places, supply grid
+and pins. Its Vt recovery ECO ``8_eco`` is the grade's database handed over
+from release 1.6, in place of ``12_live``.
+
+======================= =========================================== ===========================
+Item                    Power revision (``build/power/pnr/8_eco``)  ``12_live`` (release 1.5)
+======================= =========================================== ===========================
+Views built by          ``make power-views``                        ``make views``
+Folder of the views     ``build/power/views``                       ``build/views``
+Checks of the views     ``make power-check-views``,                 ``make check-views``,
+                        ``make power-check-pair``                   ``make check-pair``
+Sign-off configurations ``signoff/tru_power.toml`` (``7_final``),   ``signoff/tru_live.toml``
+                        ``signoff/tru_power_eco.toml`` (``8_eco``)
+Standard-cell power     16.71 mW (TT, workload)                     20.76 mW
+Clock insertion, skew   287.3 / 171.7 ps, 39.6 / 25.1 ps (SS / FF)  269.7 / 163.0 ps,
+                                                                    32.0 / 19.5 ps
+Mean clock arrival      241.6 / 148.4 ps (SS / FF)                  232.6 / 142.8 ps
+Static IR drop          1.28%                                       1.28%
+Scan chains             6 of 1,574 and 2 of 1,573 (6 and 7 invert)  2 of 1,570, 6 of 1,569
+Spare cells             640 in the same 40 groups on the same grid  640
+======================= =========================================== ===========================
+
+What stays: the outline, every signal and supply pin (sign-off holds pins,
+pin order and outline to ``12_live``'s DEF, and the two ``tru.lef`` files
+are identical), the port budgets and their constraints, the register map,
+reset values and behaviour at the ports, the loop latency of 101 cycles,
+the IR share (0.7% left to the top), and shift at 10 ns with
+launch-on-capture at speed.
+
+What changes for a top that takes the revision:
+
+* The clock arrives later inside the block: 18 ps more insertion at SS
+  and 9 ps at FF, with 7.6 ps more skew, because the circular delay lines'
+  gates hang on the free clock beside the stream gates. The timing models
+  of ``build/power/views`` carry it. Port budgets still count from the mean
+  arrival, now 241.6 ps at SS and 148.4 ps at FF (sign-off's figures), so
+  a top that timed release 1.5 against its 232.6 and 142.8 ps must take
+  the new models rather than reuse its margins.
+* The scan chains are new, in another order and of other lengths, so test
+  patterns must come from ``build/power/views/tru.scandef``.
+* The spares sit in the same 40 groups on the same grid points, but the
+  legalizer placed each cell near its point with the design, so their sites
+  differ. ``build/power/views/tru_spares.tsv`` gives them, and all 640 are
+  free. The spare ICGs have every input tied low, their test enable
+  included, so a metal fix that uses one must move its test enable to
+  ``scan_en``.
+* Every view (GDS, netlist, LEF, Liberty at SS and FF, SPEF, SDC, SCANDEF,
+  loop latency, spare table) must be taken from ``build/power/views`` as a
+  set. On these views the views check passed at SS and FF (worst difference
+  +1.7 ps at SS and +0.7 ps at FF) and the two-instance top routed and
+  checked clean.
 
 Reset and scan test
 ===================
@@ -396,8 +467,11 @@ Views
 
 ``make views`` builds the hand-off views of one layout into
 ``build/views/``. The layout is the stage named by ``VIEWS_STAGE``, by
-default the metal fix (``11_metal``), and ``make views
-VIEWS_STAGE=9_lock`` builds them from release 1.2's database. Make compares
+default release 1.5's averaged-detector ECO (``12_live``), and ``make views
+VIEWS_STAGE=9_lock`` builds them from release 1.2's database. ``make
+power-views`` builds the power revision's, the grade's hand-off from
+release 1.6, from its ``8_eco`` into ``build/power/views``, with the spare
+table. Make compares
 the dates of the stage's DEF, netlist and GDS but never reruns the layout
 for a view, and it builds every view again when ``VIEWS_STAGE`` changes.
 The views are built, not committed, and ``manifest.txt`` lists each file

@@ -149,6 +149,38 @@ tru_metal,setup_slack_ns,0.022462
 tru_metal,synth_cells,51861
 tru_metal,timed_endpoints,63586
 tru_metal,wire_length_um,218896
+tru_power,bench_loop_latency_cycles,101
+tru_power,bench_pairs_per_kcycle,500
+tru_power,cell_area_um2,9406.55
+tru_power,cell_power_mw,16.8652
+tru_power,core_area_um2,16312.1
+tru_power,die_area_um2,17449.8
+tru_power,excepted_endpoints,4
+tru_power,exceptions,4
+tru_power,hold_slack_ns,0.005006
+tru_power,max_delays_ns,0.941
+tru_power,period_ns,0.941
+tru_power,power_mw,36.0033
+tru_power,setup_slack_ns,0.052157
+tru_power,synth_cells,48795
+tru_power,timed_endpoints,64737
+tru_power,wire_length_um,227640
+tru_power_eco,bench_loop_latency_cycles,101
+tru_power_eco,bench_pairs_per_kcycle,500
+tru_power_eco,cell_area_um2,9406.55
+tru_power_eco,cell_power_mw,16.707
+tru_power_eco,core_area_um2,16312.1
+tru_power_eco,die_area_um2,17449.8
+tru_power_eco,excepted_endpoints,4
+tru_power_eco,exceptions,4
+tru_power_eco,hold_slack_ns,0.006712
+tru_power_eco,max_delays_ns,0.941
+tru_power_eco,period_ns,0.941
+tru_power_eco,power_mw,35.8451
+tru_power_eco,setup_slack_ns,0.033876
+tru_power_eco,synth_cells,48795
+tru_power_eco,timed_endpoints,64737
+tru_power_eco,wire_length_um,227640
 tru_spare,bench_loop_latency_cycles,101
 tru_spare,bench_pairs_per_kcycle,500
 tru_spare,cell_area_um2,9275.4

@@ -30,6 +30,12 @@ figure = "cell_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max = 17.3
 
+# TT leakage of the revision's closed database (run 20), which the Vt
+# recovery ECO must not raise
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.8562
+
 [power]
 workload = "$workload"
 

@@ -106,10 +106,11 @@ proved equal to the revision's RTL. The views of ``8_eco`` passed the
 views check (+1.7 ps at SS, +0.7 ps at FF) and the two-instance top.
 
 The equivalence checker could not relate release 1.5's RTL to the
-revision's netlist (``make power-equiv-live``): INCONCLUSIVE after 870 s
-with the reset named and in the default mode, with 13,557 registers
-without a partner, which is nearly all of them, not only the circular
-lines'. The trace compare stands in for it.
+revision's netlist (``make power-equiv-live``): INCONCLUSIVE, with 5,830
+registers without a partner, far more than the circular lines' 2,848 bits
+and pointers. On the first attempt's netlist it ended the same way after
+870 s, in the default mode, with the reset named and without hints. The
+trace compare stands in for it.
 
 Sign-off's mutant draw on the copy caught 90% of all mutants and 85% of the
 control ones. Of the six survivors, five are release 1.5's known ones

@@ -59,6 +59,14 @@ SYNTH_VT ?= RVT LVT
 SYNTH_LIBS = $(call cell_libs,$(SYNTH_VT)) $(MACRO_LIBS)
 SLVT_MAX_PCT = 28
 
+# The changes' own netlists are synthesized with the 1.0625 GHz grade's
+# settings, also when a speed grade's or the power revision's make needs
+# them, whose command lines would otherwise carry their own folder, RTL and
+# constraints into the synthesis
+CHANGE_SYNTH_SDC = constraints/tru_func.sdc constraints/tru_common.sdc
+CHANGE_SYNTH_VARS = FUNC_SDC=constraints/tru_func.sdc COMMON_SDC=constraints/tru_common.sdc SYNTH_VT="RVT LVT" \
+	SYNTH_GATES_BEHIND=0 SYNTH_GATES_EXCEPT=
+
 # The closed database, its Vt recovery ECO, and the layout that the own
 # checks read (make scan-shift OWN_STAGE=8_eco, for example)
 FINAL_STAGE = 7_final

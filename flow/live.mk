@@ -33,8 +33,8 @@ LIVE_RTL_FILES = $(shell test -f $(LIVE_SRC)/design.json && python3 -c 'import j
 # Synthesis of the change's RTL, against which both grades' ECOs are proved
 live-synth: $(LIVE_NETLIST)
 
-$(LIVE_NETLIST): $(LIVE_SRC)/design.json $(call content,$(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT))
-	$(MAKE) --no-print-directory live-synth-run
+$(LIVE_NETLIST): $(LIVE_SRC)/design.json $(call content,$(CHANGE_SYNTH_SDC) $(SYNTH_SCRIPT))
+	$(MAKE) --no-print-directory live-synth-run $(CHANGE_SYNTH_VARS) SYNTH_DIR=$(LIVE_SYNTH_DIR) RTL_FILES="$(LIVE_RTL_FILES)"
 
 .PHONY: live-synth-run
 live-synth-run: SYNTH_DIR = $(LIVE_SYNTH_DIR)

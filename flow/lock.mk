@@ -39,8 +39,8 @@ LOCK_RTL_FILES = $(shell test -f $(LOCK_SRC)/design.json && python3 -c 'import j
 # Synthesis of the patched RTL: the netlist that the ECO is proved against
 lock-synth: $(LOCK_NETLIST)
 
-$(LOCK_NETLIST): $(LOCK_SRC)/design.json $(call content,$(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT))
-	$(MAKE) --no-print-directory lock-synth-run
+$(LOCK_NETLIST): $(LOCK_SRC)/design.json $(call content,$(CHANGE_SYNTH_SDC) $(SYNTH_SCRIPT))
+	$(MAKE) --no-print-directory lock-synth-run $(CHANGE_SYNTH_VARS) SYNTH_DIR=$(LOCK_SYNTH_DIR) RTL_FILES="$(LOCK_RTL_FILES)"
 
 .PHONY: lock-synth-run
 lock-synth-run: SYNTH_DIR = $(LOCK_SYNTH_DIR)

@@ -34,8 +34,8 @@ METAL_RTL_FILES = $(shell test -f $(METAL_SRC)/design.json && python3 -c 'import
 # Synthesis of the change's RTL, against which both grades' fixes are proved
 metal-synth: $(METAL_NETLIST)
 
-$(METAL_NETLIST): $(METAL_SRC)/design.json $(call content,$(FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT))
-	$(MAKE) --no-print-directory metal-synth-run
+$(METAL_NETLIST): $(METAL_SRC)/design.json $(call content,$(CHANGE_SYNTH_SDC) $(SYNTH_SCRIPT))
+	$(MAKE) --no-print-directory metal-synth-run $(CHANGE_SYNTH_VARS) SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)"
 
 .PHONY: metal-synth-run
 metal-synth-run: SYNTH_DIR = $(METAL_SYNTH_DIR)

@@ -45,13 +45,15 @@ POWER_OWN_CHECKS = \
 
 OWN_CHECKS = $(GRADE_OWN_CHECKS) own-check-faults $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS)
 
-# Six lanes of about equal length from the times of the last release run
-SIGNOFF_LANE_1 = signoff-command signoff-eco signoff-lock signoff-spare
+# Five lanes, from the times of the last release run. Each sign-off run
+# holds 6 to 7 GB and its children more, so no more than three run at once:
+# with four, the kernel's out-of-memory killer stopped three of them on a
+# 47 GB machine.
+SIGNOFF_LANE_1 = signoff-command signoff-eco signoff-lock signoff-spare power-signoff-eco
 SIGNOFF_LANE_2 = signoff-metal signoff-live fast-signoff-command fast-signoff-eco
-SIGNOFF_LANE_3 = fast-signoff-spare fast-signoff-metal fast-signoff-live
-SIGNOFF_LANE_4 = power-signoff-command power-signoff-eco $(POWER_OWN_CHECKS)
-SIGNOFF_LANE_5 = $(GRADE_OWN_CHECKS)
-SIGNOFF_LANE_6 = $(FAST_OWN_CHECKS) own-check-faults
+SIGNOFF_LANE_3 = fast-signoff-spare fast-signoff-metal fast-signoff-live power-signoff-command
+SIGNOFF_LANE_4 = $(GRADE_OWN_CHECKS)
+SIGNOFF_LANE_5 = $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS) own-check-faults
 SIGNOFF_CHECKS = $(SIGNOFF_COMMANDS) $(OWN_CHECKS)
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
 	check-floorplan-fails bench4-fails check-views-fails check-pair-fails spare-tie-fails fast-spare-tie-fails \
@@ -91,7 +93,7 @@ own-check-faults:
 
 # Every check runs, whatever the one before it gave. The line of a check is
 # its first failure, or else its last result line. The sign-off command's
-# runs and the own checks go side by side in six lanes, each entry at four
+# runs and the own checks go side by side in five lanes, each entry at four
 # threads, so that a run takes about as long as the longest lane. Sign-off
 # copies the project for its planted faults, so the lanes share no build
 # step.
@@ -135,8 +137,7 @@ signoff: gds eco-gds lock-gds spare-gds metal-gds live-gds fast-gds fast-eco-gds
 		power-gds power-eco-gds lock-synth metal-synth live-synth
 	@mkdir -p $(SIGNOFF_LOGS); \
 	rm -f $(SIGNOFF_LOGS)/*.result; \
-	for lane in "$(SIGNOFF_LANE_1)" "$(SIGNOFF_LANE_2)" "$(SIGNOFF_LANE_3)" "$(SIGNOFF_LANE_4)" "$(SIGNOFF_LANE_5)" \
-			"$(SIGNOFF_LANE_6)"; do \
+	for lane in "$(SIGNOFF_LANE_1)" "$(SIGNOFF_LANE_2)" "$(SIGNOFF_LANE_3)" "$(SIGNOFF_LANE_4)" "$(SIGNOFF_LANE_5)"; do \
 		( for entry in $$lane; do $(signoff_entry); cat $(SIGNOFF_LOGS)/$$name.result; done ) & \
 	done; \
 	wait; \

@@ -62,6 +62,9 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
 20    9045676  power revision,  +52.2 /    0         +5.0 /   0        0 / 0   9,407 /     ``20_power_revision.rst``
                sign-off (PASS,  +33.9                +6.7                      9,407
                both)
+21    0ece695  sign-off (PASS)  as runs    0         as runs  0        0 / 0   as runs     ``21_release_1_6.rst``
+               all thirteen,    16, 17,              16, 17,                   16, 17,
+               release          20                   20                        20
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -87,7 +90,8 @@ the change's bench in the coverage and gate-level items, which 73acdde
 fixed. Run 18 is release 1.5, all eleven configurations at the release
 bars, with every DEF equal to the development build's. Run 19 measured
 where ``12_live``'s power goes, for the power revision's plan, and run 20
-built the revision and signed off its ``7_final`` and ``8_eco``.
+built the revision and signed off its ``7_final`` and ``8_eco``. Run 21 is
+release 1.6, all thirteen configurations at the release bars.
 
 Run 2 ran the flow of commit 24d458f without its floorplan change first,
 which stopped in detailed routing with one violation; the table gives the

@@ -1747,3 +1747,135 @@ spare bases' grid points, tied as there, and detailed placement legalizes
 them with the design. Then the clock tree with one gate level as above,
 repair, routing, ``7_final`` and the Vt recovery ECO ``8_eco``, the
 hand-off candidate. Sign-off runs on both in their own configurations.
+
+Timing models (release 1.7)
+===========================
+
+A modem top reads each handed-over database as a hard macro: its LEF, and
+a Liberty model for each corner and mode that it times. Up to release 1.6
+the models came from ``write_timing_model``, which writes one library per
+session with the late arcs only, sets the block's derates aside while it
+measures and gives the input constraints no slew axis. A top therefore had
+to hold the block to its budgets rather than to the models' slack, and
+could not trust hold at the block's outputs, the scan hop between two
+instances included. Release 1.7 replaces these models with our own. The
+netlists, layouts and sign-off figures do not change.
+
+What the tool gives
+-------------------
+
+============================================ ===================== ==============
+Needed in the model                          ``write_timing_model`` Own writer
+============================================ ===================== ==============
+Late clock-to-output arcs, output-load axis  yes                   yes
+Early clock-to-output arcs                   no                    yes
+Setup and hold with the block's derates      no (set aside)        yes
+Input-slew axis of setup and hold            no                    yes
+Clock-slew axis                              no                    yes
+Shift mode's arcs                            with the shift SDC    yes
+============================================ ===================== ==============
+
+The tool measures in one pass at one corner and takes the late delays
+only. We therefore write the models with our own generator,
+``flow/views_model.tcl``, which reads the block's own timing session and
+asks it for slacks at the ports under chosen slews and loads.
+
+What a model carries
+--------------------
+
+For each corner (SS, FF) and mode (func, shift) the generator writes two
+libraries with the same cell ``tru``, the same pins and the same arcs:
+``tru_MODE_CORNER_late.lib`` (library ``tru_MODE_CORNER_late``) with the
+late clock-to-output times and ``tru_MODE_CORNER_early.lib`` with the
+early ones. Both carry the same setup and hold constraints, so either
+library alone is safe for the inputs. A top reads the late library with
+``read_liberty -max`` and the early one with ``read_liberty -min``.
+
+============================ ====================================================
+Item                         In the model
+============================ ====================================================
+Input pin, setup and hold    ``setup_rising`` and ``hold_rising`` to ``clk``, rise
+                             and fall constraints, tables over the data slew at
+                             the pin (5, 10, 20, 40, 80, 160 ps) and the clock
+                             slew at ``clk`` (10, 20, 40 ps)
+Output pin                   ``rising_edge`` from ``clk``, cell rise and fall with
+                             their transitions, tables over the clock slew and
+                             the load beyond the pin (1, 2, 4, 8, 16, 32 fF)
+Pin capacitance              inputs and ``clk``: the port net's total in the
+                             block (pins and wire); outputs: 0, since the
+                             tables hold the block's own wire
+Limits                       ``max_transition`` 160 ps on data inputs and 40 ps
+                             on ``clk``, ``max_capacitance`` 32 fF on outputs,
+                             the tables' ends
+============================ ====================================================
+
+Each value is a worst case over the block's paths through the pin, with
+the block's derates in (cells and wires 0.95 early and 1.05 late, the
+SRAM macros 0.90 and 1.10) and with the clock tree's insertion from the
+``clk`` pin. The setup constraint is the period less the setup slack of
+the pin, and the hold constraint the negated hold slack, both measured
+with the input's delay at 0 and no uncertainty. The clock-to-output times
+come the same way from the output slacks with the output delays at 0. So
+a constraint is the late data delay from the pin less the early clock
+arrival at the capturing register, plus its setup time, and so on.
+
+Some pins have no arc by design, and the generator stops on any other
+port without a path, or on any path from an input to an output. In func
+mode these are ``scan_en``, held at 0, and ``rst_n``, whose wire to the
+reset synchronizer is held to one period by a max-delay exception and has
+no hold check. The library's header gives that wire's delay, and the top
+holds ``rst_n`` to the period less it. In shift mode ``rst_n`` is held at
+1, and ``scan_en``, the scan ports and the functional ports are timed at
+the 10 ns shift period as the shift constraints time them.
+
+What the top supplies
+---------------------
+
+Nothing that the models carry may be counted again at the top, and
+nothing else is in them.
+
+* Derates. The block's are in the arcs. The top derates its own cells and
+  wires and sets 1.0 on the model, ``set_timing_derate -early 1.0`` and
+  ``-late 1.0`` with ``-cell_delay`` and again with ``-cell_check`` on the
+  library cells ``tru``.
+* Clock. The arcs count from the ``clk`` pin, so the top's own insertion
+  up to the pin comes on top of the block's. The top's uncertainty (28 ps
+  setup and 8 ps hold for the block's figures) applies to every check, the
+  model's included, and the models hold none.
+* Drivers and loads. The top's driver sees the input pin's capacitance
+  and gives the pin a slew that the tables look up. An output's load is
+  the top's wire and the loads beyond the pin.
+* Budgets. They count from the mean clock arrival at the block's
+  registers, which lies a fixed time behind the ``clk`` pin at each corner:
+  the reference register's late arrival for setup, its early one for hold.
+  The integration notes give these times for each database.
+
+The clock's slew at the pin moves the whole tree, so it is an axis of
+every table. The two clock-to-output libraries of one session must be
+read together: the late one alone would time output hold at the late
+time and read it 15 to 32 ps better than it is.
+
+Check and tolerance
+-------------------
+
+``make check-views`` times one instance at each corner and mode twice:
+the block's own session (its netlist, SPEF and the mode's constraints,
+whose worst slacks are sign-off's), and a top session that reads the
+models as above, with a BUFx4 at every input, 4 fF on every output, the
+mode's clock, uncertainties and budgets. Every port's setup slack and
+every input's and output's hold slack at the top must lie within 5 ps
+below the block's, and no more than 2 ps above it. The models may thus
+be pessimistic within the tolerance, while optimism of more than 2 ps at
+any port is a fault. 5 ps is the views check's tolerance since release
+1.0 (a sixth of the setup uncertainty, a fifth of one BUFx2 at SS). What
+remains comes from the tables' interpolation and from the lumped input
+capacitance, and the run record gives it per corner and mode.
+
+The two-instance top of ``make check-pair`` is timed the same way, once
+on the models and once flat, on both instances' netlists and SPEF. Both
+sessions take the same top wires, extracted from the routed top, the same
+clock at the top's ``clk`` port and the same constraints, and every path
+that both time has its slack compared with the same bounds: from each top
+input to an instance, from an instance to each top output, and the scan
+hop from ``u_pol0``'s ``scan_out`` to ``u_pol1``'s ``scan_in``. A negative
+slack at the top is reported with its path, as a finding.

@@ -88,6 +88,7 @@ include flow/live.mk
 include flow/fast.mk
 include flow/power.mk
 include scripts/trace.mk
+include tests/unit_power/power_unit.mk
 
 # Synthesis
 .PHONY: synth synth-checks vt-share
@@ -151,7 +152,7 @@ CI_LANE_GRADE = model-check signoff-design synth synth-checks vt-share place sig
 	signoff-early check-floorplan check-floorplan-fails
 CI_LANE_CHANGES = signoff-lock-design signoff-metal-design signoff-live-design \
 	fast-synth fast-synth-checks fast-vt-share fast-place fast-equiv fast-signoff-early fast-check-floorplan
-CI_LANE_POWER = signoff-power-design power-bench4 power-synth power-synth-checks power-vt-share power-place power-equiv \
+CI_LANE_POWER = signoff-power-design power-bench4 power-unit power-synth power-synth-checks power-vt-share power-place power-equiv \
 	power-signoff-early power-check-floorplan
 CI_STEPS = $(CI_LANE_GRADE) $(CI_LANE_CHANGES) $(CI_LANE_POWER)
 CI_LOGS = build/ci

@@ -36,12 +36,12 @@ FAST_OWN_CHECKS = \
 	fast-views fast-check-views fast-check-pair
 
 # The power revision's own checks on its closed and Vt-recovered layouts,
-# the four-state run of its copy, the Vt swap, the trace compare with
+# the four-state run of its copy, its unit benches, the Vt swap, the trace compare with
 # release 1.5's RTL, its hand-off views, their check and the two-instance
 # top
 POWER_OWN_CHECKS = \
 	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(addprefix power-,$(LAYOUT_CHECKS)))) \
-	power-bench4 power-check-vt-swap power-trace power-views power-check-views power-check-pair
+	power-bench4 power-unit power-check-vt-swap power-trace power-views power-check-views power-check-pair
 
 OWN_CHECKS = $(GRADE_OWN_CHECKS) own-check-faults $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS)
 
@@ -57,7 +57,8 @@ SIGNOFF_LANE_5 = $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS) own-check-faults
 SIGNOFF_CHECKS = $(SIGNOFF_COMMANDS) $(OWN_CHECKS)
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
 	check-floorplan-fails bench4-fails check-views-fails check-pair-fails spare-tie-fails fast-spare-tie-fails \
-	spare-clock-tie-fails fast-spare-clock-tie-fails power-bench4-fails power-check-vt-swap-fails power-trace-fails
+	spare-clock-tie-fails fast-spare-clock-tie-fails power-bench4-fails power-check-vt-swap-fails power-trace-fails \
+	power-unit-fails
 
 .PHONY: signoff signoff-command signoff-eco own-check-faults
 signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
@@ -113,6 +114,7 @@ case $$(echo $$check | sed 's/^\(fast\|power\)-//') in \
 	signoff-command|signoff-eco|signoff-lock|signoff-spare|signoff-metal|signoff-live) pattern='^SIGNOFF ' ;; \
 	check-views) pattern='^check views [a-z]+: (pass|FAIL)' ;; \
 	lock-unit|metal-unit|live-unit) pattern='^UNIT (PASS|FAIL)' ;; \
+	unit) pattern='^UNIT (PASS|FAIL)' ;; \
 	live-model-check) pattern='^LOCK SEEDS thresh' ;; \
 	check-clocks) pattern='^clock check .*: (pass|FAIL)' ;; \
 	check-floorplan) pattern='^check floorplan: [0-9]+ passed' ;; \

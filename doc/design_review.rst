@@ -528,3 +528,91 @@ their registers, entries' enables at least +262 ps); hold on the enables at
 FF (at least +64 ps); the wrap at DELAY 8, edge by edge against the shifting
 line from edge 8 after a reset; the loop latency (101 cycles on the RTL and
 on the ``8_eco`` netlist); and the plan's synthesis counts and arithmetic.
+
+Timing models (release 1.7)
+===========================
+
+The plan's section on the timing models was reviewed before the model
+generator was committed, by working cases through the section with the
+power revision's ``8_eco`` views, models from the generator as it then
+stood, and top sessions of one and two instances (an output's hold at FF
+with the top's register next to the pin, the scan hop between two
+instances at FF in shift mode, an input at its budget at SS, the top's own
+derates over the model's, slews and loads between and beyond the tables'
+points, the clock's slew at the pin, and the reference register at each
+corner). Its faults are T1 to T13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - T1
+     - The plan did not say that the budgets count from the reference register's derated arrivals, and the views check recorded them without derates. With the new models that moves every port by 7 to 14 ps, outside the bounds.
+     - major
+     - The block session records the derated early and late arrivals, which are the ones the block's constraints count from, and the plan says so.
+     - ``check-views`` at both corners and modes on every database
+   * - T2
+     - The arcs count from the ``clk`` pin, but nothing told the top's tree to reach the pin early by the block's insertion. A tree that balanced the pin with the top's registers fails hold on about a hundred inputs by some 80 ps.
+     - major
+     - The models carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (the reference register's arrivals over the clock slew), and the plan and integration notes say how the top uses them, and that a top with ideal clocks needs a negative latency on the pin.
+     - Not run: no top builds a clock tree with the arcs. Listed as open.
+   * - T3
+     - The residual of +1.7 ps at SS on every port comes from the clock pin's lumped capacitance, not from interpolation, which leaves 0.3 ps of the 2 ps optimism bound.
+     - major
+     - The block session stays the one whose slacks are sign-off's, with the BUFx4 on ``clk``, as the bound is defined against it. The plan names the cause and size, and the run record gives the spread.
+     - ``check-views``; the pair top's timing on the models and flat
+   * - T4
+     - The plan did not say that the check's BUFx4 drives ``clk`` too, and an ideal clock edge at the top reads input hold 11 ps better at SS. The insertion also moves with the clock's slew.
+     - minor
+     - Stated in the plan; the clock's slew is an axis of every table.
+     - ``check-views``
+   * - T5
+     - A derate of 1.0 on the early library's cell alone does nothing, and a top that derates its checks without the override reads input hold up to 8 ps better.
+     - minor
+     - The plan gives the commands on ``*/tru`` with ``-cell_delay`` and ``-cell_check``, as the check sets them.
+     - ``check-views`` (its top derates its own cells and sets 1.0 on both libraries' cells)
+   * - T6
+     - Beyond the tables' ends the models read optimistic (up to 7 ps at 240 ps of data slew), and an output's slew can exceed the 160 ps input limit of a second instance.
+     - minor
+     - The data inputs' tables reach the cells' own slew limit (320 ps) and the clock's 160 ps, with the limits at their ends. The outputs' tables reach 64 fF and their limit is 24 fF, where the pair top's timing showed the lumped load starting to read optimistic. The plan and integration notes say that a limit violation at a model pin is a timing failure.
+     - The pair top's timing reports every model pin beyond its limits as a finding and compares no path through one.
+   * - T7
+     - The plan did not say which modes and corners the pair top is timed in.
+     - minor
+     - Both modes at both corners.
+     - The pair top's timing (``check-pair-timing``)
+   * - T8
+     - SS and FF pick different reference registers, and the integration notes named registers of another database.
+     - minor
+     - The integration notes give the register and its derated arrivals for each database, corner and mode.
+     - The block sessions' logs of ``check-views``
+   * - T9
+     - The library comment gives ``rst_n``'s slack, not its wire's delay, and no timer reads it. ``scan_en`` has no arcs in func mode.
+     - minor
+     - The plan says the top holds its own ``rst_n`` wire within that slack with a ``set_max_delay`` of its own, and that ``scan_en`` is a constant in func mode and is timed in shift mode.
+     - Not run at a top. Listed as open.
+   * - T10
+     - Nothing in the models protects the block's internal timing from a faster clock.
+     - minor
+     - The clock pin carries ``min_period``, the mode's period.
+     - Not run: no top session with a shorter period. Listed as open.
+   * - T11
+     - A path that leaves an instance and comes back through top logic loses the block trunk's reconvergence credit on the models (about 11 ps at SS).
+     - minor
+     - Stated in the plan as pessimism. The pair top has no such path.
+     - None
+   * - T12
+     - Comparing only the worse of rise and fall hides an error in the other edge's table, and the pair's top nets could lose their parasitics when drivers and loads are set.
+     - minor
+     - The views check compares the four edges apart. The pair timing's sessions check the top nets' annotation.
+     - ``check-views``; the pair top's timing
+   * - T13
+     - The plan's figure for output hold with the late library alone (15 to 32 ps) was the old models'.
+     - editorial
+     - Replaced with the new models' gap between early and late (32 to 47 ps at FF, 59 to 92 ps at SS).
+     - None needed

@@ -1796,17 +1796,22 @@ Item                         In the model
 ============================ ====================================================
 Input pin, setup and hold    ``setup_rising`` and ``hold_rising`` to ``clk``, rise
                              and fall constraints, tables over the data slew at
-                             the pin (5, 10, 20, 40, 80, 160 ps) and the clock
-                             slew at ``clk`` (10, 20, 40 ps)
+                             the pin (5 to 320 ps, doubling) and the clock slew
+                             at ``clk`` (10 to 160 ps, doubling)
 Output pin                   ``rising_edge`` from ``clk``, cell rise and fall with
                              their transitions, tables over the clock slew and
-                             the load beyond the pin (1, 2, 4, 8, 16, 32 fF)
+                             the load beyond the pin (1 to 64 fF, doubling)
 Pin capacitance              inputs and ``clk``: the port net's total in the
                              block (pins and wire); outputs: 0, since the
                              tables hold the block's own wire
-Limits                       ``max_transition`` 160 ps on data inputs and 40 ps
-                             on ``clk``, ``max_capacitance`` 32 fF on outputs,
-                             the tables' ends
+Clock pin                    ``min_clock_tree_path`` and ``max_clock_tree_path``,
+                             the early and late arrival of both clock edges at
+                             the reference register over the clock slew, and
+                             ``min_period``, the mode's period
+Limits                       ``max_transition`` 320 ps on data inputs (the
+                             cells' own limit) and 160 ps on ``clk``, the
+                             tables' ends, and ``max_capacitance`` 24 fF on
+                             outputs (below)
 ============================ ====================================================
 
 Each value is a worst case over the block's paths through the pin, with
@@ -1823,8 +1828,9 @@ Some pins have no arc by design, and the generator stops on any other
 port without a path, or on any path from an input to an output. In func
 mode these are ``scan_en``, held at 0, and ``rst_n``, whose wire to the
 reset synchronizer is held to one period by a max-delay exception and has
-no hold check. The library's header gives that wire's delay, and the top
-holds ``rst_n`` to the period less it. In shift mode ``rst_n`` is held at
+no hold check. A comment in the cell gives that path's slack in the
+block, and the top holds its own ``rst_n`` wire to the pin within it with a
+``set_max_delay`` of its own, since no timer reads the comment. In shift mode ``rst_n`` is held at
 1, and ``scan_en``, the scan ports and the functional ports are timed at
 the 10 ns shift period as the shift constraints time them.
 
@@ -1836,24 +1842,50 @@ nothing else is in them.
 
 * Derates. The block's are in the arcs. The top derates its own cells and
   wires and sets 1.0 on the model, ``set_timing_derate -early 1.0`` and
-  ``-late 1.0`` with ``-cell_delay`` and again with ``-cell_check`` on the
-  library cells ``tru``.
+  ``-late 1.0`` with ``-cell_delay`` and again with ``-cell_check`` on
+  ``[get_lib_cells */tru]``. The timer looks up a model's derate on the
+  late library's cell, so a derate set on the early library's cell alone
+  does nothing. Without the override the outputs read 15 to 31 ps worse at
+  SS, which is safe, but a top that derates its checks makes input hold
+  read up to 8 ps better.
 * Clock. The arcs count from the ``clk`` pin, so the top's own insertion
-  up to the pin comes on top of the block's. The top's uncertainty (28 ps
-  setup and 8 ps hold for the block's figures) applies to every check, the
-  model's included, and the models hold none.
+  up to the pin comes on top of the block's. The top's tree must therefore
+  reach the block's pin earlier than its own registers by the block's
+  insertion, which the clock-tree-path arcs give, or about a hundred
+  inputs fail hold at the top by some 80 ps. A top timed with ideal clocks
+  needs a negative ``set_clock_latency`` of that size on the pin. The top's
+  uncertainty (28 ps setup and 8 ps hold for the block's figures) applies
+  to every check, the model's included, and the models hold none.
 * Drivers and loads. The top's driver sees the input pin's capacitance
   and gives the pin a slew that the tables look up. An output's load is
   the top's wire and the loads beyond the pin.
-* Budgets. They count from the mean clock arrival at the block's
-  registers, which lies a fixed time behind the ``clk`` pin at each corner:
-  the reference register's late arrival for setup, its early one for hold.
-  The integration notes give these times for each database.
+* Budgets. They count from the reference register, the register nearest
+  the mean clock arrival, at its derated late arrival for setup and its
+  derated early one for hold, from the block's ``clk`` port with the
+  neighbour's BUFx4 driving it. These lie 21 ps (SS) and 12 ps (FF) to
+  either side of the mean and move with the clock's slew (7.4 ps from 10
+  to 40 ps at SS), and SS and FF pick different registers. The
+  integration notes give the register and both times for each database,
+  corner and mode, and the top signs off on the models, using the budgets
+  for planning only.
+* Limits. A slew or load beyond a model pin's limit is a timing failure at
+  the top, not a warning. Beyond a table's end the timer extrapolates, and
+  the models read optimistic (up to 7 ps at 1.5 times the end in the
+  review), so nothing is compared there. An output's tables take its load
+  as lumped at the pin, while behind a long top wire the real driver sees
+  less of it. On the two-instance top, output hold at SS read up to 1.9 ps
+  better on the models than flat below 24 fF and up to 3.4 ps better above,
+  so the outputs' limit is 24 fF and a longer top wire needs a buffer.
 
 The clock's slew at the pin moves the whole tree, so it is an axis of
 every table. The two clock-to-output libraries of one session must be
 read together: the late one alone would time output hold at the late
-time and read it 15 to 32 ps better than it is.
+time, 32 to 47 ps late at FF and 59 to 92 ps at SS.
+
+A path that leaves an instance and comes back into it through top logic
+shares the block's clock trunk, which the flat timing credits (about 11 ps
+at SS) and the models cannot. Such paths read pessimistic on the models,
+and the two-instance top has none.
 
 Check and tolerance
 -------------------
@@ -1862,14 +1894,18 @@ Check and tolerance
 the block's own session (its netlist, SPEF and the mode's constraints,
 whose worst slacks are sign-off's), and a top session that reads the
 models as above, with a BUFx4 at every input, 4 fF on every output, the
-mode's clock, uncertainties and budgets. Every port's setup slack and
-every input's and output's hold slack at the top must lie within 5 ps
-below the block's, and no more than 2 ps above it. The models may thus
-be pessimistic within the tolerance, while optimism of more than 2 ps at
-any port is a fault. 5 ps is the views check's tolerance since release
-1.0 (a sixth of the setup uncertainty, a fifth of one BUFx2 at SS). What
-remains comes from the tables' interpolation and from the lumped input
-capacitance, and the run record gives it per corner and mode.
+mode's clock, uncertainties and budgets (the BUFx4 drives ``clk`` too).
+Every port's setup and hold slack at the top, rising and falling apart,
+must lie within 5 ps below the block's, and no more than 2 ps above it.
+The models may thus be pessimistic within the tolerance, while optimism
+of more than 2 ps at any port is a fault. 5 ps is the views check's
+tolerance since release 1.0 (a sixth of the setup uncertainty, a fifth of
+one BUFx2 at SS). Most of what remains comes from the clock pin: at the
+top the BUFx4 drives the pin's lumped 2.43 fF, in the block the real
+``clk`` net, and that moves the clock by up to 1.7 ps at SS and 0.7 ps at
+FF on every port alike. The tables' interpolation adds at most 0.6 ps. The
+run record gives the spread per corner and mode. Both readers, the timer
+and Yosys, must take the models without a warning.
 
 The two-instance top of ``make check-pair`` is timed the same way, once
 on the models and once flat, on both instances' netlists and SPEF. Both
@@ -1877,5 +1913,14 @@ sessions take the same top wires, extracted from the routed top, the same
 clock at the top's ``clk`` port and the same constraints, and every path
 that both time has its slack compared with the same bounds: from each top
 input to an instance, from an instance to each top output, and the scan
-hop from ``u_pol0``'s ``scan_out`` to ``u_pol1``'s ``scan_in``. A negative
-slack at the top is reported with its path, as a finding.
+hop from ``u_pol0``'s ``scan_out`` to ``u_pol1``'s ``scan_in``, at SS and
+FF in both modes. Both run in OpenROAD's timer, whose block slacks are
+sign-off's. The router's own timer joins the instances' SPEF to the top's
+but times some cells' conditional arcs differently (an AO32x1 at 15 ps
+where OpenROAD and sign-off give 35 ps), and OpenROAD does not join SPEF
+across the hierarchy, so the flat session reads the top written out flat,
+with each port net's wire joined to the top's. The top has no clock tree,
+so its clock enters through a BUFx24 standing for the tree's last stage,
+and its data wires no buffers. A negative slack at the top and a model pin
+beyond its limits are reported as findings, and no path through such a
+pin is compared.

@@ -1,12 +1,14 @@
-# tru's LEF and Liberty views as the modem top reads them, against the block's own timing
+# tru's LEF and Liberty models as the modem top reads them, against the block's own timing
 
 source [file join [file dirname [info script]] .. flow views_common.tcl]
 
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set block_timing $::env(VIEWS_BLOCK_TIMING)
 
 # Port budgets of the specification (ps), counted from the mean clock
-# arrival at the block's registers. The scan ports take the spectra's budget.
+# arrival at the block's registers. The scan ports take the spectra's budget
+# in func mode and 2 ns in shift mode, like scan_en there.
 set budgets {
     smp0_* 425 smp1_* 425
     dec_* 470
@@ -18,18 +20,26 @@ set budgets {
 if {[info exists ::env(VIEWS_PORT_BUDGETS)] && $::env(VIEWS_PORT_BUDGETS) ne ""} {
     set budgets $::env(VIEWS_PORT_BUDGETS)
 }
+if {$mode eq "shift"} {
+    foreach pattern {scan_en scan_in* scan_out*} {
+        dict set budgets $pattern 2000
+    }
+}
 
-# The clock, rst_n with its own max-delay exception and scan_en, a constant
-# in operation, are only checked for presence.
-set unbudgeted {clk rst_n scan_en}
+# The clock and the ports held by case analysis, and in func mode rst_n
+# with its own max-delay exception, are only checked for presence.
+set unbudgeted [dict get {func {clk rst_n scan_en} shift {clk rst_n}} $mode]
 
 # The model lists the supplies as plain inputs
 set supplies {VDD VSS}
 
-# Environment of tru_common.sdc
+# Environment of the mode's constraints
 set clock_period 941
 if {[info exists ::env(VIEWS_CLOCK_PERIOD)] && $::env(VIEWS_CLOCK_PERIOD) ne ""} {
     set clock_period $::env(VIEWS_CLOCK_PERIOD)
+}
+if {$mode eq "shift"} {
+    set clock_period 10000
 }
 set setup_uncertainty 28
 set hold_uncertainty 8
@@ -43,6 +53,10 @@ proc budget {port} {
         }
     }
     return ""
+}
+
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
 # Early and late arrival of the rising clock at a pin
@@ -80,10 +94,10 @@ proc reference_pins {} {
 }
 
 # Block timing
-# The views' netlist and parasitics with the func constraints, then without
-# their derates, which write_timing_model sets aside while it measures. One
-# line a port: name, direction, setup and hold slack, the same without
-# derates, and the clock arrival (early, late) that its budget counts from.
+# The views' netlist and parasitics with the mode's constraints, the
+# session whose worst slacks are sign-off's. One line a port: name,
+# direction, setup and hold slack, and the clock arrival (early, late) at
+# the register that its budget counts from.
 if {$::env(VIEWS_CHECK_PART) eq "block"} {
     foreach lib [corner_libs $corner] {
         read_liberty $lib
@@ -93,16 +107,9 @@ if {$::env(VIEWS_CHECK_PART) eq "block"} {
     link_design tru
     read_spef $views_dir/tru_$corner.spef
     set ::clock_tree_built 1
-    read_sdc $::env(FUNC_SDC)
+    read_sdc $::env([string toupper $mode]_SDC)
 
     set references [reference_pins]
-    set slacks {}
-    foreach port [get_ports *] {
-        dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
-    }
-    set derated [list [sta::worst_slack -max] [sta::worst_slack -min]]
-
-    unset_timing_derate
     set arrivals {}
     set lines {}
     foreach port [get_ports *] {
@@ -118,14 +125,18 @@ if {$::env(VIEWS_CHECK_PART) eq "block"} {
             }
             lassign [dict get $arrivals $pin] early late
         }
-        lappend lines [join [list $name [get_property $port direction] {*}[dict get $slacks $name] \
-            [get_property $port slack_max] [get_property $port slack_min] $early $late] "\t"]
+        set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {get_property $port $property}]
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        if {![llength [find_timing_paths $side $port -path_delay min_max]]} {
+            set slacks {INF INF INF INF}
+        }
+        lappend lines [join [list $name [get_property $port direction] {*}$slacks $early $late] "\t"]
     }
     set channel [open $block_timing w]
     puts $channel [join $lines "\n"]
     close $channel
-    puts [format "block timing %s: %d ports, setup WNS %.1f ps, hold WNS %.1f ps, without derates %.1f ps and %.1f ps, reference %s" \
-        $corner [llength $lines] {*}$derated [sta::worst_slack -max] [sta::worst_slack -min] [dict keys $arrivals]]
+    puts [format "block timing %s %s: %d ports, setup WNS %.1f ps, hold WNS %.1f ps, reference %s" \
+        $mode $corner [llength $lines] [sta::worst_slack -max] [sta::worst_slack -min] [dict keys $arrivals]]
     exit 0
 }
 
@@ -133,16 +144,17 @@ if {$::env(VIEWS_CHECK_PART) eq "block"} {
 set ports {}
 set channel [open $block_timing]
 foreach line [split [string trim [read $channel]] "\n"] {
-    lassign [split $line "\t"] name direction setup hold nominal_setup nominal_hold early late
-    dict set ports $name [dict create direction $direction setup $setup hold $hold \
-        nominal_setup $nominal_setup nominal_hold $nominal_hold early $early late $late]
+    lassign [split $line "\t"] name direction setup_rise setup_fall hold_rise hold_fall early late
+    dict set ports $name [dict create direction $direction setup_rise $setup_rise setup_fall $setup_fall \
+        hold_rise $hold_rise hold_fall $hold_fall early $early late $late]
 }
 close $channel
 
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
-read_liberty $::env(VIEWS_LIB)
+read_liberty -max $::env(VIEWS_LIB_LATE)
+read_liberty -min $::env(VIEWS_LIB_EARLY)
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -152,7 +164,7 @@ read_lef $::env(VIEWS_LEF)
 set failures {}
 proc fail {message} {
     lappend ::failures $message
-    puts "check views $::corner: FAIL, $message"
+    puts "check views $::mode $::corner: FAIL, $message"
 }
 
 # Ports of each view
@@ -178,17 +190,25 @@ foreach name $supplies {
         fail "supply $name is missing from the LEF"
     }
 }
-set lib_pins {}
-set cell [get_lib_cells -quiet */tru]
-if {[llength $cell] != 1} {
-    fail "the Liberty views hold [llength $cell] cells named tru"
-} else {
-    foreach pin [get_lib_pins -quiet [get_full_name $cell]/*] {
+set library_pins {}
+foreach side {early late} {
+    set cells [get_lib_cells -quiet tru_${mode}_${corner}_$side/tru]
+    if {[llength $cells] != 1} {
+        fail "the $side model holds no cell tru in a library tru_${mode}_${corner}_$side"
+        continue
+    }
+    set pins {}
+    foreach pin [get_lib_pins -quiet [get_full_name $cells]/*] {
         if {![$pin is_bus] && [get_name $pin] ni $supplies} {
-            lappend lib_pins [get_name $pin]
+            lappend pins [get_name $pin]
         }
     }
+    dict set library_pins $side [lsort $pins]
 }
+if {[dict size $library_pins] == 2 && [dict get $library_pins early] ne [dict get $library_pins late]} {
+    fail "the early and late models have different pins"
+}
+set lib_pins [lsort -unique [concat {*}[dict values $library_pins]]]
 foreach name [dict keys $ports] {
     if {$name ni $lef_pins} {
         fail "$name is missing from the LEF"
@@ -206,7 +226,7 @@ foreach name [lsort -unique [concat $lef_pins $lib_pins]] {
     }
 }
 if {[llength $failures]} {
-    puts "check views $corner: FAIL, [llength $failures] port faults, so the top level is not timed"
+    puts "check views $mode $corner: FAIL, [llength $failures] port faults, so the top level is not timed"
     exit 1
 }
 
@@ -218,22 +238,34 @@ foreach name [dict keys $ports] {
     }
 }
 if {[llength $failures]} {
-    puts "check views $corner: FAIL, modem_top does not wire out every port"
+    puts "check views $mode $corner: FAIL, modem_top does not wire out every port"
     exit 1
 }
 
+# The mode's clock and neighbours
 create_clock -name clk -period $clock_period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 set_driving_cell -lib_cell $driver -pin Y [all_inputs]
 set_load $output_load [all_outputs]
-set_case_analysis 0 [get_ports scan_en]
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_case_analysis 1 [get_ports rst_n]
+}
 
-# write_timing_model measures the block without its derates, so the top
-# level adds none. Each budget counts from the block's reference pin, at the
-# late clock arrival for setup and the early one for hold, both without
-# derates.
+# The top derates its own cells and wires. The model holds the block's.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set model_cells [get_lib_cells tru_${mode}_${corner}_*/tru]
+foreach kind {-cell_delay -cell_check} {
+    set_timing_derate $kind -early 1.0 $model_cells
+    set_timing_derate $kind -late 1.0 $model_cells
+}
+
+# Each budget counts from the block's reference register, at its late clock
+# arrival for setup and its early one for hold.
 dict for {name port} $ports {
     set value [budget $name]
     if {$value eq "" || $name in $unbudgeted} {
@@ -251,29 +283,27 @@ dict for {name port} $ports {
 }
 
 # Port slacks
-# Setup of every port and hold of every input are held to the block's slack
-# without derates. An output has a single arc, the late clock-to-output,
-# which serves hold as well, so output hold is only reported.
+# Setup and hold of every port, rising and falling, lie at most the tolerance below the block's
+# and at most the optimism bound above it.
 set tolerance $::env(VIEWS_TOLERANCE)
+set optimism $::env(VIEWS_OPTIMISM)
 set timed 0
-set worst_difference {0.0 ""}
-set worst_derate {0.0 ""}
-set worst_output_hold {0.0 ""}
+set worst_low {0.0 ""}
+set worst_high {0.0 ""}
 dict for {name port} $ports {
     if {[budget $name] eq "" || $name in $unbudgeted} {
         continue
     }
     incr timed
-    set direction [dict get $port direction]
-    foreach check {setup hold} property {slack_max slack_min} {
+    foreach check {setup_rise setup_fall hold_rise hold_fall} \
+            property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
         set block [dict get $port $check]
-        set nominal [dict get $port nominal_$check]
         set top [get_property [get_ports $name] $property]
-        if {![string is double -strict $top]} {
-            fail "$name has no $check arc in the model"
+        if {![finite $top]} {
+            fail "$name has no [lindex [split $check _] 0] arc in the model ($check)"
             continue
         }
-        if {![string is double -strict $block] || ![string is double -strict $nominal]} {
+        if {![finite $block]} {
             fail "$name has no $check path in the block"
             continue
         }
@@ -283,27 +313,21 @@ dict for {name port} $ports {
         if {$top < 0} {
             fail [format "%s %s slack %.1f ps at the top level" $name $check $top]
         }
-        set difference [expr {$top - $nominal}]
-        if {$direction eq "output" && $check eq "hold"} {
-            if {$difference > [lindex $worst_output_hold 0]} {
-                set worst_output_hold [list $difference $name]
-            }
-            continue
+        set difference [expr {$top - $block}]
+        if {$difference < [lindex $worst_low 0]} {
+            set worst_low [list $difference "$name $check"]
         }
-        if {abs($difference) > abs([lindex $worst_difference 0])} {
-            set worst_difference [list $difference "$name $check"]
+        if {$difference > [lindex $worst_high 0]} {
+            set worst_high [list $difference "$name $check"]
         }
-        if {$direction eq "input" && $nominal - $block > [lindex $worst_derate 0]} {
-            set worst_derate [list [expr {$nominal - $block}] "$name $check"]
-        }
-        if {abs($difference) > $tolerance} {
-            fail [format "%s %s slack %.1f ps against the block's %.1f ps without derates (%+.1f ps, tolerance %s ps)" \
-                $name $check $top $nominal $difference $tolerance]
+        if {$difference < -$tolerance || $difference > $optimism} {
+            fail [format "%s %s slack %.1f ps against the block's %.1f ps (%+.1f ps, bounds -%s and +%s ps)" \
+                $name $check $top $block $difference $tolerance $optimism]
         }
     }
 }
 
 set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
-puts [format "check views %s: %s, %d ports timed, worst difference %+.1f ps (%s), tolerance %s ps, derates left out of the inputs up to %.1f ps (%s), output hold read up to %.1f ps better (%s)" \
-    $corner $verdict $timed {*}$worst_difference $tolerance {*}$worst_derate {*}$worst_output_hold]
+puts [format "check views %s %s: %s, %d ports timed, model against block from %+.1f ps (%s) to %+.1f ps (%s), bounds -%s and +%s ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $mode $corner $verdict $timed {*}$worst_low {*}$worst_high $tolerance $optimism [sta::worst_slack -max] [sta::worst_slack -min]]
 exit [expr {[llength $failures] > 0}]

@@ -496,11 +496,10 @@ File                     Content and how it is built
 ``tru_ff.spef``          rules and via resistances. ASAP7 has one set of
                          rules, so the FF file is a copy of the SS one.
                          On both stages the extraction equals sign-off's.
-``tru_ss.lib``,          Timing models from ``write_timing_model``, one
-``tru_ff.lib``           OpenROAD session a corner with only that
-                         corner's libraries, the SPEF and the models' SDC
-``tru_model_ss.sdc``,    The models' SDC: the func constraints without
-``tru_model_ff.sdc``     drivers and loads, with the input slews instead
+``tru_MODE_CORNER_``      Timing models of func and shift mode at SS and
+``early.lib``,           FF, from ``flow/views_model.tcl``, one OpenROAD
+``tru_MODE_CORNER_``     session each with only that corner's libraries
+``late.lib``             (see Timing models)
 ``tru_func_ss.sdc``,     Both modes as signed off, written out flat by
 ``tru_shift_ss.sdc``,    ``write_sdc`` at each corner
 and the ``_ff`` files
@@ -512,42 +511,101 @@ and the ``_ff`` files
                          uses them (``flow/spare_table.py``)
 ======================== ================================================
 
-The port budgets count from the register nearest the mean clock arrival,
-and that register differs between corners and modes (on ``8_eco`` it is
-``u_ramp.slope_reg[3]`` in func mode at SS and
-``u_xspec0.even_store[25][5]`` at FF). That is why the flat SDC comes
-once a corner.
-
 Timing models
 -------------
 
-The models are of func mode. Shift mode is timed flat at the top level,
-from ``tru.v``, the SPEF and the shift SDC. We write each model from a
-session of its own, because with both corners loaded the fast model takes
-the slow clock-to-output time and hides hold at the top level.
+Each handed-over database has eight Liberty models, two for each corner
+and mode, with the cell ``tru``. The late library
+(``tru_MODE_CORNER_late.lib``) holds the late clock-to-output times and
+the early one (``tru_MODE_CORNER_early.lib``) the early times, and both
+hold the same setup and hold constraints. Each value is the worst over
+the block's paths through the pin with the block's derates in, measured
+from the ``clk`` pin in the block's own timing session with its netlist,
+SPEF and the mode's constraints. The models hold no uncertainty and no
+delay before the ``clk`` pin.
 
-Three things in ``write_timing_model`` decide how the models' SDC is made.
-It counts the clock port's driver into every arc, so the SDC has no
-``set_driving_cell``. It keeps the SDC's output load in the
-clock-to-output time, and the top level then adds its own load, so the
-SDC has no ``set_load`` either (with it, every output read 14 ps late at
-SS). Its arcs have no input-slew axis, so each input gets the slew that
-the neighbour's BUFx4 gives it in the block's own timing, 19 ps at the
-clock pin at SS and 10 ps at FF. With ideal edges the outputs read 6 ps
-early at SS, because the first trunk buffer switches faster.
+================= ==============================================================
+Pin               What the model carries
+================= ==============================================================
+Data inputs       Setup and hold constraints to the rising ``clk``, rising and
+                  falling data apart, over the data slew at the pin (5 to
+                  320 ps) and the clock slew at ``clk`` (10 to 160 ps). The
+                  pin's capacitance is its port net's in the block, and its
+                  limit 320 ps, the cells' own.
+Outputs           Clock-to-output times and output slews, over the clock slew
+                  and the load beyond the pin (1 to 64 fF). The tables hold
+                  the block's own wire, so the pin's capacitance is 0, and
+                  the limit is 24 fF.
+``clk``           Capacitance, a slew limit of 160 ps, ``min_period`` (the
+                  mode's period), and
+                  ``min_clock_tree_path`` and ``max_clock_tree_path``: both
+                  clock edges' early and late arrival at the reference
+                  register below, over the clock slew
+``rst_n``         No arc in func mode. A comment in the cell gives its path's
+                  slack against the block's one-period max delay.
+``scan_en``       No arc in func mode, where it is held at 0. Timed in shift
+                  mode like every other port.
+================= ==============================================================
 
-The models carry no derates, since ``write_timing_model`` sets them aside
-while it measures. The top level's derates apply to the output arcs like
-to any cell delay, and those then give the late output times of the
-block's sign-off. They do not apply to the setup and hold constraints of
-the inputs, which therefore read better than the block's own timing, by
-up to 33 ps at SS and 19 ps at FF (table below). The top level must hold
-its inputs to the budgets above, not to the models' slack.
+A top reads, at each corner and mode it times::
 
-Each output has a single arc, the late clock-to-output time, and the top
-level times hold with it too. Output hold therefore reads up to 32 ps
-(SS) or 15 ps (FF) better than it is. The block's own worst output hold at
-FF is +51 ps on both stages, so this hides no miss.
+    read_liberty <the corner's cell libraries>
+    read_liberty -max tru_func_ss_late.lib
+    read_liberty -min tru_func_ss_early.lib
+    ...
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+    foreach kind {-cell_delay -cell_check} {
+        set_timing_derate $kind -early 1.0 [get_lib_cells */tru]
+        set_timing_derate $kind -late 1.0 [get_lib_cells */tru]
+    }
+
+The top's own derates stay on its cells and wires, and the models, which
+hold the block's derates already, get 1.0. The timer looks up a model's
+derate on the late library's cell, so the override must name that cell
+(``*/tru`` does). Forgetting it reads the outputs 15 to 31 ps worse at
+SS, but where the top derates its checks too, input hold reads up to 8 ps
+better. The two libraries must be read together, because the late one
+alone times output hold at the late clock-to-output time, 59 to 92 ps
+late at SS and 32 to 47 ps at FF.
+
+The top supplies the clock up to the ``clk`` pin and its uncertainty
+(28 ps setup and 8 ps hold for the block's own figures), which applies to
+the models' checks like to any other. Its tree must reach the block's pin
+earlier than its own registers by the block's insertion, which the
+clock-tree-path arcs give, or about a hundred inputs fail hold by some
+80 ps. A top timed with ideal clocks sets a negative
+``set_clock_latency`` of that size on the pin.
+
+A slew or load beyond a model pin's limit is a timing failure at the top,
+because the timer extrapolates there and the models read optimistic. The
+outputs' limit of 24 fF lies inside their tables: each table takes its
+load as lumped at the pin, and behind a longer top wire, which the real
+driver sees partly shielded, output hold at SS reads up to 3.4 ps better
+on the models than flat. A top buffers such wires.
+
+The top holds its own ``rst_n`` wire to the pin within the slack that the
+model's comment gives (824.9 ps at SS on ``8_eco``) with a
+``set_max_delay`` of its own, since no timer reads the comment. In shift
+mode the tester holds ``rst_n`` high. A path that leaves an instance and
+comes back into it through top logic reads pessimistic on the models by
+the block trunk's reconvergence credit (about 11 ps at SS).
+
+The budgets above count from the reference register, the register
+nearest the mean clock arrival, at its derated late arrival for setup and
+its derated early arrival for hold, measured from the ``clk`` port with a
+BUFx4 driving it. The arrivals move with the clock's slew (7.4 ps from 10
+to 40 ps at SS), and both modes share the register of a corner. The top
+signs off on the models and uses the budgets for planning.
+
+=================== ====== ============================================================ ===============
+Database            Corner Reference register                                           Early / late
+=================== ====== ============================================================ ===============
+``8_eco`` (power)   SS     ``u_specbuf.u_write_queue.entries[12][25]``                  220.4 / 262.8 ps
+``8_eco`` (power)   FF     ``u_specbuf.u_write_queue.entries[4][57]``                   136.0 / 160.8 ps
+``12_live`` (fast)  SS     ``u_specbuf.last_tag[1]``                                    223.4 / 262.9 ps
+``12_live`` (fast)  FF     ``u_dec_fft.u_lane1.u_twiddle2...stage[4].sum_stored.sum_q`` 139.1 / 162.9 ps
+=================== ====== ============================================================ ===============
 
 The SRAM macros have a typical Liberty view only (``fakeram7_*.lib``),
 which serves both corners. Every figure that involves a macro is
@@ -558,56 +616,33 @@ Check of the views
 ------------------
 
 ``make check-views`` reads the views as the modem top does and times
-every port against its budget, one corner at a time. Each corner takes
-two sessions.
+every port against its budget, at each corner and mode. Each takes two
+sessions.
 
-* The block session reads ``tru.v``, the corner's SPEF and
-  ``constraints/tru_func.sdc``, and records each port's setup and hold
-  slack with the derates and without them, and the clock arrival at the
-  budgets' reference register.
+* The block session reads ``tru.v``, the corner's SPEF and the mode's
+  constraints, the session whose worst slacks are sign-off's, and records
+  each port's setup and hold slack, rising and falling, and the reference
+  register's derated clock arrivals.
 * The top session reads the technology and cell LEFs, ``tru.lef``, the
-  corner's libraries and model, and ``tests/views/modem_top.v``, which
-  instantiates ``tru`` once with every port wired out. It sets the clock
-  at 941 ps with the func uncertainties, a BUFx4 at every input, 4 fF on
-  every output and ``scan_en`` at 0. Each budget from the table above
-  counts from the reference register's clock arrival without derates,
-  late for setup and early for hold.
+  corner's libraries, both models as above, and
+  ``tests/views/modem_top.v``, which instantiates ``tru`` once with every
+  port wired out. It sets the mode's clock with the uncertainties, a BUFx4
+  at every input, ``clk`` included, 4 fF on every output, the mode's case
+  analysis, its own derates with 1.0 on the model, and each budget from
+  the reference register's arrival.
 
-The check fails when a port of the block is missing from the LEF or the
+The check fails when a port of the block is missing from the LEF or a
 model, when a view has a port that the block lacks, when a port has no
-budget, when any slack of the block or of the top level is negative, or
-when a port's slack at the top level differs from the block's slack
-without derates by more than the tolerance. It compares setup at every
-port and hold at every input. Output hold is only reported, for the
-reason above. ``clk``, ``rst_n`` (which has its own max-delay exception)
-and ``scan_en`` (a constant in operation) are checked for presence only.
+budget, when any slack of the block or of the top level is negative, when
+a port's slack at the top level lies more than 5 ps below the block's or
+more than 2 ps above it (each edge of setup and hold apart), or when the
+timer or Yosys warns on a model. ``clk``, ``rst_n`` and, in func mode,
+``scan_en`` are checked for presence only.
 
-The tolerance is 5 ps. What remains once drivers, loads and slews are
-treated as above comes from the interpolation of the models' load tables
-and from the lumped load of the port nets, and it came to at most 1.7 ps
-on both stages. 5 ps is about three times that and a sixth of the setup
-uncertainty, while a single BUFx2 at SS is worth about 25 ps, so a view
-that gained or lost one stage on a port path fails.
-
-=========== ================= ================== ==================
-Stage       Worst difference  Derates left out   Output hold read
-                              (inputs)           better by
-=========== ================= ================== ==================
-7_final SS  +1.7 ps           32.9 ps            28.8 ps
-            (sts_ready)       (cfg_valid)        (scan_out[6])
-7_final FF  +0.7 ps           19.0 ps            14.5 ps
-            (sts_ready)       (scan_in[3])       (scan_out[6])
-8_eco SS    +1.7 ps           33.0 ps            32.1 ps
-            (sts_ready)       (cfg_valid)        (scan_out[6])
-8_eco FF    +0.7 ps           19.2 ps            15.2 ps
-            (sts_ready)       (sts_ready)        (scan_out[6])
-=========== ================= ================== ==================
-
-Every port passed at both corners on both stages. ``make
-check-views-fails`` plants two faults in copies of the views and passes
-only if the check fails on each with its own message: the SS model with
-the setup constraints of ``sts_ready`` raised by 30 ps, and the LEF
-without the pin ``dec_valid``.
+Most of what remains comes from the clock pin. At the top the BUFx4
+drives the model pin's lumped 2.43 fF, in the block the real ``clk`` net,
+which moves every port alike by up to 1.7 ps at SS and 0.7 ps at FF. The
+tables' interpolation adds at most 0.6 ps.
 
 Two instances at the top
 ========================
@@ -675,5 +710,55 @@ East VDD column blocked over the block             ``router violations: FAIL, 2 
                                                    open, first: u_pol1/clk is not reached by net clk``
 ================================================== ==========================================================
 
-The trial does not check antennas, timing at the top or the top grid's IR
-drop.
+Timing at the top
+-----------------
+
+``make check-pair-timing`` times the routed pair at SS and FF in both
+modes twice, on the models and flat, under one generated SDC, and compares
+every path that both time: each top input into an instance, each instance
+output to a top port, and the eight scan hops from ``u_pol0`` to
+``u_pol1``. The top's wires come from an extraction of its routed layout.
+The flat session reads the top written out flat
+(``tests/pair/pair_flatten.py``), with each instance's SPEF joined to the
+top's wires at the instance pins, since OpenROAD's timer, the one whose
+block slacks are sign-off's, does not join SPEF across a hierarchy. Both
+sessions run in it. The top has no clock tree and no buffers: its clock
+enters through a BUFx24, standing for the last stage of a tree, and takes
+one wire to both instances, so ``u_pol0`` sees it 9.8 ps and ``u_pol1``
+32.4 ps after the top's port at SS (6.8 and 29.0 ps at FF), under the same
+uncertainty of 28 ps setup and 8 ps hold. Each port's delay counts from
+its instance's reference register, that is its budget plus the register's
+derated arrival plus the top's clock arrival at the instance.
+
+================== ====== ================ ================ ==================== =====================
+Database           Corner Paths compared   Model against    Worst setup, models  Worst hold, models
+                          (beyond limits)  flat             / flat               / flat
+================== ====== ================ ================ ==================== =====================
+``8_eco`` (power)  SS     738 (65)         -0.6 to +1.9 ps  -80.0 / -80.6 ps     +45.9 / +45.4 ps
+``8_eco`` (power)  FF     756 (56)         -0.9 to +2.0 ps  +144.7 / +144.4 ps   +9.6 / +9.5 ps
+``12_live`` (fast) SS     738 (65)         -0.6 to +1.9 ps  -55.2 / -55.8 ps     +40.0 / +39.6 ps
+``12_live`` (fast) FF     756 (56)         -0.9 to +2.1 ps  +99.2 / +98.8 ps     +8.8 / +8.6 ps
+================== ====== ================ ================ ==================== =====================
+
+These are func mode's figures; shift mode's compare the same paths and
+two more and give the same ranges. The power revision passes at both
+corners and in both modes. On the 1.2 GHz grade one scan hop,
+``u_pol0/scan_out[2]`` to ``u_pol1/scan_in[2]``, reads setup at FF 2.1 ps
+better on the models than flat, 0.1 ps beyond the bound, and it stands in
+``signoff/pending`` (``pair-hop``). A hop crosses two models, and each
+instance's clock pin alone accounts for up to 0.7 ps at FF and 1.7 ps at
+SS. On release 1.5's ``12_live`` two hops read hold at SS 2.3 and 2.8 ps
+better.
+
+The negative setup slacks at SS are the top's own, on unbuffered wires
+across the die: on the power revision ``scan_out[5]`` from ``u_pol1``
+(-82.3 ps flat), ``pol0_sts_ready`` (-80.6 ps) and eight
+``pol0_cfg_data`` bits, ``pol0_cfg_valid`` and three more scan outputs,
+and on the 1.2 GHz grade, with 108 ps less of period, most configuration
+inputs of ``u_pol0`` (down to -83.8 ps at ``pol0_cfg_data[27]``). Their
+wires reach 444 ps of slew, beyond the models' 320 ps, and a top buffers
+them. Every model pin beyond its limits (the long configuration inputs
+and the 45 outputs above 24 fF) is reported as a finding, with any
+negative slack through it, and no path through one is compared.
+
+The trial does not check antennas or the top grid's IR drop.

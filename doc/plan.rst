@@ -1764,16 +1764,16 @@ netlists, layouts and sign-off figures do not change.
 What the tool gives
 -------------------
 
-============================================ ===================== ==============
-Needed in the model                          ``write_timing_model`` Own writer
-============================================ ===================== ==============
-Late clock-to-output arcs, output-load axis  yes                   yes
-Early clock-to-output arcs                   no                    yes
-Setup and hold with the block's derates      no (set aside)        yes
-Input-slew axis of setup and hold            no                    yes
-Clock-slew axis                              no                    yes
-Shift mode's arcs                            with the shift SDC    yes
-============================================ ===================== ==============
+============================================ ======================== ==============
+Needed in the model                          ``write_timing_model``   Own writer
+============================================ ======================== ==============
+Late clock-to-output arcs, output-load axis  yes                      yes
+Early clock-to-output arcs                   no                       yes
+Setup and hold with the block's derates      no (set aside)           yes
+Input-slew axis of setup and hold            no                       yes
+Clock-slew axis                              no                       yes
+Shift mode's arcs                            with the shift SDC       yes
+============================================ ======================== ==============
 
 The tool measures in one pass at one corner and takes the late delays
 only. We therefore write the models with our own generator,

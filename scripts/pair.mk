@@ -98,3 +98,165 @@ check-pair-fails: $(PAIR_NETLIST) $(PAIR_LEF) $(PAIR_SOURCES) tests/pair/fault_l
 		fi; \
 	done; \
 	exit $$status
+
+# Timing of the two-instance top
+# Each mode and corner is timed twice under one generated SDC: on tru's
+# early and late models, and flat on both instances' netlists and SPEF.
+# Both read the top's own wires, extracted from the routed top, and both run
+# in OpenROAD's timer, the one whose block slacks are sign-off's. It does
+# not join a block's SPEF to the top's across the hierarchy (read_spef -path
+# finds no instance in a flat link, and a hierarchical link leaves the port
+# nets without wire), so the flat session reads the top written flat, with
+# each port net's wire joined to the top's (tests/pair/pair_flatten.py).
+PAIR_TIMER = $(OPENROAD)
+PAIR_TIMING_DIR = $(PAIR_DIR)/timing
+PAIR_TIMING_RUNS = $(VIEWS_MODELS)
+PAIR_TIMING_PERIOD = $(or $(VIEWS_CLOCK_PERIOD),941)
+PAIR_TIMING_SOURCES = $(call content,tests/pair/pair_timing.tcl tests/pair/pair_timing.py $(VIEWS_SCRIPTS))
+PAIR_FLAT_NETLIST = $(PAIR_TIMING_DIR)/pair_top_flat.v
+
+.PHONY: check-pair-timing check-pair-timing-fails
+
+$(PAIR_DIR)/pair_top.def:
+	@echo "pair timing: $@ is missing, make check-pair routes the top"; exit 1
+
+# The top's wires at SS and FF
+$(PAIR_TIMING_DIR)/pair_top_ss.spef $(PAIR_TIMING_DIR)/pair_top_ff.spef &: $(PAIR_DIR)/pair_top.def $(PAIR_LEF) \
+		$(call content,tests/pair/pair_spef.tcl $(VIEWS_SCRIPTS))
+	@mkdir -p $(PAIR_TIMING_DIR)
+	@start=$$(date +%s); \
+	PAIR_SPEF_DIR=$(PAIR_TIMING_DIR) PAIR_LEF=$(PAIR_LEF) PAIR_DEF=$(PAIR_DIR)/pair_top.def VIEWS_DIR=$(VIEWS_DIR) \
+		$(OPENROAD) -no_init -exit tests/pair/pair_spef.tcl > $(PAIR_TIMING_DIR)/spef.log 2>&1 || \
+		{ tail -n 20 $(PAIR_TIMING_DIR)/spef.log; rm -f $(PAIR_TIMING_DIR)/pair_top_*.spef; exit 1; }; \
+	echo "check pair timing: top parasitics in $$(( $$(date +%s) - start )) s"
+
+# The top written flat, and its parasitics at each corner
+$(PAIR_FLAT_NETLIST): $(PAIR_NETLIST) $(VIEWS_DIR)/tru.v $(PAIR_TIMING_DIR)/pair_top_ss.spef $(VIEWS_DIR)/tru_ss.spef \
+		$(call content,tests/pair/pair_flatten.py)
+	@python3 tests/pair/pair_flatten.py --top $(PAIR_NETLIST) --block $(VIEWS_DIR)/tru.v \
+		--top-spef $(PAIR_TIMING_DIR)/pair_top_ss.spef --block-spef $(VIEWS_DIR)/tru_ss.spef \
+		--netlist $@ --spef $(PAIR_TIMING_DIR)/pair_top_flat_ss.spef || { rm -f $@; exit 1; }
+
+$(PAIR_TIMING_DIR)/pair_top_flat_ss.spef: $(PAIR_FLAT_NETLIST)
+
+$(PAIR_TIMING_DIR)/pair_top_flat_ff.spef: $(PAIR_NETLIST) $(PAIR_TIMING_DIR)/pair_top_ff.spef $(VIEWS_DIR)/tru_ff.spef \
+		$(call content,tests/pair/pair_flatten.py)
+	@python3 tests/pair/pair_flatten.py --top $(PAIR_NETLIST) --block $(VIEWS_DIR)/tru.v \
+		--top-spef $(PAIR_TIMING_DIR)/pair_top_ff.spef --block-spef $(VIEWS_DIR)/tru_ff.spef --spef $@ || { rm -f $@; exit 1; }
+
+# One session of view $(1) for run $(2) (MODE_CORNER), logged to $(3), with
+# extra environment $(4)
+define pair_timing_session
+PAIR_TIMING_VIEW=$(1) PAIR_TIMING_MODE=$(word 1,$(subst _, ,$(2))) PAIR_TIMING_CORNER=$(word 2,$(subst _, ,$(2))) \
+	VIEWS_DIR=$(VIEWS_DIR) PAIR_NETLIST=$(PAIR_NETLIST) PAIR_TOP_SPEF=$(PAIR_TIMING_DIR)/pair_top_$(word 2,$(subst _, ,$(2))).spef \
+	PAIR_LEF=$(PAIR_LEF) PAIR_FLAT_NETLIST=$(PAIR_FLAT_NETLIST) \
+	PAIR_FLAT_SPEF=$(PAIR_TIMING_DIR)/pair_top_flat_$(word 2,$(subst _, ,$(2))).spef \
+	PAIR_MODEL_LATE=$(VIEWS_DIR)/tru_$(2)_late.lib PAIR_MODEL_EARLY=$(VIEWS_DIR)/tru_$(2)_early.lib $(4) \
+	$(PAIR_TIMER) -no_init -exit tests/pair/pair_timing.tcl > $(3) 2>&1
+endef
+
+PAIR_MODEL_INPUTS = $(PAIR_NETLIST) $(PAIR_TIMING_DIR)/pair_top_ss.spef $(PAIR_TIMING_DIR)/pair_top_ff.spef \
+	$(VIEWS_DIR)/tru_%_early.lib $(VIEWS_DIR)/tru_%_late.lib $(PAIR_TIMING_SOURCES)
+
+# Top clock at the instances' clk pins, measured on the models under the
+# constraints without port delays
+$(PAIR_TIMING_DIR)/%/clock.txt: $(PAIR_MODEL_INPUTS)
+	@mkdir -p $(@D)
+	@python3 tests/pair/pair_timing.py sdc --mode $(word 1,$(subst _, ,$*)) --corner $(word 2,$(subst _, ,$*)) \
+		--period $(PAIR_TIMING_PERIOD) --netlist $(PAIR_NETLIST) --output $(@D)/clock.sdc
+	@$(call pair_timing_session,model,$*,$(@D)/clock.log,PAIR_SDC=$(@D)/clock.sdc PAIR_CLOCK_ARRIVALS=$@) || \
+		{ tail -n 20 $(@D)/clock.log; rm -f $@; exit 1; }
+
+.SECONDARY: $(foreach run,$(PAIR_TIMING_RUNS),$(PAIR_TIMING_DIR)/$(run)/clock.txt $(PAIR_TIMING_DIR)/$(run)/pair.sdc)
+
+$(PAIR_TIMING_DIR)/%/pair.sdc: $(PAIR_TIMING_DIR)/%/clock.txt $(VIEWS_CHECK_DIR)/block_%.tsv $(PAIR_NETLIST) \
+		$(call content,tests/pair/pair_timing.py scripts/check_views.tcl)
+	@python3 tests/pair/pair_timing.py sdc --mode $(word 1,$(subst _, ,$*)) --corner $(word 2,$(subst _, ,$*)) \
+		--period $(PAIR_TIMING_PERIOD) --budgets "$(VIEWS_PORT_BUDGETS)" --netlist $(PAIR_NETLIST) \
+		--block $(VIEWS_CHECK_DIR)/block_$*.tsv --clock $< --output $@ || { rm -f $@; exit 1; }
+
+$(PAIR_TIMING_DIR)/%/model.tsv: $(PAIR_TIMING_DIR)/%/pair.sdc $(PAIR_MODEL_INPUTS)
+	@start=$$(date +%s); \
+	$(call pair_timing_session,model,$*,$(@D)/model.log,PAIR_SDC=$< PAIR_SLACKS=$@ PAIR_PATHS=$(@D)/model_paths.rpt) || \
+		{ tail -n 20 $(@D)/model.log; rm -f $@; exit 1; }; \
+	echo "check pair timing $(subst _, ,$*): model session in $$(( $$(date +%s) - start )) s"
+
+$(PAIR_TIMING_DIR)/%/flat.tsv: $(PAIR_TIMING_DIR)/%/pair.sdc $(PAIR_FLAT_NETLIST) \
+		$(foreach corner,$(VIEWS_CORNERS),$(PAIR_TIMING_DIR)/pair_top_flat_$(corner).spef) $(PAIR_TIMING_SOURCES)
+	@start=$$(date +%s); \
+	$(call pair_timing_session,flat,$*,$(@D)/flat.log,PAIR_SDC=$< PAIR_SLACKS=$@ PAIR_PATHS=$(@D)/flat_paths.rpt) || \
+		{ tail -n 20 $(@D)/flat.log; rm -f $@; exit 1; }; \
+	echo "check pair timing $(subst _, ,$*): flat session in $$(( $$(date +%s) - start )) s"
+
+# Compare run $(1) with model slacks $(2) into $(3). The sessions' own lines
+# come first. Slacks older than the run's SDC are from an earlier run whose
+# successor stopped, so they fail.
+define pair_timing_compare
+run=$(1); mode=$${run%_*}; corner=$${run#*_}; run_dir=$(PAIR_TIMING_DIR)/$$run; \
+{ current=0; \
+	for file in $(2) $$run_dir/flat.tsv; do \
+		[ -f $$run_dir/pair.sdc ] && [ $$file -nt $$run_dir/pair.sdc ] || \
+			{ echo "pair timing $$mode $$corner: FAIL, $$file is missing or older than $$run_dir/pair.sdc"; current=1; }; \
+	done; \
+	cat $$run_dir/clock.log $(dir $(2))model.log $$run_dir/flat.log 2>/dev/null | grep -E "^pair timing ((model|flat) )?$$mode $$corner: "; \
+	python3 tests/pair/pair_timing.py compare --mode $$mode --corner $$corner --model $(2) --flat $$run_dir/flat.tsv \
+		--clock $$run_dir/clock.txt --tolerance $(VIEWS_TOLERANCE) --optimism $(VIEWS_OPTIMISM) && [ $$current -eq 0 ]; } > $(3)
+endef
+
+# Four runs, two sessions at a time
+check-pair-timing: $(PAIR_DIR)/pair_top.def $(PAIR_NETLIST) \
+		$(foreach run,$(PAIR_TIMING_RUNS),$(VIEWS_DIR)/tru_$(run)_early.lib $(VIEWS_DIR)/tru_$(run)_late.lib \
+		$(VIEWS_CHECK_DIR)/block_$(run).tsv) tests/pair/pair_spef.tcl tests/pair/pair_timing.tcl tests/pair/pair_timing.py
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory -k -j 2 $(foreach run,$(PAIR_TIMING_RUNS),$(PAIR_TIMING_DIR)/$(run)/model.tsv \
+		$(PAIR_TIMING_DIR)/$(run)/flat.tsv) || failed="make"; \
+	for run in $(PAIR_TIMING_RUNS); do \
+		name=$${run/_/ }; result=$(PAIR_TIMING_DIR)/$$run/result.txt; \
+		$(call pair_timing_compare,$$run,$(PAIR_TIMING_DIR)/$$run/model.tsv,$$result) \
+			&& grep -q -E "^pair timing $$name: pass, " $$result || failed="$${failed:+$$failed, }$$name"; \
+		grep -E "^pair timing $$name: (pass|FAIL), [0-9]+ paths" $$result || echo "pair timing $$name: FAIL, no result"; \
+		grep -E "^pair timing $$name: (FAIL|finding), " $$result | head -n 5; \
+		echo "pair timing $$name: $$(grep -c "^pair timing $$name: FAIL, " $$result) FAIL and $$(grep -c "^pair timing $$name: finding, " $$result) finding lines in all"; \
+	done; \
+	verdict="pair timing: verdict FAIL, $$failed failed"; \
+	[ -n "$$failed" ] || verdict="pair timing: verdict pass"; \
+	{ echo "# Generated by scripts/pair.mk (make check-pair-timing) from $(PAIR_DIR)/pair_top.def and the models in $(VIEWS_DIR)"; \
+		cat $(foreach run,$(PAIR_TIMING_RUNS),$(PAIR_TIMING_DIR)/$(run)/result.txt); echo "$$verdict"; } > $(PAIR_DIR)/pair_timing.txt; \
+	echo "$$verdict"; \
+	echo "check pair timing: report excerpt $(PAIR_DIR)/pair_timing.txt, $$(( $$(date +%s) - start )) s"; \
+	[ -z "$$failed" ]
+
+# The fault: the early model of one run with the late clock-to-output arcs
+# of scan_out, under the good run's SDC and against its flat slacks. Every
+# scan hop's hold must then fail as optimistic, by the gap between early
+# and late, where the good models fail on fewer hops.
+PAIR_TIMING_FAULT_RUN = shift_ff
+PAIR_TIMING_FAULT_DIR = $(PAIR_TIMING_DIR)/fault
+
+check-pair-timing-fails: $(addprefix $(PAIR_TIMING_DIR)/$(PAIR_TIMING_FAULT_RUN)/,pair.sdc model.tsv flat.tsv) \
+		$(VIEWS_DIR)/tru_$(PAIR_TIMING_FAULT_RUN)_early.lib $(VIEWS_DIR)/tru_$(PAIR_TIMING_FAULT_RUN)_late.lib \
+		tests/pair/pair_timing.tcl tests/pair/pair_timing.py
+	@mkdir -p $(PAIR_TIMING_FAULT_DIR)
+	@rm -f $(PAIR_TIMING_FAULT_DIR)/*
+	@python3 tests/pair/pair_timing.py fault --early $(VIEWS_DIR)/tru_$(PAIR_TIMING_FAULT_RUN)_early.lib \
+		--late $(VIEWS_DIR)/tru_$(PAIR_TIMING_FAULT_RUN)_late.lib --ports "scan_out*" --output $(PAIR_TIMING_FAULT_DIR)/early.lib
+	@if cmp -s $(PAIR_TIMING_FAULT_DIR)/early.lib $(VIEWS_DIR)/tru_$(PAIR_TIMING_FAULT_RUN)_early.lib; then \
+		echo "check pair timing: the fault was not planted"; exit 1; fi
+	@start=$$(date +%s); \
+	run=$(PAIR_TIMING_FAULT_RUN); name=$${run/_/ }; dir=$(PAIR_TIMING_FAULT_DIR); \
+	$(call pair_timing_session,model,$(PAIR_TIMING_FAULT_RUN),$$dir/model.log,PAIR_MODEL_EARLY=$$dir/early.lib \
+		PAIR_SDC=$(PAIR_TIMING_DIR)/$$run/pair.sdc PAIR_SLACKS=$$dir/model.tsv PAIR_PATHS=$$dir/model_paths.rpt) \
+		|| { tail -n 5 $$dir/model.log; exit 1; }; \
+	$(call pair_timing_compare,$$run,$(PAIR_TIMING_DIR)/$$run/model.tsv,$$dir/good.txt); \
+	$(call pair_timing_compare,$$run,$$dir/model.tsv,$$dir/result.txt); \
+	result=$$?; \
+	message="^pair timing $$name: FAIL, u_pol0/scan_out\[[0-9]+\] -> u_pol1/scan_in\[[0-9]+\] hold slack .* \(\+"; \
+	hops=$$(grep -c -P "\thop\t" $$dir/model.tsv); \
+	good=$$(grep -c -E "$$message" $$dir/good.txt); \
+	optimistic=$$(grep -c -E "$$message" $$dir/result.txt); \
+	grep -m 3 -E "$$message" $$dir/result.txt; \
+	if [ $$result -ne 0 ] && [ $$hops -gt 0 ] && [ $$optimistic -eq $$hops ] && [ $$good -lt $$hops ]; then \
+		echo "check pair timing fails on the early model with late scan_out arcs, as it must: $$optimistic of $$hops scan hops' hold read optimistic, $$good with the good models ($$(( $$(date +%s) - start )) s)"; \
+	else \
+		echo "check pair timing did not fail on the early model with late scan_out arcs as planted: $$optimistic of $$hops scan hops' hold read optimistic, $$good with the good models"; exit 1; \
+	fi

@@ -22,18 +22,18 @@ SIGNOFF_COMMANDS = $(SIGNOFF_COMMANDS_GRADE) $(SIGNOFF_COMMANDS_FAST) $(SIGNOFF_
 # Own checks, each on the 1.0625 GHz grade's closed layout, the Vt ECO's, the
 # lock-detect ECO's, the spare base, the metal fix and the averaged
 # detector's ECO (CHECK@STAGE), then those that read no layout, the hand-off
-# views, their check and the two-instance top built from them, and the
+# views, their check and the two-instance top built from them and timed, and the
 # planted faults that each check must catch
 LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
 GRADE_OWN_CHECKS = $(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
-	bench4 loop-latency-rtl lock-unit metal-unit live-unit live-model-check views check-views check-pair
+	bench4 loop-latency-rtl lock-unit metal-unit live-unit live-model-check views check-views check-pair check-pair-timing
 
 # The 1.2 GHz grade's own checks on its closed, Vt-recovered, spare,
 # metal-fix and averaged-detector layouts, its hand-off views, their check
 # and the two-instance top built from them
 FAST_OWN_CHECKS = \
 	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(addsuffix @$(stage),$(addprefix fast-,$(LAYOUT_CHECKS)))) \
-	fast-views fast-check-views fast-check-pair
+	fast-views fast-check-views fast-check-pair fast-check-pair-timing
 
 # The power revision's own checks on its closed and Vt-recovered layouts,
 # the four-state run of its copy, its unit benches, the Vt swap, the trace compare with
@@ -41,7 +41,7 @@ FAST_OWN_CHECKS = \
 # top
 POWER_OWN_CHECKS = \
 	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(addprefix power-,$(LAYOUT_CHECKS)))) \
-	power-bench4 power-unit power-check-vt-swap power-trace power-views power-check-views power-check-pair
+	power-bench4 power-unit power-check-vt-swap power-trace power-views power-check-views power-check-pair power-check-pair-timing
 
 OWN_CHECKS = $(GRADE_OWN_CHECKS) own-check-faults $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS)
 
@@ -56,7 +56,7 @@ SIGNOFF_LANE_4 = $(GRADE_OWN_CHECKS)
 SIGNOFF_LANE_5 = $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS) own-check-faults
 SIGNOFF_CHECKS = $(SIGNOFF_COMMANDS) $(OWN_CHECKS)
 OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
-	check-floorplan-fails bench4-fails check-views-fails check-pair-fails spare-tie-fails fast-spare-tie-fails \
+	check-floorplan-fails bench4-fails check-views-fails views-model-fails check-pair-fails check-pair-timing-fails spare-tie-fails fast-spare-tie-fails \
 	spare-clock-tie-fails fast-spare-clock-tie-fails power-bench4-fails power-check-vt-swap-fails power-trace-fails \
 	power-unit-fails
 
@@ -112,7 +112,7 @@ status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
 case $$(echo $$check | sed 's/^\(fast\|power\)-//') in \
 	signoff-command|signoff-eco|signoff-lock|signoff-spare|signoff-metal|signoff-live) pattern='^SIGNOFF ' ;; \
-	check-views) pattern='^check views [a-z]+: (pass|FAIL)' ;; \
+	check-views) pattern='^check views [a-z]+ [a-z]+: (pass|FAIL)' ;; \
 	lock-unit|metal-unit|live-unit) pattern='^UNIT (PASS|FAIL)' ;; \
 	unit) pattern='^UNIT (PASS|FAIL)' ;; \
 	live-model-check) pattern='^LOCK SEEDS thresh' ;; \
@@ -121,6 +121,7 @@ case $$(echo $$check | sed 's/^\(fast\|power\)-//') in \
 	own-check-faults) pattern='^=== ' ;; \
 	timing-paths) pattern='scan_en (setup|hold|latest)' ;; \
 	check-pair) pattern='^pair check: (signal connectivity|router violations|routing|verdict)' ;; \
+	check-pair-timing) pattern='^pair timing: verdict' ;; \
 	*) pattern='[^[:space:]]' ;; \
 esac; \
 if [ $$status -eq 0 ]; then \

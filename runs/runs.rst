@@ -65,6 +65,10 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
 21    0ece695  sign-off (PASS)  as runs    0         as runs  0        0 / 0   as runs     ``21_release_1_6.rst``
                all thirteen,    16, 17,              16, 17,                   16, 17,
                release          20                   20                        20
+22    3297389  timing models    as runs    0         as runs  0        0 / 0   as runs     ``22_timing_models.rst``
+               and pair top's   16, 17,              16, 17,                   16, 17,
+               timing (no       20                   20                        20
+               layout)
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -91,7 +95,9 @@ fixed. Run 18 is release 1.5, all eleven configurations at the release
 bars, with every DEF equal to the development build's. Run 19 measured
 where ``12_live``'s power goes, for the power revision's plan, and run 20
 built the revision and signed off its ``7_final`` and ``8_eco``. Run 21 is
-release 1.6, all thirteen configurations at the release bars.
+release 1.6, all thirteen configurations at the release bars. Run 22 made
+the timing models of release 1.7 and timed the two-instance top on them
+and flat; no layout changed.
 
 Run 2 ran the flow of commit 24d458f without its floorplan change first,
 which stopped in detailed routing with one violation; the table gives the

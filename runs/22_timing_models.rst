@@ -1,0 +1,146 @@
+Run 22: timing models and the two-instance top's timing
+=======================================================
+
+The plan's section on the timing models (under Timing models (release
+1.7)) and its review T1 to T13 were committed before the first script.
+Each handed-over database now gets eight Liberty models from our own
+generator, ``flow/views_model.tcl``: early and late, SS and FF, func and
+shift, with the block's derates in, data-slew, clock-slew and load axes
+and clock-tree-path arcs. ``make check-views`` times them against the
+block's own sessions at every corner and mode, and ``make
+check-pair-timing`` times the two-instance top on the models and flat.
+No netlist, layout or sign-off figure changed. The figures below are from
+the development build of commits 8eef518 to 3297389, on the power revision's ``8_eco``, the 1.2 GHz grade's
+``12_live`` and release 1.5's ``12_live``.
+
+How the models are measured
+---------------------------
+
+The generator reads the block's netlist and SPEF with the mode's
+constraints, less the neighbours' drivers and loads, the port delays and
+the uncertainty. Every data input gets a delay of 0 and every output a
+delay of 0 against the clock at the ``clk`` pin, and the session is timed
+at every point of the tables: 5 clock slews times 7 data slews and loads,
+35 updates in 7 to 8 minutes a session. A setup constraint is the period
+less the port's setup slack, a hold constraint the negated hold slack, and
+the clock-to-output times come from the output slacks the same way, each
+for rising and falling data.
+
+Two traps showed on the way. The timer drops a port net's wire once that
+port's slew or load is set after a timing update: ``spec_s0_i[6]`` read
+2.9 ps early at SS until the port nets' part of the SPEF was read again
+after every change. And the timer gives a port without any path a slack
+of about 0, not an infinite one, so the generator at first wrote a model
+for a netlist whose ``dec_valid`` drove nothing, with a setup constraint
+of a whole period. Its own planted fault (``make views-model-fails``)
+found that, and the generator now asks for a path from or to every port
+first.
+
+The views check
+---------------
+
+The block session reads the views' netlist and SPEF with the mode's
+constraints, whose worst slacks equal sign-off's, and the top session
+reads the models as a top does, with a BUFx4 on every input, ``clk``
+included, and 4 fF on every output. Every port's setup and hold, rising
+and falling apart, must lie within 5 ps below the block's and 2 ps above.
+
+====================== ====== ====== ================ ==========================
+Database               Mode   Corner Model - block    Worst difference at
+====================== ====== ====== ================ ==========================
+``8_eco`` (power)      func   SS     -0.2 to +1.7 ps  ``spec_s1_i[13]`` hold
+``8_eco`` (power)      func   FF     -0.1 to +0.7 ps  ``sts_data[1]`` hold
+``8_eco`` (power)      shift  SS     -0.2 to +1.7 ps  ``spec_s1_i[13]`` hold
+``8_eco`` (power)      shift  FF     -0.1 to +0.7 ps  ``sts_data[1]`` hold
+``12_live`` (1.2 GHz)  func   SS     -0.3 to +1.7 ps  ``sts_data[11]`` hold
+``12_live`` (1.2 GHz)  func   FF     -0.1 to +0.7 ps  ``scan_out[3]`` hold
+``12_live`` (1.2 GHz)  shift  SS     -0.3 to +1.7 ps  ``sts_data[11]`` hold
+``12_live`` (1.2 GHz)  shift  FF     -0.1 to +0.7 ps  ``scan_out[3]`` hold
+``12_live`` (rel. 1.5) func   SS     -0.2 to +1.7 ps  ``sts_data[8]`` hold
+``12_live`` (rel. 1.5) func   FF     -0.1 to +0.7 ps  ``spec_s0_q[14]`` hold
+``12_live`` (rel. 1.5) shift  SS     -0.2 to +1.7 ps  ``sts_data[8]`` hold
+``12_live`` (rel. 1.5) shift  FF     -0.1 to +0.7 ps  ``spec_s0_q[14]`` hold
+====================== ====== ====== ================ ==========================
+
+Every port passed, and the timer and Yosys read all 24 models without a
+warning. The +1.7 ps at SS is the same on every port: the top's BUFx4
+drives the model's lumped 2.43 fF on ``clk``, while in the block it drives
+the real net. ``make check-views-fails`` planted six faults and the check
+failed on each with its own message::
+
+    check views func ss: FAIL, sts_ready setup_rise slack 10.2 ps against the block's 38.6 ps (-28.4 ps, bounds -5 and +2 ps)
+    check views func ss: FAIL, dec_valid is missing from the LEF
+    check views func ss: FAIL, cfg_ready setup_rise slack 263.0 ps against the block's 243.6 ps (+19.4 ps, bounds -5 and +2 ps)
+    check views func ff: FAIL, spec_valid hold_rise slack 100.2 ps against the block's 66.5 ps (+33.7 ps, bounds -5 and +2 ps)
+    check views shift ss: FAIL, scan_in[0] has no setup arc in the model (setup_rise)
+    check views func ss: FAIL, Yosys could not read the late model
+
+(the late model with ``sts_ready``'s setup 30 ps later, the LEF without
+``dec_valid``, models written without the derates, the FF early model
+with ``spec_valid``'s late arc, the shift model without ``scan_in[0]``'s
+setup arc, and a late model cut short).
+
+The two-instance top
+--------------------
+
+The top of ``make check-pair`` was timed at both corners in both modes on
+the models and flat, under one generated SDC, and every path that both
+time was compared with the same bounds. It took three attempts to get a
+comparison that tells the models' error from everything else.
+
+The first flat session ran in the router's timer, which joins each
+instance's SPEF to the top's wires (``read_spef -path``); OpenROAD links
+the hierarchy flat and does not. It read ``pol0_sts_ready``'s hold on the
+1.2 GHz grade 20.5 ps worse than the models, and the path showed why: an
+AO32x1's A2 to Y arc took 15.4 ps there and 34.9 ps in OpenROAD and in
+OpenSTA, the timers of the block's sign-off. The flat session now runs in
+OpenROAD on the top written out flat by ``tests/pair/pair_flatten.py``,
+with each port net's wire joined to the top's at the instance pin, and
+reads the same path within 0.4 ps of the models. It also showed that the
+top drove pins far beyond the first tables: 53 to 151 ps of clock slew at
+the instances' pins (a BUFx4 into 28 fF of top wire) and up to 444 ps of
+data slew. The tables now reach 320 ps of data slew (the cells' own
+limit), 160 ps of clock slew and 64 fF, and the top's clock enters
+through a BUFx24, as from the last stage of a tree. Pins beyond a limit
+are findings and not compared.
+
+The second attempt showed the outputs' lumped load: output hold at SS
+read better on the models the heavier the top wire, within +1.9 ps up to
+24 fF and up to +3.4 ps above (``sts_data`` bits at 41 fF on release
+1.5's ``12_live``), so the outputs' limit became 24 fF. The third, with
+the clock-slew axis to 160 ps so that ``u_pol1``'s items (88 ps at its
+clock pin) are compared too, gave::
+
+    pair timing func ss: pass, 738 paths compared (65 items beyond the models' limits left out), model against flat from -0.6 ps (pol1_sts_data[30] setup) to +1.9 ps (pol1_sts_data[21] hold), bounds -5 and +2 ps, worst setup model/flat -80.0/-80.6 ps, worst hold model/flat 45.9/45.4 ps, clock at u_pol0/clk and u_pol1/clk 9.8/32.4 ps
+    pair timing func ff: pass, 756 paths compared (56 items beyond the models' limits left out), model against flat from -0.9 ps (u_pol0/scan_out[4] -> u_pol1/scan_in[4] hold) to +2.0 ps (u_pol0/scan_out[4] -> u_pol1/scan_in[4] setup), bounds -5 and +2 ps, worst setup model/flat 144.7/144.4 ps, worst hold model/flat 9.6/9.5 ps, clock at u_pol0/clk and u_pol1/clk 6.8/29.0 ps
+
+for the power revision, the same in shift mode, and for the 1.2 GHz grade
+the same at SS with a single miss at FF::
+
+    pair timing func ff: FAIL, u_pol0/scan_out[2] -> u_pol1/scan_in[2] setup slack 545.9 ps on the models against 543.8 ps flat (+2.1 ps, bounds -5 and +2 ps)
+
+Release 1.5's ``12_live`` read two hops' hold at SS 2.8 and 2.3 ps better
+on the models. A hop crosses two models and adds their errors, of which
+each clock pin alone accounts for up to 1.7 ps at SS and 0.7 ps at FF
+(the views check). Giving ``clk`` a smaller capacitance (1.6 or 2.0 fF
+for the net's 2.46 fF) moved that error to the inputs instead (+3.1 and
++1.8 ps in the views check). The hop stands in ``signoff/pending``
+(``pair-hop``).
+
+The clock reaches ``u_pol0`` 9.8 ps and ``u_pol1`` 32.4 ps after the
+top's port at SS (6.8 and 29.0 ps at FF): the top has one unbuffered
+wire to both, under the same uncertainty. The negative setup slacks are
+the top's own, on unbuffered wires across the die, down to -82.3 ps at
+``scan_out[5]`` and -80.6 ps at ``pol0_sts_ready`` on the power revision
+and -83.8 ps at ``pol0_cfg_data[27]`` on the 1.2 GHz grade, flat. The
+planted fault of the comparison, ``u_pol0``'s early model with the late
+arcs of ``scan_out``, failed every hop's hold as optimistic.
+
+What failed or was left out
+---------------------------
+
+* No top builds a clock tree with the clock-tree-path arcs (review T2),
+  times ``rst_n`` with its own max delay (T9) or runs a shorter clock
+  against ``min_period`` (T10).
+* The release run of these scripts has not been made: ``make signoff``
+  on a clean clone is release 1.7's last step.

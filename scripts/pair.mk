@@ -228,8 +228,8 @@ check-pair-timing: $(PAIR_DIR)/pair_top.def $(PAIR_NETLIST) \
 
 # The fault: the early model of one run with the late clock-to-output arcs
 # of scan_out, under the good run's SDC and against its flat slacks. Every
-# scan hop's hold must then fail as optimistic, by the gap between early
-# and late, where the good models fail on fewer hops.
+# scan hop within the models' limits must then fail hold as optimistic, by
+# the gap between early and late, where the good models fail on fewer hops.
 PAIR_TIMING_FAULT_RUN = shift_ff
 PAIR_TIMING_FAULT_DIR = $(PAIR_TIMING_DIR)/fault
 
@@ -251,7 +251,7 @@ check-pair-timing-fails: $(addprefix $(PAIR_TIMING_DIR)/$(PAIR_TIMING_FAULT_RUN)
 	$(call pair_timing_compare,$$run,$$dir/model.tsv,$$dir/result.txt); \
 	result=$$?; \
 	message="^pair timing $$name: FAIL, u_pol0/scan_out\[[0-9]+\] -> u_pol1/scan_in\[[0-9]+\] hold slack .* \(\+"; \
-	hops=$$(grep -c -P "\thop\t" $$dir/model.tsv); \
+	hops=$$(awk -F '\t' '$$2 == "hop" && $$7 == "-"' $$dir/model.tsv | wc -l); \
 	good=$$(grep -c -E "$$message" $$dir/good.txt); \
 	optimistic=$$(grep -c -E "$$message" $$dir/result.txt); \
 	grep -m 3 -E "$$message" $$dir/result.txt; \

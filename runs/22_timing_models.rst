@@ -134,7 +134,9 @@ the top's own, on unbuffered wires across the die, down to -82.3 ps at
 ``scan_out[5]`` and -80.6 ps at ``pol0_sts_ready`` on the power revision
 and -83.8 ps at ``pol0_cfg_data[27]`` on the 1.2 GHz grade, flat. The
 planted fault of the comparison, ``u_pol0``'s early model with the late
-arcs of ``scan_out``, failed every hop's hold as optimistic.
+arcs of ``scan_out``, failed the hold of every hop within the models'
+limits as optimistic (5 of 8 on the power revision at FF, by 36 to
+48 ps), where the good models fail none.
 
 What failed or was left out
 ---------------------------

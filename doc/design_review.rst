@@ -564,7 +564,7 @@ corner). Its faults are T1 to T13.
    * - T3
      - The residual of +1.7 ps at SS on every port comes from the clock pin's lumped capacitance, not from interpolation, which leaves 0.3 ps of the 2 ps optimism bound.
      - major
-     - The block session stays the one whose slacks are sign-off's, with the BUFx4 on ``clk``, as the bound is defined against it. The plan names the cause and size, and the run record gives the spread.
+     - The block session stays the one whose slacks are sign-off's, with the BUFx4 on ``clk``, as the bound is defined against it. The cause was the pin's capacitance: the block's early timing sees its clock net at 1.89 fF and its late timing at 2.42 fF, and the models gave the larger to both. Each library now carries its own side's capacitance, and every port lies within -0.3 and +0.1 ps.
      - ``check-views``; the pair top's timing on the models and flat
    * - T4
      - The plan did not say that the check's BUFx4 drives ``clk`` too, and an ideal clock edge at the top reads input hold 11 ps better at SS. The insertion also moves with the clock's slew.

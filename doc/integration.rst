@@ -530,8 +530,9 @@ Pin               What the model carries
 Data inputs       Setup and hold constraints to the rising ``clk``, rising and
                   falling data apart, over the data slew at the pin (5 to
                   320 ps) and the clock slew at ``clk`` (10 to 160 ps). The
-                  pin's capacitance is its port net's in the block, and its
-                  limit 320 ps, the cells' own.
+                  pin's capacitance is its port net's in the block, the
+                  least in the early library and the most in the late one,
+                  and its limit 320 ps, the cells' own.
 Outputs           Clock-to-output times and output slews, over the clock slew
                   and the load beyond the pin (1 to 64 fF). The tables hold
                   the block's own wire, so the pin's capacitance is 0, and
@@ -581,7 +582,7 @@ A slew or load beyond a model pin's limit is a timing failure at the top,
 because the timer extrapolates there and the models read optimistic. The
 outputs' limit of 24 fF lies inside their tables: each table takes its
 load as lumped at the pin, and behind a longer top wire, which the real
-driver sees partly shielded, output hold at SS reads up to 3.4 ps better
+driver sees partly shielded, output hold at SS reads up to 2.7 ps better
 on the models than flat. A top buffers such wires.
 
 The top holds its own ``rst_n`` wire to the pin within the slack that the
@@ -639,10 +640,16 @@ more than 2 ps above it (each edge of setup and hold apart), or when the
 timer or Yosys warns on a model. ``clk``, ``rst_n`` and, in func mode,
 ``scan_en`` are checked for presence only.
 
-Most of what remains comes from the clock pin. At the top the BUFx4
-drives the model pin's lumped 2.43 fF, in the block the real ``clk`` net,
-which moves every port alike by up to 1.7 ps at SS and 0.7 ps at FF. The
-tables' interpolation adds at most 0.6 ps.
+On the power revision's ``8_eco``, the 1.2 GHz grade's ``12_live`` and
+release 1.5's ``12_live`` every port lay within -0.3 and +0.1 ps of the
+block's own timing, at both corners and in both modes (run 22).
+``make check-views-fails`` plants six faults and passes only if the
+check fails on each with its own message: the late model with
+``sts_ready``'s setup 30 ps later, the LEF without ``dec_valid``, models
+written without the block's derates, the FF early model with
+``spec_valid``'s late arc, the shift model without ``scan_in[0]``'s setup
+arc, and a late model cut short. ``make views-model-fails`` has the
+generator stop on a netlist whose ``dec_valid`` drives nothing.
 
 Two instances at the top
 ========================
@@ -734,21 +741,17 @@ derated arrival plus the top's clock arrival at the instance.
 Database           Corner Paths compared   Model against    Worst setup, models  Worst hold, models
                           (beyond limits)  flat             / flat               / flat
 ================== ====== ================ ================ ==================== =====================
-``8_eco`` (power)  SS     738 (65)         -0.6 to +1.9 ps  -80.0 / -80.6 ps     +45.9 / +45.4 ps
-``8_eco`` (power)  FF     756 (56)         -0.9 to +2.0 ps  +144.7 / +144.4 ps   +9.6 / +9.5 ps
-``12_live`` (fast) SS     738 (65)         -0.6 to +1.9 ps  -55.2 / -55.8 ps     +40.0 / +39.6 ps
-``12_live`` (fast) FF     756 (56)         -0.9 to +2.1 ps  +99.2 / +98.8 ps     +8.8 / +8.6 ps
+``8_eco`` (power)  SS     738 (65)         -1.5 to +0.7 ps  -80.7 / -80.6 ps     +44.5 / +44.4 ps
+``8_eco`` (power)  FF     756 (56)         -1.9 to +1.1 ps  +144.3 / +144.4 ps   +8.7 / +8.7 ps
+``12_live`` (fast) SS     738 (65)         -1.6 to +0.7 ps  -55.9 / -55.8 ps     +38.7 / +38.6 ps
+``12_live`` (fast) FF     756 (56)         -2.0 to +1.2 ps  +98.7 / +98.8 ps     +7.9 / +7.8 ps
 ================== ====== ================ ================ ==================== =====================
 
 These are func mode's figures; shift mode's compare the same paths and
-two more and give the same ranges. The power revision passes at both
-corners and in both modes. On the 1.2 GHz grade one scan hop,
-``u_pol0/scan_out[2]`` to ``u_pol1/scan_in[2]``, reads setup at FF 2.1 ps
-better on the models than flat, 0.1 ps beyond the bound, and it stands in
-``signoff/pending`` (``pair-hop``). A hop crosses two models, and each
-instance's clock pin alone accounts for up to 0.7 ps at FF and 1.7 ps at
-SS. On release 1.5's ``12_live`` two hops read hold at SS 2.3 and 2.8 ps
-better.
+two more and give the same ranges. Both hand-offs pass at both corners
+and in both modes, and so does release 1.5's ``12_live`` (-2.3 to
++1.1 ps). The widest differences are on the scan hops, which cross two
+models.
 
 The negative setup slacks at SS are the top's own, on unbuffered wires
 across the die: on the power revision ``scan_out[5]`` from ``u_pol1``

@@ -1802,8 +1802,9 @@ Output pin                   ``rising_edge`` from ``clk``, cell rise and fall wi
                              their transitions, tables over the clock slew and
                              the load beyond the pin (1 to 64 fF, doubling)
 Pin capacitance              inputs and ``clk``: the port net's total in the
-                             block (pins and wire); outputs: 0, since the
-                             tables hold the block's own wire
+                             block (pins and wire), the least in the early
+                             library and the most in the late one; outputs:
+                             0, since the tables hold the block's own wire
 Clock pin                    ``min_clock_tree_path`` and ``max_clock_tree_path``,
                              the early and late arrival of both clock edges at
                              the reference register over the clock slew, and
@@ -1873,9 +1874,10 @@ nothing else is in them.
   the models read optimistic (up to 7 ps at 1.5 times the end in the
   review), so nothing is compared there. An output's tables take its load
   as lumped at the pin, while behind a long top wire the real driver sees
-  less of it. On the two-instance top, output hold at SS read up to 1.9 ps
-  better on the models than flat below 24 fF and up to 3.4 ps better above,
-  so the outputs' limit is 24 fF and a longer top wire needs a buffer.
+  less of it. On the two-instance top, output hold at SS read at most
+  0.7 ps better on the models than flat up to 24 fF and up to 2.7 ps
+  better above, so the outputs' limit is 24 fF and a longer top wire needs
+  a buffer.
 
 The clock's slew at the pin moves the whole tree, so it is an axis of
 every table. The two clock-to-output libraries of one session must be
@@ -1900,10 +1902,11 @@ must lie within 5 ps below the block's, and no more than 2 ps above it.
 The models may thus be pessimistic within the tolerance, while optimism
 of more than 2 ps at any port is a fault. 5 ps is the views check's
 tolerance since release 1.0 (a sixth of the setup uncertainty, a fifth of
-one BUFx2 at SS). Most of what remains comes from the clock pin: at the
-top the BUFx4 drives the pin's lumped 2.43 fF, in the block the real
-``clk`` net, and that moves the clock by up to 1.7 ps at SS and 0.7 ps at
-FF on every port alike. The tables' interpolation adds at most 0.6 ps. The
+one BUFx2 at SS). The neighbour's BUFx4 on ``clk`` sees the block's clock
+net at 1.89 fF in early timing and 2.42 fF in late timing, so each
+library carries its own side's capacitance; with the larger one in both,
+the top's early clock came late and every output's hold read up to 1.7 ps
+better at SS. What remains comes from the tables' interpolation, and the
 run record gives the spread per corner and mode. Both readers, the timer
 and Yosys, must take the models without a warning.
 

@@ -74,13 +74,18 @@ proc finite {value} {
     expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
-# Total capacitance of a port's net in the block (fF)
-proc net_load {port} {
+# Total capacitance of a port's net in the block (fF), the least for the
+# early library and the most for the late one, as the block's own early and
+# late timing see it
+proc net_load {port side} {
     with_output_to_variable text [list report_net -digits 4 $port]
-    if {![regexp {Total capacitance: \S+-(\S+)} $text -> load] || ![string is double -strict $load]} {
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
         error "views model: no capacitance on the net of $port"
     }
-    return $load
+    if {$high eq ""} {
+        set high $low
+    }
+    expr {$side eq "early" ? $low : $high}
 }
 
 # The timer drops a port net's wire once that port's slew or load changes,
@@ -265,7 +270,7 @@ proc pin_text {name side} {
     set lines {}
     if {$name eq "clk"} {
         lappend lines "    pin(\"$name\") {" "      direction : input;" "      clock : true;" \
-            [format "      capacitance : %.4f;" [net_load $name]] "      max_transition : [lindex $::clock_slews end];" \
+            [format "      capacitance : %.4f;" [net_load $name $side]] "      max_transition : [lindex $::clock_slews end];" \
             "      min_period : $::period;"
         foreach type {min_clock_tree_path max_clock_tree_path} check {min max} {
             lappend lines "      timing() {" "        timing_type : $type;" "        timing_sense : positive_unate;"
@@ -280,12 +285,12 @@ proc pin_text {name side} {
     }
     if {$name in $untimed} {
         lappend lines "    pin(\"$name\") {" "      direction : input;" \
-            [format "      capacitance : %.4f;" [net_load $name]] "    }"
+            [format "      capacitance : %.4f;" [net_load $name $side]] "    }"
         return $lines
     }
     if {$name in $inputs} {
         lappend lines "    pin(\"$name\") {" "      direction : input;" \
-            [format "      capacitance : %.4f;" [net_load $name]] "      max_transition : [lindex $::data_slews end];"
+            [format "      capacitance : %.4f;" [net_load $name $side]] "      max_transition : [lindex $::data_slews end];"
         foreach type {setup_rising hold_rising} transform [list $setup_of $hold_of] check {max min} {
             lappend lines "      timing() {" "        related_pin : \"clk\";" "        timing_type : $type;"
             foreach edge {rise fall} {

@@ -46,26 +46,31 @@ included, and 4 fF on every output. Every port's setup and hold, rising
 and falling apart, must lie within 5 ps below the block's and 2 ps above.
 
 ====================== ====== ====== ================ ==========================
-Database               Mode   Corner Model - block    Worst difference at
+Database               Mode   Corner Model - block    Widest at
 ====================== ====== ====== ================ ==========================
-``8_eco`` (power)      func   SS     -0.2 to +1.7 ps  ``spec_s1_i[13]`` hold
-``8_eco`` (power)      func   FF     -0.1 to +0.7 ps  ``sts_data[1]`` hold
-``8_eco`` (power)      shift  SS     -0.2 to +1.7 ps  ``spec_s1_i[13]`` hold
-``8_eco`` (power)      shift  FF     -0.1 to +0.7 ps  ``sts_data[1]`` hold
-``12_live`` (1.2 GHz)  func   SS     -0.3 to +1.7 ps  ``sts_data[11]`` hold
-``12_live`` (1.2 GHz)  func   FF     -0.1 to +0.7 ps  ``scan_out[3]`` hold
-``12_live`` (1.2 GHz)  shift  SS     -0.3 to +1.7 ps  ``sts_data[11]`` hold
-``12_live`` (1.2 GHz)  shift  FF     -0.1 to +0.7 ps  ``scan_out[3]`` hold
-``12_live`` (rel. 1.5) func   SS     -0.2 to +1.7 ps  ``sts_data[8]`` hold
-``12_live`` (rel. 1.5) func   FF     -0.1 to +0.7 ps  ``spec_s0_q[14]`` hold
-``12_live`` (rel. 1.5) shift  SS     -0.2 to +1.7 ps  ``sts_data[8]`` hold
-``12_live`` (rel. 1.5) shift  FF     -0.1 to +0.7 ps  ``spec_s0_q[14]`` hold
+``8_eco`` (power)      func   SS     -0.2 to +0.1 ps  ``scan_out[5]`` setup
+``8_eco`` (power)      func   FF     -0.1 to +0.1 ps  ``scan_out[0]`` setup
+``8_eco`` (power)      shift  SS     -0.2 to +0.1 ps  ``spec_s0_i[1]`` setup
+``8_eco`` (power)      shift  FF     -0.1 to +0.1 ps  ``sts_valid`` setup
+``12_live`` (1.2 GHz)  func   SS     -0.3 to +0.1 ps  ``sts_ready`` hold
+``12_live`` (1.2 GHz)  func   FF     -0.2 to +0.1 ps  ``scan_in[4]`` hold
+``12_live`` (1.2 GHz)  shift  SS     -0.3 to +0.1 ps  ``sts_ready`` hold
+``12_live`` (1.2 GHz)  shift  FF     -0.2 to +0.1 ps  ``scan_in[4]`` hold
+``12_live`` (rel. 1.5) func   SS     -0.2 to +0.1 ps  ``sts_ready`` hold
+``12_live`` (rel. 1.5) func   FF     -0.1 to +0.1 ps  ``spec_s0_i[4]`` setup
+``12_live`` (rel. 1.5) shift  SS     -0.2 to +0.1 ps  ``sts_ready`` hold
+``12_live`` (rel. 1.5) shift  FF     -0.1 to +0.1 ps  ``sts_data[16]`` setup
 ====================== ====== ====== ================ ==========================
 
 Every port passed, and the timer and Yosys read all 24 models without a
-warning. The +1.7 ps at SS is the same on every port: the top's BUFx4
-drives the model's lumped 2.43 fF on ``clk``, while in the block it drives
-the real net. ``make check-views-fails`` planted six faults and the check
+warning. The first models gave every port's hold at SS up to 1.7 ps
+better than the block, the review's T3: the neighbour's BUFx4 on ``clk``
+sees the block's clock net at 1.89 fF in early timing and 2.42 fF in late
+timing, and the models gave the larger to both libraries, so the top's
+early clock came late. Each library now carries its own side's
+capacitance of every input, which took the views check from +1.7 to
++0.1 ps (a trial with only ``clk``'s early capacitance changed gave
++0.4 ps). ``make check-views-fails`` planted six faults and the check
 failed on each with its own message::
 
     check views func ss: FAIL, sts_ready setup_rise slack 10.2 ps against the block's 38.6 ps (-28.4 ps, bounds -5 and +2 ps)
@@ -78,14 +83,15 @@ failed on each with its own message::
 (the late model with ``sts_ready``'s setup 30 ps later, the LEF without
 ``dec_valid``, models written without the derates, the FF early model
 with ``spec_valid``'s late arc, the shift model without ``scan_in[0]``'s
-setup arc, and a late model cut short).
+setup arc, and a late model cut short; these lines are from the models
+before the capacitance change).
 
 The two-instance top
 --------------------
 
 The top of ``make check-pair`` was timed at both corners in both modes on
 the models and flat, under one generated SDC, and every path that both
-time was compared with the same bounds. It took three attempts to get a
+time was compared with the same bounds. It took four attempts to get a
 comparison that tells the models' error from everything else.
 
 The first flat session ran in the router's timer, which joins each
@@ -105,27 +111,34 @@ through a BUFx24, as from the last stage of a tree. Pins beyond a limit
 are findings and not compared.
 
 The second attempt showed the outputs' lumped load: output hold at SS
-read better on the models the heavier the top wire, within +1.9 ps up to
-24 fF and up to +3.4 ps above (``sts_data`` bits at 41 fF on release
-1.5's ``12_live``), so the outputs' limit became 24 fF. The third, with
-the clock-slew axis to 160 ps so that ``u_pol1``'s items (88 ps at its
-clock pin) are compared too, gave::
+read better on the models the heavier the top wire, up to +3.4 ps above
+24 fF (``sts_data`` bits at 41 fF on release 1.5's ``12_live``), so the
+outputs' limit became 24 fF. The third added ``u_pol1``'s items (88 ps
+of clock slew at its pin) with the clock-slew axis to 160 ps, and left
+scan hops at +2.1 ps (1.2 GHz grade, FF setup) and +2.8 ps (release 1.5,
+SS hold), which a hop collects from two models. The fourth gave each
+library its own side's pin capacitance (above), and every database
+passed::
 
-    pair timing func ss: pass, 738 paths compared (65 items beyond the models' limits left out), model against flat from -0.6 ps (pol1_sts_data[30] setup) to +1.9 ps (pol1_sts_data[21] hold), bounds -5 and +2 ps, worst setup model/flat -80.0/-80.6 ps, worst hold model/flat 45.9/45.4 ps, clock at u_pol0/clk and u_pol1/clk 9.8/32.4 ps
-    pair timing func ff: pass, 756 paths compared (56 items beyond the models' limits left out), model against flat from -0.9 ps (u_pol0/scan_out[4] -> u_pol1/scan_in[4] hold) to +2.0 ps (u_pol0/scan_out[4] -> u_pol1/scan_in[4] setup), bounds -5 and +2 ps, worst setup model/flat 144.7/144.4 ps, worst hold model/flat 9.6/9.5 ps, clock at u_pol0/clk and u_pol1/clk 6.8/29.0 ps
+    pair timing func ss: pass, 738 paths compared (65 items beyond the models' limits left out), model against flat from -1.5 ps (u_pol0/scan_out[4] -> u_pol1/scan_in[4] hold) to +0.7 ps (pol1_sts_data[21] hold), bounds -5 and +2 ps, worst setup model/flat -80.7/-80.6 ps, worst hold model/flat 44.5/44.4 ps, clock at u_pol0/clk and u_pol1/clk 9.8/32.4 ps
+    pair timing func ff: pass, 756 paths compared (56 items beyond the models' limits left out), model against flat from -1.9 ps (u_pol0/scan_out[4] -> u_pol1/scan_in[4] hold) to +1.1 ps (u_pol0/scan_out[4] -> u_pol1/scan_in[4] setup), bounds -5 and +2 ps, worst setup model/flat 144.3/144.4 ps, worst hold model/flat 8.7/8.7 ps, clock at u_pol0/clk and u_pol1/clk 6.8/29.0 ps
 
-for the power revision, the same in shift mode, and for the 1.2 GHz grade
-the same at SS with a single miss at FF::
+================== ====== ================ ================ =================
+Database           Corner Paths compared   Model - flat     Worst setup,
+                          (beyond limits)                   models / flat
+================== ====== ================ ================ =================
+``8_eco`` (power)  SS     738 (65)         -1.5 to +0.7 ps  -80.7 / -80.6 ps
+``8_eco`` (power)  FF     756 (56)         -1.9 to +1.1 ps  +144.3 / +144.4
+``12_live`` (fast) SS     738 (65)         -1.6 to +0.7 ps  -55.9 / -55.8 ps
+``12_live`` (fast) FF     756 (56)         -2.0 to +1.2 ps  +98.7 / +98.8
+``12_live`` (1.5)  SS     738 (65)         -2.3 to +1.1 ps  -60.6 / -60.6 ps
+``12_live`` (1.5)  FF     756 (56)         -1.8 to +0.6 ps  +153.5 / +153.6
+================== ====== ================ ================ =================
 
-    pair timing func ff: FAIL, u_pol0/scan_out[2] -> u_pol1/scan_in[2] setup slack 545.9 ps on the models against 543.8 ps flat (+2.1 ps, bounds -5 and +2 ps)
-
-Release 1.5's ``12_live`` read two hops' hold at SS 2.8 and 2.3 ps better
-on the models. A hop crosses two models and adds their errors, of which
-each clock pin alone accounts for up to 1.7 ps at SS and 0.7 ps at FF
-(the views check). Giving ``clk`` a smaller capacitance (1.6 or 2.0 fF
-for the net's 2.46 fF) moved that error to the inputs instead (+3.1 and
-+1.8 ps in the views check). The hop stands in ``signoff/pending``
-(``pair-hop``).
+Shift mode compares the same paths and two more with the same ranges.
+With the final models the outputs up to 24 fF read at most 0.7 ps better
+on the models, and those above it still up to 2.7 ps (release 1.5's
+``12_live``, 32 to 40 fF), so the limit stays.
 
 The clock reaches ``u_pol0`` 9.8 ps and ``u_pol1`` 32.4 ps after the
 top's port at SS (6.8 and 29.0 ps at FF): the top has one unbuffered
@@ -135,8 +148,8 @@ the top's own, on unbuffered wires across the die, down to -82.3 ps at
 and -83.8 ps at ``pol0_cfg_data[27]`` on the 1.2 GHz grade, flat. The
 planted fault of the comparison, ``u_pol0``'s early model with the late
 arcs of ``scan_out``, failed the hold of every hop within the models'
-limits as optimistic (5 of 8 on the power revision at FF, by 36 to
-48 ps), where the good models fail none.
+limits as optimistic (5 of 8 on each database at FF), where the good
+models fail none.
 
 What failed or was left out
 ---------------------------

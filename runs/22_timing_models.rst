@@ -73,18 +73,21 @@ capacitance of every input, which took the views check from +1.7 to
 +0.4 ps). ``make check-views-fails`` planted six faults and the check
 failed on each with its own message::
 
-    check views func ss: FAIL, sts_ready setup_rise slack 10.2 ps against the block's 38.6 ps (-28.4 ps, bounds -5 and +2 ps)
+    check views func ss: FAIL, sts_ready setup_rise slack 8.6 ps against the block's 38.6 ps (-30.0 ps, bounds -5 and +2 ps)
     check views func ss: FAIL, dec_valid is missing from the LEF
     check views func ss: FAIL, cfg_ready setup_rise slack 263.0 ps against the block's 243.6 ps (+19.4 ps, bounds -5 and +2 ps)
-    check views func ff: FAIL, spec_valid hold_rise slack 100.2 ps against the block's 66.5 ps (+33.7 ps, bounds -5 and +2 ps)
+    check views func ff: FAIL, spec_valid hold_rise slack 99.6 ps against the block's 66.5 ps (+33.1 ps, bounds -5 and +2 ps)
     check views shift ss: FAIL, scan_in[0] has no setup arc in the model (setup_rise)
     check views func ss: FAIL, Yosys could not read the late model
 
 (the late model with ``sts_ready``'s setup 30 ps later, the LEF without
 ``dec_valid``, models written without the derates, the FF early model
 with ``spec_valid``'s late arc, the shift model without ``scan_in[0]``'s
-setup arc, and a late model cut short; these lines are from the models
-before the capacitance change).
+setup arc, and a late model cut short, which the timer warned on too).
+The generator's own fault, a netlist whose ``dec_valid`` drives nothing,
+stopped it::
+
+    views model: FAIL, dec_valid has no path (max) in func mode
 
 The two-instance top
 --------------------

@@ -270,11 +270,12 @@ What changes for a top that takes the revision:
   free. The spare ICGs have every input tied low, their test enable
   included, so a metal fix that uses one must move its test enable to
   ``scan_en``.
-* Every view (GDS, netlist, LEF, Liberty at SS and FF, SPEF, SDC, SCANDEF,
+* Every view (GDS, netlist, LEF, the timing models, SPEF, SDC, SCANDEF,
   loop latency, spare table) must be taken from ``build/power/views`` as a
-  set. On these views the views check passed at SS and FF (worst difference
-  +1.7 ps at SS and +0.7 ps at FF) and the two-instance top routed and
-  checked clean.
+  set. On these views the views check passed at both corners in both
+  modes (within -0.2 and +0.1 ps of the block), and the two-instance top
+  routed, checked clean and timed on the models within -1.9 and +1.1 ps of
+  flat.
 
 Reset and scan test
 ===================

@@ -10,8 +10,9 @@ and clock-tree-path arcs. ``make check-views`` times them against the
 block's own sessions at every corner and mode, and ``make
 check-pair-timing`` times the two-instance top on the models and flat.
 No netlist, layout or sign-off figure changed. The figures below are from
-the development build of commits 8eef518 to 3297389, on the power revision's ``8_eco``, the 1.2 GHz grade's
-``12_live`` and release 1.5's ``12_live``.
+the development build of commits 8eef518 to 141e3f3, on the power
+revision's ``8_eco``, the 1.2 GHz grade's ``12_live`` and release 1.5's
+``12_live``.
 
 How the models are measured
 ---------------------------

@@ -65,7 +65,7 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
 21    0ece695  sign-off (PASS)  as runs    0         as runs  0        0 / 0   as runs     ``21_release_1_6.rst``
                all thirteen,    16, 17,              16, 17,                   16, 17,
                release          20                   20                        20
-22    3297389  timing models    as runs    0         as runs  0        0 / 0   as runs     ``22_timing_models.rst``
+22    141e3f3  timing models    as runs    0         as runs  0        0 / 0   as runs     ``22_timing_models.rst``
                and pair top's   16, 17,              16, 17,                   16, 17,
                timing (no       20                   20                        20
                layout)

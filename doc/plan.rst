@@ -1830,10 +1830,11 @@ port without a path, or on any path from an input to an output. In func
 mode these are ``scan_en``, held at 0, and ``rst_n``, whose wire to the
 reset synchronizer is held to one period by a max-delay exception and has
 no hold check. A comment in the cell gives that path's slack in the
-block, and the top holds its own ``rst_n`` wire to the pin within it with a
-``set_max_delay`` of its own, since no timer reads the comment. In shift mode ``rst_n`` is held at
-1, and ``scan_en``, the scan ports and the functional ports are timed at
-the 10 ns shift period as the shift constraints time them.
+block, and the top holds its own ``rst_n`` wire to the pin within it with
+a ``set_max_delay`` of its own, since no timer reads the comment. In
+shift mode ``rst_n`` is held at 1, and ``scan_en``, the scan ports and
+the functional ports are timed at the 10 ns shift period as the shift
+constraints time them.
 
 What the top supplies
 ---------------------

@@ -155,6 +155,13 @@ arcs of ``scan_out``, failed the hold of every hop within the models'
 limits as optimistic (5 of 8 on each database at FF), where the good
 models fail none.
 
+A clean clone of afb257b with an empty build folder then built the power
+revision's ``8_eco`` (its DEF equal to the development build's byte for
+byte), its views in 21 minutes (the models equal byte for byte), and ran
+``power-check-views``, ``power-check-pair``, ``power-check-pair-timing``,
+their planted faults, ``power-unit`` and ``power-unit-fails``, all
+passing, in 43 minutes.
+
 What failed or was left out
 ---------------------------
 

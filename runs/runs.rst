@@ -69,6 +69,9 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
                and pair top's   16, 17,              16, 17,                   16, 17,
                timing (no       20                   20                        20
                layout)
+23    7237ea1  sign-off (PASS)  as runs    0         as runs  0        0 / 0   as runs     ``23_release_1_7.rst``
+               all thirteen,    16, 17,              16, 17,                   16, 17,
+               release          20                   20                        20
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -97,7 +100,9 @@ where ``12_live``'s power goes, for the power revision's plan, and run 20
 built the revision and signed off its ``7_final`` and ``8_eco``. Run 21 is
 release 1.6, all thirteen configurations at the release bars. Run 22 made
 the timing models of release 1.7 and timed the two-instance top on them
-and flat; no layout changed.
+and flat; no layout changed. Run 23 is release 1.7, all thirteen
+configurations at the release bars with the models' checks, every DEF and
+model equal to the development build's.
 
 Run 2 ran the flow of commit 24d458f without its floorplan change first,
 which stopped in detailed routing with one violation; the table gives the

@@ -89,4 +89,5 @@ uncertainty of 28 ps for setup and 8 ps for hold at both.
 CI (``.ci/run`` on a clean clone with an empty HOME) gave ``31 passed, 0
 failed`` in 8 minutes on 7237ea1 in the session before this run; the
 commits after 7237ea1 change only this record, the run table and the
-README.
+README, and CI on a2fa430, which adds them, gave ``31 passed, 0 failed``
+in 8 minutes after the run.

@@ -89,10 +89,10 @@ Timing at the boundary
 ======================
 
 Port budgets count from the mean clock arrival at the block's registers,
-which is 232 ps at SS and 142 ps at FF after the clock tree (sign-off's
-figures). Every input goes into a register at its edge and every output
-comes from a register, so the budgets below leave the rest of the 941 ps
-period to the top level.
+which on the power revision's ``8_eco`` is 241.6 ps at SS and 148.4 ps at
+FF after the clock tree (sign-off's figures, run 20). Every input goes into
+a register at its edge and every output comes from a register, so the
+budgets below leave the rest of the 941 ps period to the top level.
 
 ============================= ========== =============
 Ports                         Direction  Budget (SS)
@@ -107,10 +107,9 @@ Ports                         Direction  Budget (SS)
 
 The constraints assume that a BUFx4 of the neighbour drives each input and
 that each output drives 4 fF. Minimum delays are 0. With those
-assumptions the ECO'd block has +28.3 ps of setup slack at SS and +7.5 ps
-of hold slack at FF, the tightest hold being the ``cfg_data`` inputs into
-the command register. Clock insertion is 269.5 ps at SS and 162.9 ps at
-FF, with 32.0 and 19.5 ps of skew.
+assumptions the power revision's ``8_eco`` has +33.9 ps of setup slack at
+SS and +6.7 ps of hold slack at FF. Its clock insertion is 287.3 ps at SS
+and 171.7 ps at FF, with 39.6 and 25.1 ps of skew.
 
 Speed grades
 ============
@@ -183,15 +182,13 @@ Ports                                        Direction  Budget at 941 ps Budget 
 ``scan_in``, ``scan_out`` (func mode)        in, out    470 ps           417 ps
 ============================================ ========== ================ ================
 
-The budgets of the 1.2 GHz grade count from a later mean clock arrival,
-242 ps at SS and 151 ps at FF against 232 ps and 142 ps. The views check
-records the early and late clock arrival, without derates, at the
-register that the budgets count from (the last two columns of
-``block_ss.tsv`` and ``block_ff.tsv`` in ``build/fast/views_check``). On
-the views of the grade's ``8_eco`` these are 232.7 and 251.8 ps at SS and
-146.0 and 155.0 ps at FF, and the figures above are their midpoints. Read
-the same way, ``build/views_check`` gives the 1.0625 GHz grade's 232 ps
-and 142 ps.
+The budgets of the 1.2 GHz grade count from a mean clock arrival of 242 ps
+at SS and 151 ps at FF. The views check records the early and late clock
+arrival, without derates, at the register that the budgets count from (the
+last two columns of ``block_ss.tsv`` and ``block_ff.tsv`` in
+``build/fast/views_check``). On the views of the grade's ``8_eco`` these
+are 232.7 and 251.8 ps at SS and 146.0 and 155.0 ps at FF, and the figures
+above are their midpoints.
 
 The 1.2 GHz grade also leaves the top level less of the IR budget. Its
 static drop inside the block was 1.45% at the workload's power (45.7 mW
@@ -202,11 +199,11 @@ grade's closed layout ``7_final``, and its Vt recovery ECO reads the same
 1.45%. Like the 1.0625 GHz grade's, they rest on the SRAMs' typical-only
 models.
 
-The 1.2 GHz grade has eight scan chains too, of 1,564 or 1,565
-flip-flops each as ``build/fast/views/tru_scan_chains.tsv`` lists them.
-Chains 0 and 1 hold 1,565 and invert, and chains 2 to 7 hold 1,564, as
-in ``9_lock``. The chains run through the flip-flops in a different order
-in each grade, so the top's test patterns must come from the
+The 1.2 GHz grade has eight scan chains too, of 1,569 or 1,570 flip-flops
+each as ``build/fast/views/tru_scan_chains.tsv`` lists them for
+``12_live``. Chains 0 and 1 hold 1,570 and do not invert, and chains 2 to 7
+hold 1,569 and invert. The chains run through the flip-flops in a different
+order in each grade, so the top's test patterns must come from the
 ``tru.scandef`` of the grade it carries (``build/fast/views/tru.scandef``
 for the 1.2 GHz grade). Shift runs at 10 ns in both grades, and at speed
 the launch and capture pulses of the 1.2 GHz grade may be 833 ps apart.
@@ -382,9 +379,10 @@ as follows.
   once and stayed.
 * On live traffic the loop's own slope wanders by up to 0.14 sample (rms),
   so LOCK there means that the loop is as settled as the traffic allows,
-  not that it holds within 1/32 sample. On the periodic signal LOCK was
-  never set while the loop was more than a quarter sample from its final
-  slope.
+  not that it holds within 1/32 sample. In the model's periodic runs LOCK
+  was never set more than a quarter sample from the final slope, but on
+  other periodic signals it can rise during the loop's overshoot, about
+  0.3 sample from it.
 * A top needs no LOCKCFG write of its own. THRESH scales with the error's
   level, so a top whose traffic has a level far from the testbench's
   (amplitude 24, noise within 4) may set THRESH in proportion. Release

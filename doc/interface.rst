@@ -48,10 +48,10 @@ command register's enable.
 Samples
 -------
 
-A sample is taken in each cycle in which ``smpN_valid`` is high, the stream
-is enabled and the block is out of reset. The sample buses must carry at
-most 48 samples in any 128 consecutive cycles per stream. There is no
-back-pressure.
+A sample is taken in each cycle in which ``smpN_valid`` is high, the block
+is out of reset and the stream is enabled in that cycle and the next. The
+sample buses must carry at most 48 samples in any 128 consecutive cycles
+per stream. There is no back-pressure.
 
 Spectra
 -------
@@ -60,8 +60,13 @@ A pair leaves as 64 beats on every second cycle (cycles c, c+2, ..., c+126)
 in bit-reversed bin order (``spec_bin`` is ``bitrev6(t)`` for beat t). The
 next pair starts at c+128 at the earliest. ``spec_blk`` is the same for all
 64 beats. While ``spec_valid`` is low, ``spec_bin``, ``spec_blk`` and the four
-lanes are zero. A lane of a disabled stream, or of a stream whose block
-missed the pair, is zero.
+lanes are zero. A lane of a stream that was disabled when its pair
+completed, or of a stream whose block missed the pair, is zero. A pair
+completes at least 8 cycles before its first beat, in a cycle that
+otherwise depends on the schedule. A CTRL write transferred 9 cycles or
+less before the first beat therefore does not change the pair's lanes,
+while for an earlier one that changes EN after the stream's block is
+complete the outcome is free.
 
 The delay from a block's last sample to its pair is not fixed. The FFT
 takes a block only at the start of one of its 64-cycle slots, which run
@@ -101,12 +106,12 @@ Bits     Field
 15:0     data (ignored by a read)
 ======== ===========================================
 
-Every command gets exactly one status word, in command order, with the
-same layout: the operation (1 or 2, or 15 for an error), the tag, the
-address and the register's value. A write returns the value that the
-register holds after it. An unknown operation, an unknown address or a
-write to a read-only register is an error: it changes nothing and returns
-value 0.
+Between resets, every command gets exactly one status word, in command
+order, with the same layout: the operation (1 or 2, or 15 for an error),
+the tag, the address and the register's value. A write returns the value
+that the register holds after it. An unknown operation, an unknown address
+or a write to a read-only register is an error: it changes nothing and
+returns value 0.
 
 For a command transferred in cycle c, a read returns the value that the
 register holds in cycle c+1, and a write changes the register at the end of
@@ -134,7 +139,7 @@ Address   Name         Acc  Reset    Contents
 0x09      ERROR1       R    0x0000   last error e of stream 1
 0x0A      LOCKCFG      RW   0xE020   bits 11:0 THRESH, bits 15:12 COUNT (lock detection)
 0x0B      LOCK         R    0x0000   bit 0 LOCK0, bit 1 LOCK1
-0x10      MISS0        C    0x0000   pairs sent with stream 0 enabled and its block missing
+0x10      MISS0        C    0x0000   pairs completed with stream 0 enabled and its block missing
 0x11      MISS1        C    0x0000   the same for stream 1
 0x12      OVERRUN0     C    0x0000   stream 0 blocks dropped because their slot was held
 0x13      OVERRUN1     C    0x0000   the same for stream 1
@@ -154,6 +159,26 @@ Address   Name         Acc  Reset    Contents
 R is read-only, RW read and write, and C a counter. Unused bits read as 0
 and are ignored by a write. Counters are 16 bits
 and stop at 0xFFFF. A write of any value clears a counter.
+
+A counter counts at the end of a cycle that a port event fixes:
+
+====================== ================================================================
+Counter                Counts at the end of cycle
+====================== ================================================================
+PAIRS, MISS0, MISS1    L+1, for a pair whose last beat is in cycle L
+WIN_EARLY              F+3, for a window whose ``dec_first`` is in cycle F
+WIN_LATE0, WIN_LATE1   F+4
+WIN_GAP                G+3, where G is the window's first cycle without ``dec_valid``
+WIN_OK0, WIN_OK1       Z+99, for a window whose last decision is in cycle Z
+WIN_SPOIL0, WIN_SPOIL1 Z+100
+LOSS0, LOSS1           one edge after LOCK falls (Lock detection)
+====================== ================================================================
+
+Unless a SLOPE write or a gain change moves the update, ``ERROR`` takes
+the error of a window that is used at the end of cycle Z+100. OVERRUN counts
+when the dropped block reaches the spectra buffer, which depends on the
+schedule, so a read of OVERRUN while blocks are dropped may return the
+count from before or after a drop.
 
 LOCKCFG, LOCK, LOSS0 and LOSS1 are the lock-detect change of release 1.2
 (database ``9_lock``). Releases 1.0 and 1.1 answer their addresses as
@@ -223,15 +248,16 @@ in the cycle before that edge) is ignored. Which pair the window belongs
 to does not matter, so a window of a pair that left before a disable and
 lands after the stream was enabled again is averaged and judged. LOCK
 changes one edge after ``ERROR`` takes the window's error, and LOSS counts at
-the edge after that, as every counter counts one edge after its event.
+the edge after that.
 
-The averaging edge moves with the loop update. A SLOPE or GAIN write one
-edge before it moves the update, and with it the averaging and the
-judgement, one edge later (the plan, under Loop filter). A window whose error ``ERROR`` never shows is
-not averaged either. That happens only when SLOPE or GAIN writes in every
-cycle hold off the window's update until the next window's error has
-arrived. SLOPE writes clear the detector anyway, but GAIN writes do not, so
-the detector then stays as it was.
+The averaging edge moves with the loop update. A SLOPE write, or a GAIN
+write that changes KP or KI, one edge before it moves the update, and with
+it the averaging and the judgement, one edge later (the plan, under Loop
+filter). A window whose error ``ERROR`` never shows is not averaged either.
+That happens only when such writes in every cycle hold off the window's
+update until the next window's error has arrived. SLOPE writes clear the
+detector anyway, but GAIN writes do not, so the detector then stays as it
+was.
 
 LOCK describes the windows that were averaged, and holds its value while
 none is. While every window is refused or spoiled, or while no decisions
@@ -256,13 +282,15 @@ Where requests meet
   ``ERROR`` still takes the window's error.
 * A read of SLOPE, INTEG or ERROR at the edge of a loop update returns the
   value from before the update.
-* A read of a counter in a cycle in which it counts returns the value from
-  before the count, and the count is kept.
+* A read transferred in cycle c returns a counter's value from before a
+  count at the end of cycle c+1, and the count is kept.
 * A counter cleared at the edge of a count reads 1 afterwards.
-* A CTRL write that disables a stream: the stream takes no sample from the
-  next cycle on, withdraws a block that waits for the FFT and finishes a
-  read-out under way. Its lanes then carry zero in pairs that complete
-  later.
+* For a CTRL write transferred in cycle c, a stream that it disables takes
+  no sample from cycle c+1 on, and a stream that it restarts takes its
+  sample 0 from cycle c+2 on.
+* A CTRL write that disables a stream withdraws a block that waits for the
+  FFT and finishes a read-out under way. Its lanes carry zero in pairs
+  that complete while it is disabled.
 * A CTRL write that enables a disabled stream restarts it (the plan, under
   Reset). A write that leaves EN unchanged does not.
 * A GAIN or FREEZE change applies to the next loop update after it.
@@ -303,9 +331,14 @@ stream restart (EN 0->1)  that stream's sample counter, ring and idle     one wr
 A reset works from any start state of the registers, also from one in
 which every clock gate's enable is low, because ``rst`` opens the gates
 itself. After ``rst_n`` rises, the block takes its first sample or decision
-at the third rising edge. ``cfg_ready`` is low until then and rises in the cycle
-after that edge, so the first command is taken at the fourth. Every output is low while ``rst`` is high,
-and no port accepts a transfer.
+at the third rising edge. ``cfg_ready`` is low until then and rises in the
+cycle after that edge, so the first command is taken at the fourth.
+
+The spectra and status outputs are low from the first rising edge after
+``rst_n`` falls, and ``cfg_ready`` from the fall itself, so a word offered
+in that cycle is not transferred. No port accepts a transfer while ``rst``
+is high. A reset discards every status word that waits, and a command
+taken before it that has no word yet gets none.
 
 Scan
 ====

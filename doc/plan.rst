@@ -188,20 +188,21 @@ For each window that a lane uses, unless the stream is frozen:
    integ  = sat24(integ + rnd(u * 256, ki))
    acc    = sat24(acc + rnd(u * 256, kp) + integ)
 
-``kp`` and ``ki`` are the configured gain shifts (0 to 31). The defaults are
-``kp = 3`` and ``ki = 7``, the fastest stable pair in the model's scan
-(pole radius 0.907, a 0.3-sample step within 0.01 sample in 41 windows,
-41% overshoot). ``kp = 2`` and ``ki = 8`` are stable but slower (radius
-0.984), and ``kp = 1`` is unstable with this loop delay. A frozen stream still computes ``e`` and records
-it, but keeps ``acc`` and ``integ``. A slope written by configuration sets
-``acc = s * 256`` and ``integ = 0``. The update is formed over two cycles
-from the state of the first. A slope write or gain change in the first of
-them starts the update again from the new state, so it lands one cycle
-later; a slope write at the landing edge itself wins, and that window's
-update is lost. The loop sees its own correction about
-four frames late, because the held bins were rotated with the slope in
-force at that time, and the defaults were chosen for that delay in the
-model (``model/loop_gains.py``).
+``kp`` and ``ki`` are the configured gain shifts (0 to 31). The defaults
+are ``kp = 3`` and ``ki = 7``, the fastest stable pair in the model's scan
+(pole radius 0.907, a 0.3-sample step within 0.01 sample in 41 windows, 41%
+overshoot). ``kp = 2`` and ``ki = 8`` are stable but slower (radius 0.984),
+and ``kp = 1`` is unstable with this loop delay. A frozen stream still
+computes ``e`` and records it, but keeps ``acc`` and ``integ``. A slope
+written by configuration sets ``acc = s * 256`` and ``integ = 0``. The
+update is formed over two cycles from the state of the first. A SLOPE write
+of any value, or a GAIN write that changes the stream's KP or KI, in the
+first of them starts the update again from the new state, so it lands one
+cycle later. A GAIN write of the values already held moves nothing. A slope
+write at the landing edge itself wins, and that window's update is lost.
+The loop sees its own correction about four frames late, because the held
+bins were rotated with the slope in force at that time, and the defaults
+were chosen for that delay in the model (``model/loop_gains.py``).
 
 Units
 =====
@@ -304,8 +305,8 @@ other block opens a new pair. A pair is complete when every enabled
 stream's block is in its macro, or, when no block joined it in the next
 slot, as soon as its own block is in its macro. Complete pairs leave in
 order, one at a time. A lane whose block is missing carries zeros and is
-counted in the stream's ``MISS`` counter, and a disabled stream's lane
-carries zeros without a count.
+counted in the stream's ``MISS`` counter, and the lane of a stream that is
+disabled when the pair completes carries zeros without a count.
 
 So a stream that lags the other by any amount loses at most one pair and
 then pairs again, at its new lag, with the other stream's block in the
@@ -361,7 +362,8 @@ So the last decision of window j must come within 160 cycles of the last
 beat of pair j in every case, including a pair that left with a lane missing
 (second review, case 2). A window four pairs late, or one sent twice, is
 dropped (review R5). A window that is used counts in ``WIN_OK`` of that
-lane and updates the slope.
+lane and updates the slope. A gapped window also counts in ``WIN_LATE`` of
+each lane that refuses it.
 
 Cross-spectrum reads of slot j run in the same word order as the writes
 that later reuse it, and start at most 96 + 72 cycles after pair j's last
@@ -407,8 +409,9 @@ asynchronously with ``rst_n`` and falls after the second rising edge after
 ``rst_n`` rises. Each register is cleared at every edge while ``rst`` is
 high, clock gates included, which need the first of those edges to open.
 The logic runs from the third rising edge after ``rst_n`` rises. No port
-accepts a transfer while ``rst`` is high, and ``cfg_ready`` and every valid
-output are low then.
+accepts a transfer while ``rst`` is high. The spectra and status outputs
+are low from the first rising edge after ``rst_n`` falls, and
+``cfg_ready`` from the fall itself.
 
 A stream restart (a configuration write that enables a disabled stream) is
 the second reset. It clears the stream's sample counter, ring state and
@@ -1379,8 +1382,7 @@ a few windows, so the limited average often stays within THRESH: LOCK rises
 in every run and never falls falsely, by window 23 (periodic) and 56
 (live), but 43 periodic and 16 live steps of 0.3 sample or more never lift
 the average above THRESH. In none of those periodic runs was LOCK set while
-the loop's slope was more than a quarter sample from its final value, so
-LOCK there still rises only once the loop has settled to that degree.
+the loop's slope was more than a quarter sample from its final value.
 Release 1.4's value 0xF110 on the new detector misses 160 periodic and 143
 live steps, because its limit of 816 lets nothing but the largest steps
 reach 272, so a top that wrote 0xF110 itself must move to the new value.
@@ -1388,19 +1390,20 @@ reach 272, so a top that wrote 0xF110 itself must move to the new value.
 What LOCK means now
 -------------------
 
-On the periodic signal LOCK says, as in release 1.2, that the loop has
-settled: in none of the periodic runs that step from reset was LOCK set
-while the loop's slope was more than a quarter sample from its final
-value. On live traffic the loop does not settle that closely. Its slope
-wanders around its final value by up to 0.22 sample (rms) from window 100
-on, with single excursions of half a sample, and the leakage biases that
-value, so LOCK there says that the loop is as settled as the traffic
-allows, and that the average of its error has stayed within 1/32 sample for
-14 windows. LOCK rises about 14 windows after the average settles, which is
-within 97 windows of a step of up to 0.8 sample on live traffic and within
-69 on the periodic signal, against 45 for one window's error in release
-1.4. A top with a clean training signal that wants the old meaning writes
-COUNT and THRESH as before, and LOCK then falls above 2 THRESH.
+In none of the model's periodic runs that step from reset was LOCK set
+while the loop's slope was more than a quarter sample from its final value,
+but on other periodic signals it can rise during the loop's overshoot,
+about 0.3 sample from it. On live traffic the loop does not settle that
+closely. Its slope wanders around its final value by up to 0.22 sample
+(rms) from window 100 on, with single excursions of half a sample, and the
+leakage biases that value, so LOCK there says that the loop is as settled
+as the traffic allows, and that the average of its error has stayed within
+1/32 sample for 14 windows. LOCK rises about 14 windows after the average
+settles, which is within 97 windows of a step of up to 0.8 sample on live
+traffic and within 69 on the periodic signal, against 45 for one window's
+error in release 1.4. A top with a clean training signal that wants the old
+meaning writes COUNT and THRESH as before, and LOCK then falls above 2
+THRESH.
 
 LOCK is slow to fall. From a settled average, the error must sit at the
 limit for 18 windows in a row before the average passes 2 THRESH, while the

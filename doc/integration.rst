@@ -91,7 +91,8 @@ Timing at the boundary
 Port budgets count from the mean clock arrival at the block's registers,
 which on the power revision's ``8_eco`` is 241.6 ps at SS and 148.4 ps at
 FF after the clock tree (sign-off's figures, run 20). Every input goes into
-a register at its edge and every output comes from a register, so the
+a register at its edge and every output comes from a register,
+``cfg_ready`` through one gate with the reset (Reset and scan test), so the
 budgets below leave the rest of the 941 ps period to the top level.
 
 ============================= ========== =============
@@ -278,7 +279,14 @@ Reset and scan test
 ===================
 
 ``rst_n`` is asynchronous, active low, and must be low for at least four
-clock edges; the block synchronizes its release.
+clock edges. The block synchronizes its release. ``cfg_ready`` falls with
+``rst_n`` without a clock edge, within the block's max delay from
+``rst_n`` (the constraints hold every path from ``rst_n`` to one period),
+so the top sees it low at the second rising edge after ``rst_n`` falls at
+the pin at the latest. The spectra and status outputs are low from the
+first rising edge after the fall. The block takes no configuration word once
+``rst_n`` is low, so the top must not rely on a transfer in the cycle in
+which ``rst_n`` falls.
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 ``make views`` traces them in the layout and writes them as
@@ -370,14 +378,14 @@ as follows.
 
 * Read LOCK instead of judging ``ERROR`` itself, on live traffic and on a
   periodic training signal alike. With the reset values (THRESH 32, COUNT
-  14, LOCKCFG 0xE020) LOCK rises in the model within 97 windows of reset
-  or of a delay step of up to 0.8 sample on live traffic (about 12,400
-  cycles at the sustained rate) and within 69 windows on the periodic
+  14, LOCKCFG 0xE020) LOCK rises in the model within 80 windows of reset
+  or of a delay step of up to 0.8 sample on live traffic (about 10,200
+  cycles at the sustained rate) and within 70 windows on the periodic
   signal, at the testbench's level and noise and the default gains. It
   then stays set: over 240 runs of each traffic one live run lost lock
   after it first rose, and on live traffic without a step every run rose
   once and stayed.
-* On live traffic the loop's own slope wanders by up to 0.14 sample (rms),
+* On live traffic the loop's own slope wanders by up to 0.17 sample (rms),
   so LOCK there means that the loop is as settled as the traffic allows,
   not that it holds within 1/32 sample. In the model's periodic runs LOCK
   was never set more than a quarter sample from the final slope, but on
@@ -390,7 +398,7 @@ as follows.
   large steps), so a top that wrote it must stop. THRESH 0 has no meaning
   (LOCK then rises COUNT windows after a clear and stays).
 * With gains of kp 2 and ki 8 the loop removes most of a step within a few
-  windows, and LOCK rises by window 56 in the model without falling, but
+  windows, and LOCK rises by window 30 in the model without falling, but
   a step may then not lift the average above THRESH at all.
 * Qualify LOCK with ``WIN_OK`` of that lane advancing, and with FREEZE.
   LOCK holds its last value while no window is used (decisions stopped,

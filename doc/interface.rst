@@ -40,10 +40,12 @@ scan_in [7:0]             in    south  scan chain inputs
 scan_out [7:0]            out   south  scan chain outputs
 ========================= ===== ====== ==========================================
 
-Every input is captured by a register at its edge, and every output comes
-from a register, apart from ``sts_ready``, which feeds the status register's
-next state through one multiplexer, and ``cfg_valid``, which feeds the
-command register's enable.
+Every input is captured by a register at its edge, apart from
+``sts_ready``, which feeds the status register's next state through one
+multiplexer, and ``cfg_valid``, which feeds the command register's enable.
+Every output comes from a register, apart from ``cfg_ready``, which is a
+register's output gated by the reset, so that it falls with ``rst_n``
+without a clock (Resets).
 
 Samples
 -------
@@ -288,9 +290,11 @@ Where requests meet
 * For a CTRL write transferred in cycle c, a stream that it disables takes
   no sample from cycle c+1 on, and a stream that it restarts takes its
   sample 0 from cycle c+2 on.
-* A CTRL write that disables a stream withdraws a block that waits for the
-  FFT and finishes a read-out under way. Its lanes carry zero in pairs
-  that complete while it is disabled.
+* A CTRL write that disables a stream withdraws the blocks that wait for
+  the FFT and finishes a read-out under way, which reads the block whole
+  even when the stream is restarted meanwhile. That block leaves whole in
+  its pair if the stream is enabled again when the pair completes, and its
+  lane is zero if the stream is disabled then (Spectra).
 * A CTRL write that enables a disabled stream restarts it (the plan, under
   Reset). A write that leaves EN unchanged does not.
 * A GAIN or FREEZE change applies to the next loop update after it.
@@ -324,8 +328,9 @@ Resets
 Reset                     Clears                                          Minimum length
 ========================= =============================================== ==================
 ``rst_n`` low             everything but SRAM contents and pipeline data  4 rising edges
-stream restart (EN 0->1)  that stream's sample counter, ring and idle     one write
-                          timer, and its lock detector (release 1.2)
+stream restart (EN 0->1)  that stream's sample counter, waiting blocks    one write
+                          and idle timer, and its lock detector (release
+                          1.2)
 ========================= =============================================== ==================
 
 A reset works from any start state of the registers, also from one in
@@ -335,10 +340,10 @@ at the third rising edge. ``cfg_ready`` is low until then and rises in the
 cycle after that edge, so the first command is taken at the fourth.
 
 The spectra and status outputs are low from the first rising edge after
-``rst_n`` falls, and ``cfg_ready`` from the fall itself, so a word offered
-in that cycle is not transferred. No port accepts a transfer while ``rst``
-is high. A reset discards every status word that waits, and a command
-taken before it that has no word yet gets none.
+``rst_n`` falls, and ``cfg_ready`` from the fall itself, without a clock,
+so a word offered in that cycle is not transferred. No port accepts a
+transfer while ``rst`` is high. A reset discards every status word that
+waits, and a command taken before it that has no word yet gets none.
 
 Scan
 ====

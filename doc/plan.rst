@@ -143,16 +143,19 @@ For each bin, ``P(k) = sat10(rnd(Xr Dr + Xi Di, 8)) + j sat10(rnd(Xi Dr - Xr
 Di, 8))``, which is ``X conj(D) / 256`` for the held bin ``X`` and the
 decision bin ``D``. The accumulated product of adjacent bins is
 
-``C = sum over k = 0..63, k != 31 of P((k+1) mod 64) conj(P(k))``,
+``C = sum over k = 0..63, k != 31, k != 32 of P((k+1) mod 64) conj(P(k))``,
 
-exactly, with no rounding (27-bit I and Q, which cannot overflow). Bins 31
-and 32 are the two ends of the band and are not adjacent. Even bins leave
-the decision FFT before odd ones, so the 32 even P values are kept, and
-the two terms of an odd bin ``k`` (with ``k-1`` and ``k+1``) are formed when
-it arrives (``k = 31`` has only the first). Their sum is
-``conj(P(k)) (P(k+1)) + P(k) conj(P(k-1))``, which takes four real products
-on the neighbours' sums and differences in place of eight, with the same
-exact result.
+a sum of 62 products taken exactly, with no rounding (27-bit I and Q, which
+cannot overflow). Bins 31 and 32 are the two ends of the band and are not
+adjacent. Bin 32 also holds both band edges (+32 and -32), which a delay
+turns in opposite directions, so its phase does not follow the ramp's index
+of -32, and it takes part in no product. Even bins leave the decision FFT
+before odd ones, so the 32 even P values are kept, and the two terms of an
+odd bin ``k`` (with ``k-1`` and ``k+1``) are formed when it arrives
+(``k = 31`` has only the first and ``k = 33`` only the second). Their sum
+is ``conj(P(k)) (P(k+1)) + P(k) conj(P(k-1))``, which takes four real
+products on the neighbours' sums and differences in place of eight, with
+the same exact result.
 
 Vectoring
 ---------
@@ -177,10 +180,13 @@ The error ``e`` is ``a mod 2^16`` read as a signed 16-bit angle in turns.
 Loop filter
 -----------
 
-With a residual delay of ``d`` samples the error is about ``-1024 d``. Each
-stream's filter keeps a 24-bit slope accumulator ``acc`` and a 24-bit
-integrator ``integ``, both with 8 fraction bits. The slope is ``acc >> 8``.
-For each window that a lane uses, unless the stream is frozen:
+With a residual delay of ``d`` samples the error is about ``-1024 d``. On a
+band-limited periodic signal, in exact arithmetic, it is zero where the
+slope cancels the delay, whatever the symbols, because bin 32 takes part
+in no product (Cross-spectrum). Each stream's filter keeps a 24-bit slope
+accumulator ``acc`` and a 24-bit integrator ``integ``, both with 8 fraction
+bits. The slope is ``acc >> 8``. For each window that a lane uses, unless
+the stream is frozen:
 
 .. code-block:: text
 
@@ -263,25 +269,36 @@ Rates and schedule
 Ingest
 ------
 
-Each stream's ring holds 128 samples in two 64x21 macros: sample ``n`` goes
-to the even macro for even ``n`` and to the odd one otherwise, at address
-``(n >> 1) mod 64``, as ``{1'b0, q, i}``. Block j is complete when sample
-``48j + 47`` is in the ring. A complete block asks the scheduler for the
-FFT, and once granted it is read out in natural order, one sample a cycle
-for 64 cycles, which reads the even and odd macros in turn. A sample that
-arrives for a macro that is being read in that cycle waits one cycle in a
-holding register, and since samples for one macro come at least two cycles
-apart that register is enough.
+Each stream's ring holds 128 samples in two 64x21 macros. Samples are
+written at a ring position that counts up from 0 after a reset, an even
+position to the even macro and an odd one to the odd macro, at address
+``(position >> 1) mod 64``, as ``{1'b0, q, i}``. Sample 0 of a run always
+takes an even position (Reset), so sample ``n`` is in the even macro for
+even ``n``. Block j is complete when sample ``48j + 47`` is in the ring. A
+complete block asks the scheduler for the FFT, and once granted it is read
+out in natural order, one sample a cycle for 64 cycles, which reads the
+even and odd macros in turn. A sample that arrives for a macro that is
+being read in that cycle waits one cycle in a holding register, and since
+samples for one macro come at least two cycles apart that register is
+enough.
+
+The scheduler starts blocks only on 64-cycle boundaries, so a block waits
+at most 127 cycles (the other stream's block and the alignment), and its
+read-out starts at most 130 cycles after it is complete. That is longer
+than the 128 cycles in which the stream's next block can complete, so two
+complete blocks can wait at once, and the ingest holds up to two. The
+second starts 24 words after the first in each macro. A third complete
+block would drop the oldest, but it completes at least 256 cycles after
+the first, whose read-out has started by then, so this cannot happen while
+the sample buses keep their rule.
 
 The ring's slack: block j's oldest sample is overwritten by sample ``48j +
 112``, 65 samples after the block's last one. The bus rule puts the 48th
 of them at least 128 cycles and the 65th at least 145 cycles after the
-block is complete. The scheduler starts blocks only on 64-cycle
-boundaries, so a block waits at most 127 cycles (the other stream's block
-and the alignment), and its read-out starts at most 130 cycles after it
-is complete. Each later sample of the block is read one cycle after the
-one before, faster than the samples that overwrite them arrive, so the
-ring has 15 cycles of slack.
+block is complete, against the read-out's start at most 130 cycles after
+it. Each later sample of the block is read one cycle after the one before,
+faster than the samples that overwrite them arrive, so the ring has 15
+cycles of slack.
 
 FFT scheduler
 -------------
@@ -289,9 +306,9 @@ FFT scheduler
 The scheduler gives the FFT the next complete block, stream 0 first on a
 tie. It owns a free-running 64-cycle beat counter and starts a block only
 when its first sample reaches the FFT at beat 0, so the FFT's delay lines
-are controlled by the beat index alone and drain through idle cycles. A disabled stream
-withdraws its request, and a read-out that is under way when it is disabled
-is completed.
+are controlled by the beat index alone and drain through idle cycles. A
+disabled stream withdraws its waiting blocks, and a read-out that is under
+way when it is disabled is completed.
 
 Spectra buffer and pairing
 --------------------------
@@ -321,11 +338,13 @@ A pair's block of stream ``s`` is written to macro ``s`` in slot ``pair mod
 32, with I in the upper and Q in the lower half of each. A pair leaves as 64
 beats, one every second cycle, in bit-reversed bin order, so each macro is
 read once every four cycles. A block that arrives while its slot still
-holds a pair that has not left is dropped and counted in ``OVERRUN``. This
-cannot happen while the sample buses keep their rule. When a bus breaks
-the rule, pairs still leave as 64 beats in order, a dropped block takes no
-pair number, and a disabled stream's lane stays zero; which blocks are
-dropped, and so the count, depends on the timing.
+holds a pair that has not left is dropped and counted in ``OVERRUN``.
+Neither this nor the ingest's drop of its oldest waiting block (Ingest) can
+happen while the sample buses keep their rule. When a bus breaks the rule,
+pairs still leave as 64 beats in order, a dropped block takes no pair
+number, a block that the ingest drops is not counted, and a disabled
+stream's lane stays zero. Which blocks are dropped, and so the count,
+depends on the timing.
 
 Each macro has three kinds of access: writes (one every second cycle while
 its stream's block arrives), output reads (one every fourth cycle) and
@@ -411,13 +430,18 @@ high, clock gates included, which need the first of those edges to open.
 The logic runs from the third rising edge after ``rst_n`` rises. No port
 accepts a transfer while ``rst`` is high. The spectra and status outputs
 are low from the first rising edge after ``rst_n`` falls, and
-``cfg_ready`` from the fall itself.
+``cfg_ready`` from the fall itself. ``cfg_ready`` is the admission
+register of ``tru_ctrl`` gated with the synchronizer's output (the register
+and not ``rst``), because the register clears only at the first edge after
+the fall and would take a word in that cycle that the reset then drops.
 
 A stream restart (a configuration write that enables a disabled stream) is
-the second reset. It clears the stream's sample counter, ring state and
-idle timer, and from release 1.2 its lock detector, which is held clear
-while the stream is disabled. It does not touch the other stream, the loop filter or the
-counters.
+the second reset. It clears the stream's sample counter, its waiting
+blocks and idle timer, and from release 1.2 its lock detector, which is
+held clear while the stream is disabled. It keeps the ring position: the
+new run's samples are written from the next even position on, so a
+read-out under way at the disable reads the old run's block whole. It does
+not touch the other stream, the loop filter or the counters.
 
 Clock gating
 ------------
@@ -550,7 +574,8 @@ and clock-to-output time, an input at 425 ps (samples) leaves about 450 ps
 for the wire from the west edge to the capture register, and an output at
 470 ps (spectra) leaves about 400 ps from the register to the east edge.
 Every port therefore has its register right behind it, placed at its
-edge, and ``sts_ready`` alone passes one multiplexer on its way.
+edge. ``sts_ready`` passes one multiplexer on its way, and ``cfg_ready``
+one gate with ``rst`` (Reset).
 
 Write queue
 -----------
@@ -745,27 +770,27 @@ random symbol sets each (``lock_choice`` in the patched
 detector, and the patched copy follows this section bit for bit.
 
 * In steady state, from window 100 on, the largest ``|e|`` was 32 and the
-  rms at most 11.8. THRESH sits at twice that largest value, so noise
+  rms at most 12.5. THRESH sits at twice that largest value, so noise
   alone does not clear LOCK. No run lost lock in steady state.
 * After a step of 0.3 sample or more, the loop rings through zero with
   about 41% overshoot, and ``|e|`` stays at or below 64 for at most 5
-  windows in a row before the last window above it, which is window 27 to
-  31 at 0.3 sample, 30 to 33 at 0.4, 33 to 34 at 0.5 and 35 to 37 at 0.8.
+  windows in a row before the last window above it, which is window 25 to
+  32 at 0.3 sample, 30 to 33 at 0.4, 33 to 34 at 0.5 and 35 to 37 at 0.8.
   With COUNT 8, LOCK rises once, exactly 8 windows after that last window,
-  so in window 35 to 39 at 0.3 sample and 43 to 45 at 0.8. In other words,
+  so in window 33 to 40 at 0.3 sample and 43 to 45 at 0.8. In other words,
   LOCK says that the error has stayed within 1/16 sample for 8 windows,
   and it never rises during the ringing at these steps.
 * COUNT 4 would set LOCK at the first zero crossing, near window 12, and
-  lose it again, in 8 of the 24 runs.
+  lose it again, in 10 of the 24 runs.
 * Small steps of 0.1 and 0.2 sample overshoot to about THRESH itself. In 2
-  of 8 runs the error then stayed at or below 64 for 9 and 11 windows
+  of 8 runs the error then stayed at or below 64 for 8 and 9 windows
   before the peak, so LOCK rose early (window 15) and was lost once before
   it rose for good. A COUNT of 12 would avoid that at four windows (512
   cycles) more lock time on every step. We keep 8 and state in the
   integration notes that a single loss soon after a small step is normal.
 
 Each window is 128 cycles at the sustained rate, so LOCK rises about
-4,500 to 5,800 cycles after a large delay step.
+4,200 to 5,800 cycles after a large delay step.
 
 These figures come from the model's test signal, one period of 64 random
 symbols repeated, so that every block is an exact circular shift and the
@@ -789,9 +814,9 @@ symbol sets a step:
 =================================== ======= ===== ==========================
 Traffic                             Settled rms   THRESH and COUNT by the
                                     ``|e|``       rule
-One period throughout               136     41.8  272 and 12 meet it
-A new period every 48 blocks        726     98.6  none
-New symbols in every block          1,932   366.5 none
+One period throughout               116     42.6  272 and 12 meet it
+A new period every 48 blocks        688     101.5 none
+New symbols in every block          1,306   282.8 none
 =================================== ======= ===== ==========================
 
 The settled ``|e|`` is the largest from window 100 on, and the rms the
@@ -811,21 +836,22 @@ of 0.3 sample or more:
 THRESH/COUNT Periodic: Periodic:     Live:     Live: losses
              false     latest rise   runs with
              locks     (window)      a rise
-64 / 8       239       199           14        18
-272 / 12     5         42            198       600
-272 / 15     1         45            167       402
+64 / 8       238       199           43        67
+272 / 12     7         42            221       659
+272 / 15     3         45            195       450
 ============ ========= ============= ========= ===============
 
-At 272 and 15 one periodic run locks falsely and one 0.3-sample step stays
-within THRESH throughout. LOCK rises within 45 windows (about 5,800 cycles)
-after a step of up to 0.8 sample, and after a small step at window 11 to
-16. COUNT 12, which the four-set table allows, gave five false locks in 240
-runs. THRESH 64 is below the noise of this signal, so the old value loses
-lock in almost every run.
+At 272 and 15 three periodic runs lock falsely, one more than the rule
+allows, so 0xF110 does not meet it. Every step of 0.3 sample or more leaves
+THRESH, and LOCK rises within 45 windows (about 5,800 cycles) after a step
+of up to 0.8 sample, and after a small step at window 14 to 19. COUNT 12,
+which the four-set table allows, gives seven false locks in 240 runs.
+THRESH 64 is below the noise of this signal, so the old value loses lock in
+almost every run.
 
 The price is a coarser meaning. 272 is about a quarter sample, and on the
 model's clean test signal (``lock``) LOCK now rises during the ringing
-(from window 11 on) rather than once the error stays within 1/16 sample. A
+(from window 14 on) rather than once the error stays within 1/16 sample. A
 top with a clean training signal can write 0x8040 back.
 
 On live traffic, with new symbols in every block, no reset value works.
@@ -834,8 +860,8 @@ window, and that leakage grows with the fractional delay, so a settled loop
 and one still a quarter sample off give the same ``|e|`` in a single window,
 and no THRESH and COUNT meet the rule. The loop itself still settles,
 because its gains average over many windows. There the new default is
-worse than the old one: LOCK rises in 167 of 240 runs and falls 402 times,
-where THRESH 64 kept it low in all but 14. A top that runs live traffic
+worse than the old one: LOCK rises in 195 of 240 runs and falls 450 times,
+where THRESH 64 kept it low in all but 43. A top that runs live traffic
 must therefore write LOCKCFG itself, as before, and COUNT 0 keeps LOCK at 0.
 LOCK on live traffic needs the error averaged over several windows before
 the compare, which is a change of behaviour and not part of this release.
@@ -1324,38 +1350,46 @@ after a step of 0.3 sample or more. Release 1.5 reads it on both traffics
 of the testbench's level and noise, and adds live traffic without a step,
 where LOCK must rise once and stay. Three detectors were tried in turn,
 each the answer to what the previous one showed. For each the table gives
-the best THRESH and COUNT by the rule over both traffics, with the number
-of runs that lose lock falsely and that miss a large step:
+the best THRESH and COUNT by the rule over both traffics (for the last
+detector the reset values), with the number of runs that lose lock falsely
+and that miss a large step:
 
 =========================================== ============ ============= =========
-Detector                                    Best THRESH, Periodic:     Live:
+Detector                                    THRESH,      Periodic:     Live:
                                             COUNT        false, missed false,
                                                                        missed
-One window's ``|e|`` (release 1.4)          1024, 15     0, 144        165, 18
-Leaky average over 16 windows               144, 14      0, 75         74, 50
-The same of the error limited to 3 THRESH   120, 15      9, 62         69, 68
-Limited average, LOCK cleared above         32, 14       0, 0          1, 1
+One window's ``|e|`` (release 1.4)          768, 15      0, 112        113, 36
+Leaky average over 16 windows               120, 15      10, 46        50, 38
+The same of the error limited to 3 THRESH   104, 15      2, 39         53, 59
+Limited average, LOCK cleared above         32, 14       0, 0          1, 2
 2 THRESH
 =========================================== ============ ============= =========
 
 THRESH was searched from 8 to 1,024 in steps of 8 with every COUNT, and the
 best pair is the one whose largest count of the four is least. For the
-last detector COUNT 13, 14 and 15 tie at THRESH 32 (twelve pairs from
-THRESH 32 to 48 and COUNT 12 to 15 meet the rule), and 14 keeps a window of
-margin either way.
+last detector 13 pairs meet the rule, from THRESH 8 to 32 and COUNT 12 to
+15, and THRESH 8 and 16 give the least largest count (1). THRESH 32, the
+top of that range, misses two live steps but leaves the settled averages
+the most room. There, over seeds 1 to 80, the settled periodic ``|A|`` stays
+within 27, below THRESH, and the live one within 55, 9 below 2 THRESH,
+while at THRESH 16 and 8 the live one reaches 31 and 16, one below 2 THRESH
+and on it. COUNT 12 to 15 tie at THRESH 32, and 14 keeps a window of margin
+either way.
 
 The plain average fails on live traffic because the leakage has a long
-tail. A settled loop's ``|e|`` has a median of about 150 at a residual
-delay of 0.3 sample but reaches 2,000 in one window in a thousand, and one
-such window moves a 16-window average by 125. Limiting the error bounds
-that pull to L/16. The limited average still loses lock falsely, because
+tail. A settled loop's ``|e|`` has a median of about 100 at a delay of 0.3
+sample but reaches 850 in one window in a thousand, and one such window
+moves a 16-window average by 53. Limiting the error bounds that pull to
+L/16. The limited average still loses lock falsely, because
 the settled ``|A|`` and the peak of ``|A|`` after a large step overlap. At
-THRESH 32, over seeds 1 to 80, a settled live run reaches 64 from window 100
+THRESH 32, over seeds 1 to 80, a settled live run reaches 55 from window 100
 on, while a step of 0.3 sample or more lifts the average above 32 in all
-runs but one (whose peak is 29). One level cannot separate them, so LOCK
-rises on THRESH and falls on 2 THRESH. With 8
-windows (a shift of 3) no pair of values met the rule, and with 32 windows
-the average rose too slowly to see the smaller large steps.
+runs but two (whose peaks are 27 and 31). One level cannot separate them,
+so LOCK rises on THRESH and falls on 2 THRESH. With 8 windows (a shift of
+3) 23 pairs meet the rule, and 96 with COUNT 15 misses nothing, but only at
+THRESH 88 to 120, so LOCK would judge the average to about 3/32 sample
+rather than 1/32. With 32 windows the average rose too slowly to see the
+smaller large steps.
 
 At the reset values the rule's figures, from the patched
 ``model/loop_gains.py`` (``lock-seeds``), are:
@@ -1363,27 +1397,28 @@ At the reset values the rule's figures, from the patched
 =============================== ======== ======== ======= ===========
 Run set                         Runs     False    Missed  Latest rise
                                          locks    steps   (window)
-Periodic, seeds 1 to 40         240      0        0       69
-Live, seeds 1 to 40             240      1        1       97
+Periodic, seeds 1 to 40         240      0        0       70
+Live, seeds 1 to 40             240      1        2       80
 Live without a step, seeds 1    40       0        none    13
 to 40
 =============================== ======== ======== ======= ===========
 
+The two missed live steps are as many as the rule allows in 240 runs.
 Without a step every live run rises once and stays.
 
 
 On seeds 41 to 80 the same values give no false lock and no missed step
-on either traffic (latest rise at window 74 periodic and 71 live), and live
+on either traffic (latest rise at window 70 periodic and 67 live), and live
 traffic without a step again rises once and stays in all 40 runs.
 
 The integration notes recommend no other gains, and the plan names kp 2,
 ki 8 as the other stable pair. There the loop removes most of a step within
 a few windows, so the limited average often stays within THRESH: LOCK rises
-in every run and never falls falsely, by window 23 (periodic) and 56
-(live), but 43 periodic and 16 live steps of 0.3 sample or more never lift
+in every run and never falls falsely, by window 23 (periodic) and 30
+(live), but 37 periodic and 43 live steps of 0.3 sample or more never lift
 the average above THRESH. In none of those periodic runs was LOCK set while
 the loop's slope was more than a quarter sample from its final value.
-Release 1.4's value 0xF110 on the new detector misses 160 periodic and 143
+Release 1.4's value 0xF110 on the new detector misses 160 periodic and 150
 live steps, because its limit of 816 lets nothing but the largest steps
 reach 272, so a top that wrote 0xF110 itself must move to the new value.
 
@@ -1394,13 +1429,13 @@ In none of the model's periodic runs that step from reset was LOCK set
 while the loop's slope was more than a quarter sample from its final value,
 but on other periodic signals it can rise during the loop's overshoot,
 about 0.3 sample from it. On live traffic the loop does not settle that
-closely. Its slope wanders around its final value by up to 0.22 sample
-(rms) from window 100 on, with single excursions of half a sample, and the
+closely. Its slope wanders around its final value by up to 0.17 sample
+(rms) from window 100 on, with single excursions of 0.4 sample, and the
 leakage biases that value, so LOCK there says that the loop is as settled
 as the traffic allows, and that the average of its error has stayed within
 1/32 sample for 14 windows. LOCK rises about 14 windows after the average
-settles, which is within 97 windows of a step of up to 0.8 sample on live
-traffic and within 69 on the periodic signal, against 45 for one window's
+settles, which is within 80 windows of a step of up to 0.8 sample on live
+traffic and within 70 on the periodic signal, against 45 for one window's
 error in release 1.4. A top with a clean training signal that wants the old
 meaning writes COUNT and THRESH as before, and LOCK then falls above 2
 THRESH.
@@ -1409,18 +1444,18 @@ LOCK is slow to fall. From a settled average, the error must sit at the
 limit for 18 windows in a row before the average passes 2 THRESH, while the
 loop removes a step in about 10. A delay step after LOCK has risen
 therefore rarely clears it (``lock-after``, a step at window 100 of 300 over
-40 symbol sets): on the periodic signal LOCK fell in 32 of 40 runs after a
-0.8-sample step, 29 to 37 windows after it, and in at most 2 of 40 at 0.3
-to 0.5 sample, and on live traffic in 1 of 40 at 0.8 sample and in none at
-smaller steps. A second way to fall, on N judgements in a row above THRESH,
-was tried in the model and not kept. It catches every periodic step of 0.3
-sample or more at N 10, but then 111 of 480 live runs lose lock falsely
-from reset, and 32 still at N 15, because
-the settled live average stays above THRESH for long stretches. So on live
-traffic the detector can tell that the loop has acquired, but not that a
-settled loop was disturbed by less than about a sample, and a top that
-needs to know of a step must learn of it elsewhere or clear the detector
-with a SLOPE write.
+40 symbol sets): on the periodic signal LOCK fell in 33 of 40 runs after a
+0.8-sample step, 29 to 37 windows after it, in 5 of 40 at 0.5 sample and
+in none at 0.3 and 0.4, and on live traffic in 2 of 40 at 0.8 sample (34
+and 47 windows after it) and in none at smaller steps. A second way to
+fall, on N judgements in a row above THRESH, was tried in the model and not
+kept. It catches every periodic step of 0.3 sample or more at N 10, but
+then 39 of 480 live runs lose lock falsely from reset, and 10 still at N
+15, because the settled live average stays above THRESH for long
+stretches. So on live traffic the detector can tell that the loop has
+acquired, but not that a settled loop was disturbed by less than about a
+sample, and a top that needs to know of a step must learn of it elsewhere
+or clear the detector with a SLOPE write.
 
 The cost
 --------

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Cycle vectors for the power revision's unit benches, from the reference model.
 
-usage: power_vectors.py UNIT FOLDER [--seed N]
+usage: power_vectors.py UNIT FOLDER [--seed N] [--tree TREE]
+
+TREE holds the model/ and tests/unit/ that the vectors come from, the
+project's root by default.
 """
 
 import argparse
@@ -10,7 +13,18 @@ import random
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-sys.path.insert(0, os.path.join(ROOT, "tests", "unit"))
+
+
+def tree_argument():
+    parser = argparse.ArgumentParser(add_help=False)
+    parser.add_argument("--tree", default=ROOT)
+    return os.path.abspath(parser.parse_known_args()[0].tree)
+
+
+# The unit vectors put their own tree's model first on the path, so a copy's
+# vectors come from the copy's model.
+TREE = tree_argument()
+sys.path.insert(0, os.path.join(TREE, "tests", "unit"))
 
 import arith_vectors  # noqa: E402
 import decision_vectors  # noqa: E402
@@ -247,7 +261,9 @@ def main():
     parser.add_argument("unit")
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--tree", default=ROOT)
     args = parser.parse_args()
+    print("model %s" % os.path.relpath(m.__file__, ROOT))
     os.makedirs(args.folder, exist_ok=True)
     rng = random.Random(args.seed)
     makers = {"tru_fft": fft_vectors, "tru_dec_fft_lane": dec_fft_lane_vectors, "tru_xspec": xspec_vectors}

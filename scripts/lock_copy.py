@@ -2,12 +2,13 @@
 """Points the patched copy's design.json at the copy's own files.
 
 Sign-off reads a design's paths from the project's root, so every path that
-the copy holds gets the copy's folder in front. Others (the plan, the flow's
-configuration and SDC) stay as they are.
+the copy holds, a run's +cases folder included, gets the copy's folder in
+front. Others (the plan, the flow's configuration and SDC) stay as they are.
 """
 
 import json
 import os
+import re
 import sys
 
 
@@ -25,6 +26,12 @@ def main():
     for key in ("files", "inc", "data"):
         bench[key] = [moved(f) for f in bench[key]]
     design["model"] = moved(design["model"])
+
+    # A run's case folder, when the copy holds it
+    def moved_cases(args):
+        return re.sub(r"(?<!\S)\+cases=(\S+)", lambda m: "+cases=" + moved(m.group(1)), args)
+
+    bench["plusargs"] = [moved_cases(a) for a in bench["plusargs"]]
     missing = [f for f in design["files"] + bench["files"] if not os.path.exists(f)]
     if missing:
         sys.exit("lock copy: missing " + " ".join(missing))

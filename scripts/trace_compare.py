@@ -184,6 +184,11 @@ def compare(reference, revision):
     return None, None, cycle - 1
 
 
+def without_cases(plusargs):
+    """A run's arguments without its case folder, which names the copy it lies in."""
+    return " ".join(word for word in shlex.split(plusargs) if not word.startswith("+cases="))
+
+
 def bench_runs(copy):
     design = json.load(open(os.path.join(copy, "design.json")))
     runs = list(design["bench"]["plusargs"])
@@ -213,7 +218,7 @@ def main():
             designs[label], runs[label] = bench_runs(copy)
             clock = designs[label]["clocks"][0]["port"]
             ports[label] = top_ports(copy, designs[label]["top"], clock)
-        if runs[labels[0]] != runs[labels[1]]:
+        if [without_cases(run) for run in runs[labels[0]]] != [without_cases(run) for run in runs[labels[1]]]:
             raise Failure("the bench runs of the two copies' design.json differ")
         if ports[labels[0]] != ports[labels[1]]:
             raise Failure("the port lists of %s differ between the two copies" % designs[labels[0]]["top"])
@@ -234,8 +239,9 @@ def main():
     names = [run_name(plusargs, taken) for plusargs in runs[labels[0]]]
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(MAX_PROCESSES) as pool:
-        for name, plusargs in zip(names, runs[labels[0]]):
+        for index, name in enumerate(names):
             for label in labels:
+                plusargs = runs[label][index]
                 folder = os.path.join(args.work, label, "runs")
                 os.makedirs(folder, exist_ok=True)
                 trace = os.path.join(folder, name + ".trace")

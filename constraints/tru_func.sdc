@@ -19,6 +19,11 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 
 # rst_n is asynchronous and only reaches the clear pins of u_reset_sync,
 # which releases it on clk. Its wire is held to one period and has no hold
-# check, because the assertion is asynchronous by design.
+# check, because the assertion is asynchronous by design. cfg_ready falls
+# with rst_n through the synchronizer's clear and the port's gate, and the
+# same max delay, less the status port's output budget, holds that fall, so
+# that the neighbour sees cfg_ready low at its second edge after rst_n
+# falls. Timing analysis follows clear arcs only when told to, so make
+# reset-ready times this path.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

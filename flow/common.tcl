@@ -36,6 +36,11 @@ foreach ram $ram_masters {
 proc read_func_sdc {} {
     read_sdc $::env(FUNC_SDC)
     unset_case_analysis [get_ports scan_en]
+    # The func SDC gives scan_en no input delay, so its hold in shift mode
+    # is repaired only where a grade's settings give it the shift SDC's.
+    if {[info exists ::scan_enable_hold] && $::scan_enable_hold} {
+        set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+    }
 }
 
 proc read_lefs {} {

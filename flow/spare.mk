@@ -25,14 +25,16 @@ spare-gds: $(PNR_DIR)/$(SPARE_STAGE).gds
 # other's clock pin. The floorplan and scan check must fail both, and the
 # scan view the first.
 SPARE_FAULT_DIR = $(PNR_DIR)/faults/spare
+SPARE_FAULT_STAGE ?= $(SPARE_STAGE)
+SPARE_FAULT_CHAINS ?= $(PNR_DIR)/$(if $(filter 9_lock,$(SPARE_START)),9_lock_,)scan_chains.txt
 .PHONY: spare-tie-fails
-spare-tie-fails: $(PNR_DIR)/$(SPARE_STAGE).def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl flow/views_scan.tcl
+spare-tie-fails: $(PNR_DIR)/$(SPARE_FAULT_STAGE).def $(PNR_DIR)/2_floorplan.def scripts/check_floorplan.tcl flow/views_scan.tcl
 	@mkdir -p $(SPARE_FAULT_DIR)
 	@sed 's/ ( spare_g00_sdfhx1_0 SE )//; s/ ( spare_g00_sdfhx1_1 CLK )//' $< > $(SPARE_FAULT_DIR)/layout.def
 	@if cmp -s $< $(SPARE_FAULT_DIR)/layout.def; then echo "spare fault: not planted"; exit 1; fi
 	@outcome=0; \
 	CHECK_DEF=$(SPARE_FAULT_DIR)/layout.def FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def \
-		CHECK_CHAINS=$(PNR_DIR)/$(if $(filter 9_lock,$(SPARE_START)),9_lock_,)scan_chains.txt \
+		CHECK_CHAINS=$(SPARE_FAULT_CHAINS) \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(SPARE_FAULT_DIR)/check_floorplan.log 2>&1; \
 	result=$$?; grep "FAIL scan:spares\|FAIL scan:coverage" $(SPARE_FAULT_DIR)/check_floorplan.log; \
 	if [ $$result -ne 0 ] && grep -q "FAIL scan:spares" $(SPARE_FAULT_DIR)/check_floorplan.log \
@@ -56,9 +58,9 @@ spare-tie-fails: $(PNR_DIR)/$(SPARE_STAGE).def $(PNR_DIR)/2_floorplan.def script
 SPARE_CLOCK_SINK = u_ctrl.gain_ki1[1]$$_DFFE_PP_
 SPARE_CLOCK_TIE = spare_g00_tielox1_0
 .PHONY: spare-clock-tie-fails
-spare-clock-tie-fails: $(PNR_DIR)/$(SPARE_STAGE).odb scripts/clock_tie_fault.tcl scripts/clock_check.tcl
+spare-clock-tie-fails: $(PNR_DIR)/$(SPARE_FAULT_STAGE).odb scripts/clock_tie_fault.tcl scripts/clock_check.tcl
 	@mkdir -p $(SPARE_FAULT_DIR)
-	@grep -qxF '$(SPARE_CLOCK_SINK)' $(PNR_DIR)/$(if $(filter 9_lock,$(SPARE_START)),9_lock_,)scan_chains.txt || \
+	@grep -qxF '$(SPARE_CLOCK_SINK)' $(SPARE_FAULT_CHAINS) || \
 		{ echo 'spare clock fault: $(SPARE_CLOCK_SINK) is on no scan chain'; exit 1; }
 	@FAULT_INPUT=$< FAULT_OUTPUT=$(SPARE_FAULT_DIR)/clock_tie.odb FAULT_SINK='$(SPARE_CLOCK_SINK)' FAULT_TIE=$(SPARE_CLOCK_TIE) \
 		$(PNR) -no_init -exit scripts/clock_tie_fault.tcl > $(SPARE_FAULT_DIR)/clock_tie.log 2>&1 || \

@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# The views time the block as sign-off does, without the flip-flops' clear
+# arcs, so cfg_ready's fall with rst_n is no arc of the models (make
+# reset-ready times it).
+set sta_preset_clear_arcs_enabled 0
+
 set views_dir $::env(VIEWS_DIR)
 
 # The macros have a typical view only, which serves both corners

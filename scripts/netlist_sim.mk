@@ -65,7 +65,12 @@ scan-shift-fails: scan-view $(FINAL_NETLIST) $(SCAN_SOURCES) tests/scan/mutate.p
 # Loop latency: the bench's run on the RTL and on the final netlist
 LATENCY_DIR = $(OWN_DIR)/$(OWN_STAGE)/latency
 LATENCY_BENCH = $(LATENCY_DIR)/obj/Vtru_tb
-LATENCY_SOURCES = $(filter tb/%,$(BENCH_SOURCES))
+# A grade built from a patched copy runs the copy's bench (LATENCY_COPY and
+# the copy's bench binary in LATENCY_RTL_BENCH)
+LATENCY_COPY ?=
+LATENCY_RTL_BENCH ?= $(BENCH_BIN)
+LATENCY_SOURCES = $(if $(LATENCY_COPY),$(addprefix $(LATENCY_COPY)/,$(filter tb/%,$(shell grep -v '^\$$' \
+	$(LATENCY_COPY)/tb/tru_tb.f 2>/dev/null))),$(filter tb/%,$(BENCH_SOURCES)))
 
 $(LATENCY_DIR)/cells.v: $(FINAL_NETLIST) $(call content,$(NETLIST_CELL_SOURCES))
 	@mkdir -p $(LATENCY_DIR)
@@ -73,7 +78,7 @@ $(LATENCY_DIR)/cells.v: $(FINAL_NETLIST) $(call content,$(NETLIST_CELL_SOURCES))
 		{ cat $(LATENCY_DIR)/cells.log; exit 1; }
 
 # Registers start at random values, so the netlist's reset is exercised too
-$(LATENCY_BENCH): $(FINAL_NETLIST) $(LATENCY_DIR)/cells.v $(call content,$(LATENCY_SOURCES) tb/tru_tb.f)
+$(LATENCY_BENCH): $(FINAL_NETLIST) $(LATENCY_DIR)/cells.v $(call content,$(LATENCY_SOURCES) $(or $(LATENCY_COPY),.)/tb/tru_tb.f)
 	@echo "loop latency: building the netlist bench, log in $(LATENCY_DIR)/build.log"
 	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 		--timescale 1ns/1ps --top-module tru_tb -Mdir $(LATENCY_DIR)/obj -o Vtru_tb \
@@ -99,8 +104,8 @@ define check_latency
 	fi
 endef
 
-loop-latency-rtl: $(BENCH_BIN)
-	@$(call check_latency,$(BENCH_BIN),$(OWN_DIR)/loop_latency_rtl.log,,RTL,$(LOOP_LATENCY_MAX))
+loop-latency-rtl: $(LATENCY_RTL_BENCH)
+	@$(call check_latency,$(LATENCY_RTL_BENCH),$(OWN_DIR)/loop_latency_rtl.log,,RTL,$(LOOP_LATENCY_MAX))
 
 loop-latency-netlist: $(LATENCY_BENCH)
 	@$(call check_latency,$(LATENCY_BENCH),$(LATENCY_DIR)/loop_latency.log,+verilator+rand+reset+2 +verilator+seed+1,netlist,$(LOOP_LATENCY_MAX))

@@ -87,6 +87,7 @@ include flow/metal.mk
 include flow/live.mk
 include flow/fast.mk
 include flow/power.mk
+include flow/mend.mk
 include scripts/trace.mk
 include tests/unit_power/power_unit.mk
 
@@ -144,16 +145,16 @@ signoff-early: $(PLACED_DEF)
 signoff-placed: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PLACED_STAGE) --out $(SIGNOFF_RUNS)/placed
 
-# CI: every step runs, and the last line counts them. The 1.0625 GHz grade,
-# the changes' designs with the 1.2 GHz grade, and the power revision go in
-# three lanes side by side, each step's output in a log of its own. The
-# copies and content stamps that more than one lane reads are made first.
+# CI: every step runs, and the last line counts them. The frozen design, the
+# 1.2 GHz grade's copy and the 1.0625 GHz grade's copy go in three lanes side
+# by side, each step's output in a log of its own. The copies and content
+# stamps that more than one lane reads are made first.
 CI_LANE_GRADE = model-check signoff-design synth synth-checks vt-share place signoff-placed equiv \
 	signoff-early check-floorplan check-floorplan-fails
-CI_LANE_CHANGES = signoff-lock-design signoff-metal-design signoff-live-design \
-	fast-synth fast-synth-checks fast-vt-share fast-place fast-equiv fast-signoff-early fast-check-floorplan
-CI_LANE_POWER = signoff-power-design power-bench4 power-unit power-synth power-synth-checks power-vt-share power-place power-equiv \
-	power-signoff-early power-check-floorplan
+CI_LANE_CHANGES = signoff-mend-fast-design mend-unit-fast mend-fast-synth mend-fast-synth-checks mend-fast-vt-share \
+	mend-fast-place mend-fast-equiv mend-fast-signoff-early mend-fast-check-floorplan
+CI_LANE_POWER = signoff-mend-power-design mend-bench4 mend-unit-power mend-power-synth mend-power-synth-checks \
+	mend-power-vt-share mend-power-place mend-power-equiv mend-power-signoff-early mend-power-check-floorplan
 CI_STEPS = $(CI_LANE_GRADE) $(CI_LANE_CHANGES) $(CI_LANE_POWER)
 CI_LOGS = build/ci
 CI_SHARED = $(shell git ls-files constraints flow scripts tools tb design.json 2>/dev/null)
@@ -172,8 +173,7 @@ unit:
 	$(MAKE) -f tests/unit/decision.mk all
 
 .PHONY: ci ci-prepare
-ci-prepare: $(call content,$(CI_SHARED)) $(LOCK_SRC)/design.json $(METAL_SRC)/design.json $(LIVE_SRC)/design.json \
-	$(POWER_SRC)/design.json
+ci-prepare: $(call content,$(CI_SHARED)) $(MEND_FAST_SRC)/design.json $(MEND_POWER_SRC)/design.json
 
 ci: ci-prepare
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status; \

@@ -134,6 +134,68 @@ tru_lock,setup_slack_ns,0.022654
 tru_lock,synth_cells,52168
 tru_lock,timed_endpoints,63586
 tru_lock,wire_length_um,218236
+tru_mend_fast,bench_loop_latency_cycles,101
+tru_mend_fast,bench_pairs_per_kcycle,500
+tru_mend_fast,cell_area_um2,9362.93
+tru_mend_fast,core_area_um2,16312.1
+tru_mend_fast,die_area_um2,17449.8
+tru_mend_fast,excepted_endpoints,4
+tru_mend_fast,exceptions,4
+tru_mend_fast,hold_slack_ns,0.005484
+tru_mend_fast,max_delays_ns,0.833
+tru_mend_fast,period_ns,0.833
+tru_mend_fast,power_mw,45.6346
+tru_mend_fast,setup_slack_ns,0.036263
+tru_mend_fast,synth_cells,52282
+tru_mend_fast,timed_endpoints,63793
+tru_mend_fast,wire_length_um,215418
+tru_mend_fast_eco,bench_loop_latency_cycles,101
+tru_mend_fast_eco,bench_pairs_per_kcycle,500
+tru_mend_fast_eco,cell_area_um2,9362.93
+tru_mend_fast_eco,core_area_um2,16312.1
+tru_mend_fast_eco,die_area_um2,17449.8
+tru_mend_fast_eco,excepted_endpoints,4
+tru_mend_fast_eco,exceptions,4
+tru_mend_fast_eco,hold_slack_ns,0.005169
+tru_mend_fast_eco,max_delays_ns,0.833
+tru_mend_fast_eco,period_ns,0.833
+tru_mend_fast_eco,power_mw,45.3851
+tru_mend_fast_eco,setup_slack_ns,0.032995
+tru_mend_fast_eco,synth_cells,52282
+tru_mend_fast_eco,timed_endpoints,63793
+tru_mend_fast_eco,wire_length_um,215418
+tru_mend_power,bench_loop_latency_cycles,101
+tru_mend_power,bench_pairs_per_kcycle,500
+tru_mend_power,cell_area_um2,9611.34
+tru_mend_power,cell_power_mw,17.5841
+tru_mend_power,core_area_um2,16312.1
+tru_mend_power,die_area_um2,17449.8
+tru_mend_power,excepted_endpoints,4
+tru_mend_power,exceptions,4
+tru_mend_power,hold_slack_ns,0.004551
+tru_mend_power,max_delays_ns,0.941
+tru_mend_power,period_ns,0.941
+tru_mend_power,power_mw,36.7183
+tru_mend_power,setup_slack_ns,0.044808
+tru_mend_power,synth_cells,48760
+tru_mend_power,timed_endpoints,64747
+tru_mend_power,wire_length_um,228340
+tru_mend_power_eco,bench_loop_latency_cycles,101
+tru_mend_power_eco,bench_pairs_per_kcycle,500
+tru_mend_power_eco,cell_area_um2,9611.34
+tru_mend_power_eco,cell_power_mw,17.0382
+tru_mend_power_eco,core_area_um2,16312.1
+tru_mend_power_eco,die_area_um2,17449.8
+tru_mend_power_eco,excepted_endpoints,4
+tru_mend_power_eco,exceptions,4
+tru_mend_power_eco,hold_slack_ns,0.004171
+tru_mend_power_eco,max_delays_ns,0.941
+tru_mend_power_eco,period_ns,0.941
+tru_mend_power_eco,power_mw,36.1722
+tru_mend_power_eco,setup_slack_ns,0.023428
+tru_mend_power_eco,synth_cells,48760
+tru_mend_power_eco,timed_endpoints,64747
+tru_mend_power_eco,wire_length_um,228340
 tru_metal,bench_loop_latency_cycles,101
 tru_metal,bench_pairs_per_kcycle,500
 tru_metal,cell_area_um2,9275.4

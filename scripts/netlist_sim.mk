@@ -68,6 +68,7 @@ LATENCY_BENCH = $(LATENCY_DIR)/obj/Vtru_tb
 # A grade built from a patched copy runs the copy's bench (LATENCY_COPY and
 # the copy's bench binary in LATENCY_RTL_BENCH)
 LATENCY_COPY ?=
+LATENCY_ARGS = $(if $(LATENCY_COPY),+cases=$(LATENCY_COPY)/tests/cases)
 LATENCY_RTL_BENCH ?= $(BENCH_BIN)
 LATENCY_SOURCES = $(if $(LATENCY_COPY),$(addprefix $(LATENCY_COPY)/,$(filter tb/%,$(shell grep -v '^\$$' \
 	$(LATENCY_COPY)/tb/tru_tb.f 2>/dev/null))),$(filter tb/%,$(BENCH_SOURCES)))
@@ -89,7 +90,7 @@ $(LATENCY_BENCH): $(FINAL_NETLIST) $(LATENCY_DIR)/cells.v $(call content,$(LATEN
 # and holds the figure to limit $(5)
 define check_latency
 	mkdir -p $(dir $(2)); \
-	$(1) +test=loop_latency $(BENCH_PERIOD) $(3) > $(2) 2>&1; \
+	$(1) +test=loop_latency $(BENCH_PERIOD) $(LATENCY_ARGS) $(3) > $(2) 2>&1; \
 	status=$$?; \
 	figure=$$(sed -n 's/^FIGURE loop_latency_cycles \([0-9][0-9]*\)$$/\1/p' $(2) | tail -n 1); \
 	verdict=$$(grep -v '^- ' $(2) | tail -n 1); \

@@ -13,52 +13,46 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS = $(OWN_DIR)/signoff
 
-# The sign-off command on the thirteen configurations
-SIGNOFF_COMMANDS_GRADE = signoff-command signoff-eco signoff-lock signoff-spare signoff-metal signoff-live
-SIGNOFF_COMMANDS_FAST = fast-signoff-command fast-signoff-eco fast-signoff-spare fast-signoff-metal fast-signoff-live
-SIGNOFF_COMMANDS_POWER = power-signoff-command power-signoff-eco
-SIGNOFF_COMMANDS = $(SIGNOFF_COMMANDS_GRADE) $(SIGNOFF_COMMANDS_FAST) $(SIGNOFF_COMMANDS_POWER)
+# The sign-off command on the four configurations of both grades' layouts
+# from release 1.8: each closed database and its Vt recovery ECO, the hand-off.
+# Release 1.7's thirteen configurations (the earlier layouts and their ECOs)
+# run at its commit, 7237ea1.
+SIGNOFF_COMMANDS_POWER = mend-power-signoff-command mend-power-signoff-eco
+SIGNOFF_COMMANDS_FAST = mend-fast-signoff-command mend-fast-signoff-eco
+SIGNOFF_COMMANDS = $(SIGNOFF_COMMANDS_POWER) $(SIGNOFF_COMMANDS_FAST)
 
-# Own checks, each on the 1.0625 GHz grade's closed layout, the Vt ECO's, the
-# lock-detect ECO's, the spare base, the metal fix and the averaged
-# detector's ECO (CHECK@STAGE), then those that read no layout, the hand-off
-# views, their check and the two-instance top built from them and timed, and the
-# planted faults that each check must catch
-LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths
-GRADE_OWN_CHECKS = $(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(LOCK_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(addsuffix @$(stage),$(LAYOUT_CHECKS))) \
-	bench4 loop-latency-rtl lock-unit metal-unit live-unit live-model-check views check-views check-pair check-pair-timing
+# Own checks on each grade's closed and Vt-recovered layouts (CHECK@STAGE),
+# the Vt swap, the hand-off views, their check and the two-instance top built
+# from them and timed, then those that read no layout: both copies'
+# four-state runs, unit benches and mend runs, the trace compare of the two
+# grades' RTL, and the planted faults that each check must catch
+LAYOUT_CHECKS = scan-shift check-clocks loop-latency-netlist vt-share-final check-floorplan timing-paths reset-ready
+MEND_STAGES = $(FINAL_STAGE) $(ECO_STAGE)
+POWER_OWN_CHECKS = $(foreach stage,$(MEND_STAGES),$(addsuffix @$(stage),$(addprefix mend-power-,$(LAYOUT_CHECKS)))) \
+	mend-power-check-vt-swap mend-power-views mend-power-check-views mend-power-check-pair mend-power-check-pair-timing
+FAST_OWN_CHECKS = $(foreach stage,$(MEND_STAGES),$(addsuffix @$(stage),$(addprefix mend-fast-,$(LAYOUT_CHECKS)))) \
+	mend-fast-check-vt-swap mend-fast-views mend-fast-check-views mend-fast-check-pair mend-fast-check-pair-timing
+COPY_OWN_CHECKS = mend-bench4 mend-unit-fast mend-unit-power mend-tests-fast mend-tests-power mend-trace
+OWN_CHECKS = $(POWER_OWN_CHECKS) $(FAST_OWN_CHECKS) $(COPY_OWN_CHECKS) own-check-faults
 
-# The 1.2 GHz grade's own checks on its closed, Vt-recovered, spare,
-# metal-fix and averaged-detector layouts, its hand-off views, their check
-# and the two-instance top built from them
-FAST_OWN_CHECKS = \
-	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE) $(SPARE_STAGE) $(METAL_STAGE) $(LIVE_STAGE),$(addsuffix @$(stage),$(addprefix fast-,$(LAYOUT_CHECKS)))) \
-	fast-views fast-check-views fast-check-pair fast-check-pair-timing
-
-# The power revision's own checks on its closed and Vt-recovered layouts,
-# the four-state run of its copy, its unit benches, the Vt swap, the trace compare with
-# release 1.5's RTL, its hand-off views, their check and the two-instance
-# top
-POWER_OWN_CHECKS = \
-	$(foreach stage,$(FINAL_STAGE) $(ECO_STAGE),$(addsuffix @$(stage),$(addprefix power-,$(LAYOUT_CHECKS)))) \
-	power-bench4 power-unit power-check-vt-swap power-trace power-views power-check-views power-check-pair power-check-pair-timing
-
-OWN_CHECKS = $(GRADE_OWN_CHECKS) own-check-faults $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS)
-
-# Five lanes, from the times of the last release run. Each sign-off run
-# holds 6 to 7 GB and its children more, so no more than three run at once:
-# with four, the kernel's out-of-memory killer stopped three of them on a
-# 47 GB machine.
-SIGNOFF_LANE_1 = signoff-command signoff-eco signoff-lock signoff-spare power-signoff-eco
-SIGNOFF_LANE_2 = signoff-metal signoff-live fast-signoff-command fast-signoff-eco
-SIGNOFF_LANE_3 = fast-signoff-spare fast-signoff-metal fast-signoff-live power-signoff-command
-SIGNOFF_LANE_4 = $(GRADE_OWN_CHECKS)
-SIGNOFF_LANE_5 = $(FAST_OWN_CHECKS) $(POWER_OWN_CHECKS) own-check-faults
+# Five lanes. Each sign-off run holds 6 to 7 GB and its children more, so no
+# more than three run at once: with four, the kernel's out-of-memory killer
+# stopped three of them on a 47 GB machine.
+SIGNOFF_LANE_1 = mend-power-signoff-eco mend-fast-signoff-command
+SIGNOFF_LANE_2 = mend-fast-signoff-eco mend-power-signoff-command
+SIGNOFF_LANE_3 = $(POWER_OWN_CHECKS)
+SIGNOFF_LANE_4 = $(FAST_OWN_CHECKS)
+SIGNOFF_LANE_5 = $(COPY_OWN_CHECKS) own-check-faults
 SIGNOFF_CHECKS = $(SIGNOFF_COMMANDS) $(OWN_CHECKS)
-OWN_CHECK_FAULTS = scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails vt-share-fails \
-	check-floorplan-fails bench4-fails check-views-fails views-model-fails check-pair-fails check-pair-timing-fails spare-tie-fails fast-spare-tie-fails \
-	spare-clock-tie-fails fast-spare-clock-tie-fails power-bench4-fails power-check-vt-swap-fails power-trace-fails \
-	power-unit-fails
+
+# Planted faults, on the 1.0625 GHz grade's layouts unless named for the
+# other grade. The spare faults run on each grade's closed database, where
+# the spare groups are placed.
+OWN_CHECK_FAULTS = $(addprefix mend-power-,scan-shift-fails scan-view-fails check-clocks-fails loop-latency-fails \
+	vt-share-fails check-floorplan-fails check-views-fails views-model-fails check-pair-fails check-pair-timing-fails \
+	check-vt-swap-fails reset-ready-fails) \
+	mend-power-spare-tie-fails mend-fast-spare-tie-fails mend-power-spare-clock-tie-fails mend-fast-spare-clock-tie-fails \
+	mend-bench4-fails mend-trace-fails mend-tests-before mend-unit-power-fails
 
 .PHONY: signoff signoff-command signoff-eco own-check-faults
 signoff-command: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/$(FINAL_STAGE).gds
@@ -110,7 +104,7 @@ start=$$(date +%s); \
 $(MAKE) --no-print-directory $$check $$args SIGNOFF_JOBS=4 > $$log 2>&1; \
 status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
-case $$(echo $$check | sed 's/^\(fast\|power\)-//') in \
+case $$(echo $$check | sed 's/^\(mend-\)\?\(fast\|power\)-//') in \
 	signoff-command|signoff-eco|signoff-lock|signoff-spare|signoff-metal|signoff-live) pattern='^SIGNOFF ' ;; \
 	check-views) pattern='^check views [a-z]+ [a-z]+: (pass|FAIL)' ;; \
 	lock-unit|metal-unit|live-unit) pattern='^UNIT (PASS|FAIL)' ;; \
@@ -136,8 +130,15 @@ fi; \
 printf "%-30s %-4s %5d s  %s\n" $$entry $$result $$seconds "$$(echo "$$line" | cut -c 1-140)" > $(SIGNOFF_LOGS)/$$name.result
 endef
 
-signoff: gds eco-gds lock-gds spare-gds metal-gds live-gds fast-gds fast-eco-gds fast-spare-gds fast-metal-gds fast-live-gds \
-		power-gds power-eco-gds lock-synth metal-synth live-synth
+# Both grades' layouts, and the 1.0625 GHz grade's hand-off of release 1.7
+# (the power revision's 8_eco) that the drop-in checks compare them with,
+# are built side by side, each in a make of its own.
+.PHONY: signoff-layouts
+signoff-layouts:
+	@$(MAKE) --no-print-directory -j 3 mend-power-eco-gds mend-fast-eco-gds power-eco-gds
+	@$(MAKE) --no-print-directory mend-power-gds mend-fast-gds
+
+signoff: signoff-layouts
 	@mkdir -p $(SIGNOFF_LOGS); \
 	rm -f $(SIGNOFF_LOGS)/*.result; \
 	for lane in "$(SIGNOFF_LANE_1)" "$(SIGNOFF_LANE_2)" "$(SIGNOFF_LANE_3)" "$(SIGNOFF_LANE_4)" "$(SIGNOFF_LANE_5)"; do \

@@ -192,7 +192,10 @@ def without_cases(plusargs):
 def bench_runs(copy):
     design = json.load(open(os.path.join(copy, "design.json")))
     runs = list(design["bench"]["plusargs"])
-    runs += [run for run in IDLE_RUNS if run not in runs]
+    # The idle runs read the case folder of the copy's workload run
+    workload = [run for run in runs if without_cases(run) == "+test=workload"]
+    cases = [word for word in shlex.split(workload[0]) if word.startswith("+cases=")] if workload else []
+    runs += [" ".join([run] + cases) for run in IDLE_RUNS if run not in map(without_cases, runs)]
     return design, runs
 
 

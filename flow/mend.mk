@@ -75,6 +75,13 @@ MEND_POWER_VARS = PNR_DIR=$(MEND_POWER_DIR)/pnr SYNTH_DIR=$(MEND_POWER_DIR)/synt
 	SPARE_FAULT_STAGE=$(FINAL_STAGE) SPARE_FAULT_CHAINS=$(MEND_POWER_DIR)/pnr/scan_chains.txt \
 	LATENCY_COPY=$(MEND_POWER_SRC) LATENCY_RTL_BENCH=$(MEND_POWER_DIR)/mend_tests/obj/Vtru_tb
 
+# The 1.0625 GHz grade's synthesis names the clock faults' register for its
+# reset, which it gates
+ifeq ($(PNR_DIR),$(MEND_POWER_DIR)/pnr)
+CLOCK_FAULT_SINK = u_ctrl.gain_ki1[1]$$_SDFFE_PP1P_
+SPARE_CLOCK_SINK = u_ctrl.gain_ki1[1]$$_SDFFE_PP1P_
+endif
+
 mend-fast-%: $(MEND_FAST_SRC)/design.json FORCE
 	@$(MAKE) --no-print-directory $(MEND_FAST_VARS) RTL_FILES="$(MEND_FAST_RTL_FILES)" $*
 

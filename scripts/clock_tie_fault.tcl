@@ -29,8 +29,11 @@ foreach net [$block getNets] {
     }
 }
 
+# Spares placed with the design keep their tie nets untouchable, which the
+# copy lifts for the one pin it moves
 set clock_name [$clock_net getName]
 $clock_pin disconnect
+$tie_net setDoNotTouch 0
 $clock_pin connect $tie_net
 
 write_db $output

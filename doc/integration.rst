@@ -6,21 +6,13 @@ Tringa-TRU is one flat block, ``tru``, with a single core clock. The modem
 top level carries two instances, one per polarization. These notes say
 what the top level must provide and what it can rely on. Port meanings
 are in the interface description. The block comes in two speed grades
-with one footprint. From release 1.6 the 1.0625 GHz grade's database
-handed over is its power revision's Vt recovery ECO (``8_eco`` under
-``build/power/pnr``, section Power revision), which implements release
-1.5's function cycle for cycle at the same outline and pins. The 1.2 GHz
-grade's database handed over is, from release 1.5, its ECO of the averaged
-lock detector (``12_live``), made on release 1.4's metal fix of LOCKCFG's
-reset value (``11_metal``) on its spare base (``10_spare``) on its own Vt
-recovery ECO (``build/fast/pnr/8_eco``, section Speed grades). The
-1.0625 GHz grade's ``12_live`` (on ``11_metal``, ``10_spare`` and the
-lock-detect ECO ``9_lock``) was its hand-off in release 1.5 and is still
-built and signed off. Figures without a run named are the 1.0625 GHz
-grade's, from release run 12 in ``runs/``, and the ECOs up to release 1.5
-left the outline, the pins, the supply grid and the clock tree's insertion
-and skew as they were. The power revision keeps the outline, pins and
-grid, and its clock figures are in its section.
+with one footprint. From release 1.8 each grade's database handed over is
+its Vt recovery ECO ``8_eco``, laid out anew from RTL in which four faults
+at the ports are mended: ``build/mend_power/pnr/8_eco`` for the
+1.0625 GHz grade and ``build/mend_fast/pnr/8_eco`` for the 1.2 GHz grade
+(section Speed grades). Both keep the outline and the signal and supply
+pins of the earlier hand-offs. A figure below is that of the two
+``8_eco`` databases unless another database is named with it.
 
 Outline and pins
 ================
@@ -54,9 +46,9 @@ West   ``rst_n`` (11.6), ``clk`` (12.1), ``smp1_i`` (38.5 to 43.3),
 East   ``dec_s1_q`` (21.1 to 22.7), ``dec_s1_i`` (23.2 to 24.8),
        ``spec_s1_q`` (25.3 to 33.2), ``spec_s1_i`` (33.8 to 41.7),
        ``dec_s0_q`` (47.0 to 48.5), ``dec_s0_i`` (49.1 to 50.7),
-       ``spec_bin`` (51.2 to 53.8), ``spec_s0_q`` (54.4 to 62.3),
+       ``spec_bin`` (51.2 to 53.8), ``spec_s0_q`` (54.3 to 62.3),
        ``spec_s0_i`` (62.8 to 70.7), ``spec_valid`` (71.2), ``spec_blk``
-       (75.5 to 76.5), ``dec_blk`` (79.7 to 80.8), ``dec_first`` (81.8),
+       (75.5 to 76.5), ``dec_blk`` (79.7 to 80.7), ``dec_first`` (81.8),
        ``dec_valid`` (82.3)
 North  ``sts_valid`` (11.1), ``sts_ready`` (11.6), ``cfg_valid`` (12.1),
        ``cfg_ready`` (12.6), ``sts_data`` (13.2 to 29.5), ``cfg_data``
@@ -68,15 +60,16 @@ South  ``scan_in`` (1.0 to 4.7), ``scan_out`` (55.4 to 59.1), ``scan_en``
 The clock pin sits at the southwest corner, next to the converter PLL.
 The samples enter on the west edge, the spectra and decisions face the
 equalizer on the east edge, and configuration and status use the north
-edge. ``make views`` writes the exact shapes into the LEF.
+edge. The views' LEF gives the exact shapes.
 
 Supply and IR drop
 ==================
 
 The top level feeds VDD and VSS on the M9 straps. Inside, the grid runs
-from the M1 rails over straps on M5, M6 and M7 to an M8 and M9 mesh. With the straps as the feed
-points, the static drop inside the block was 1.28% at the workload's
-power (40.1 mW at TT), so the top level's grid may add 0.7% to stay within
+from the M1 rails over straps on M5, M6 and M7 to an M8 and M9 mesh. With
+the straps as the feed points, the static drop inside the 1.0625 GHz
+grade's ``8_eco`` is 1.27% at the workload's power (36.2 mW at TT,
+sign-off's figures), so the top level's grid may add 0.7% to stay within
 the 2% budget.
 
 The top level's grid meets the pins on M9 itself, with one strap at least
@@ -88,12 +81,11 @@ the top shows such a grid connected to both instances.
 Timing at the boundary
 ======================
 
-Port budgets count from the mean clock arrival at the block's registers,
-which on the power revision's ``8_eco`` is 241.6 ps at SS and 148.4 ps at
-FF after the clock tree (sign-off's figures, run 20). Every input goes into
-a register at its edge and every output comes from a register,
-``cfg_ready`` through one gate with the reset (Reset and scan test), so the
-budgets below leave the rest of the 941 ps period to the top level.
+Port budgets count from the mean clock arrival at the block's registers.
+Every input goes into a register at its edge and every output comes from
+a register, ``cfg_ready`` through one gate with the reset (Reset and scan
+test), so the budgets below leave the rest of the 941 ps period to the
+top level.
 
 ============================= ========== =============
 Ports                         Direction  Budget (SS)
@@ -108,64 +100,68 @@ Ports                         Direction  Budget (SS)
 
 The constraints assume that a BUFx4 of the neighbour drives each input and
 that each output drives 4 fF. Minimum delays are 0. With those
-assumptions the power revision's ``8_eco`` has +33.9 ps of setup slack at
-SS and +6.7 ps of hold slack at FF. Its clock insertion is 287.3 ps at SS
-and 171.7 ps at FF, with 39.6 and 25.1 ps of skew.
+assumptions the hand-offs give the figures below. The slacks are
+sign-off's (``signoff/tru_mend_power_eco.toml`` and
+``signoff/tru_mend_fast_eco.toml``), the clock insertion and skew are
+those of our clock check, and the mean clock arrival is the midpoint of
+the reference register's early and late arrival (section Timing models),
+which the views check records in the last two columns of
+``block_func_ss.tsv`` and ``block_func_ff.tsv``.
+
+=============================== ====================== ======================
+Figure                          1.0625 GHz, ``8_eco``  1.2 GHz, ``8_eco``
+=============================== ====================== ======================
+Mean clock arrival, SS / FF     246.2 / 152.2 ps       not measured
+Setup slack, func, SS           +23.4 ps               +33.0 ps
+Hold slack, func and shift, FF  +4.2 ps                +5.2 ps
+Clock insertion, SS / FF        286.8 / 174.2 ps       291.2 / 178.7 ps
+Clock skew, SS / FF             38.6 / 25.1 ps         34.6 / 22.7 ps
+=============================== ====================== ======================
 
 Speed grades
 ============
 
-The block comes in two speed grades of the same function, release 1.2
-with the lock detector, release 1.4's reset value and, from release 1.5,
-the averaged detector.
-The 1.2 GHz grade is synthesized and laid out on its own under
-``build/fast``, with its own constraints and flow settings, and ``make
-fast-TARGET`` runs any make target for it. Its RTL already contains the
-lock detector, so its spare base is built on its own Vt recovery ECO.
-Both grades carry the same spares, the same metal fix and the same
-averaged-detector ECO.
+The block comes in two speed grades of the same function. The 1.0625 GHz
+grade is built from the power revision's RTL (release 1.6, with circular
+delay lines and more clock gates) and the 1.2 GHz grade from release 1.5's
+RTL, each with release 1.8's mend. A compare of the two RTLs at the ports
+in every cycle of every bench run finds no difference (``make
+mend-trace``). Each grade is synthesized and laid out in its own build
+folder, with its own constraints and flow settings, and ``make
+mend-power-TARGET`` and ``make mend-fast-TARGET`` run any make target for
+a grade.
 
-======================= ================================== ================================
-Item                    1.0625 GHz grade                   1.2 GHz grade
-======================= ================================== ================================
-Clock period            941 ps                             833 ps
-Database handed over    ``8_eco`` in ``build/power/pnr``   ``12_live`` in ``build/fast/pnr``
-                        (power revision, release 1.6)
-Release 1.5's hand-off  ``12_live`` in ``build/pnr``       the same
-Metal fix below it      ``11_metal``                       ``11_metal``
-Spare base              ``10_spare`` on ``9_lock``         ``10_spare`` on ``8_eco``
-Views built by          ``make power-views``               ``make fast-views``
-Folder of the views     ``build/power/views``              ``build/fast/views``
-Checks of the views     ``make power-check-views``,        ``make fast-check-views``,
-                        ``make power-check-pair``          ``make fast-check-pair``
-Sign-off configurations ``signoff/tru.toml``,              ``signoff/tru_fast.toml``,
-                        ``signoff/tru_eco.toml``,          ``signoff/tru_fast_eco.toml``,
-                        ``signoff/tru_lock.toml``,         ``signoff/tru_fast_spare.toml``,
-                        ``signoff/tru_spare.toml``,        ``signoff/tru_fast_metal.toml``,
-                        ``signoff/tru_metal.toml``,        ``signoff/tru_fast_live.toml``
-                        ``signoff/tru_live.toml``,
-                        ``signoff/tru_power.toml``,
-                        ``signoff/tru_power_eco.toml``
-======================= ================================== ================================
+======================= ========================================= =========================================
+Item                    1.0625 GHz grade                          1.2 GHz grade
+======================= ========================================= =========================================
+Clock period            941 ps                                    833 ps
+Database handed over    ``8_eco`` in ``build/mend_power/pnr``     ``8_eco`` in ``build/mend_fast/pnr``
+Closed database         ``7_final`` in the same folder            ``7_final`` in the same folder
+Views built by          ``make mend-power-views``                 ``make mend-fast-views``
+Folder of the views     ``build/mend_power/views``                ``build/mend_fast/views``
+Checks of the views     ``make mend-power-check-views``,          ``make mend-fast-check-views``,
+                        ``make mend-power-check-pair``,           ``make mend-fast-check-pair``,
+                        ``make mend-power-check-pair-timing``     ``make mend-fast-check-pair-timing``
+Sign-off configurations ``signoff/tru_mend_power.toml``           ``signoff/tru_mend_fast.toml``
+                        (``7_final``),                            (``7_final``),
+                        ``signoff/tru_mend_power_eco.toml``       ``signoff/tru_mend_fast_eco.toml``
+                        (``8_eco``)                               (``8_eco``)
+======================= ========================================= =========================================
 
-Both build folders use the same stage names, and ``8_eco`` under
-``build/pnr`` is release 1.1's database, so a stage should always be
-named together with its folder. On both grades' views of ``11_metal``
-the views check passed at SS and FF in release run 16 (worst difference
-+1.7 ps at SS and +0.7 ps at FF), and so did the check with two
-instances.
+The build folders of the earlier releases use the same stage names, so a
+stage should always be named together with its folder.
 
 Both grades have the same outline, signal pins and supply pins, and the
-pin and supply tables of these notes hold for both. The 1.2 GHz grade's
-floorplan places every signal pin from ``flow/pins.tsv``, which
-``flow/pin_table.py`` writes from the DEF of ``9_lock``. Sign-off of
-``signoff/tru_fast.toml`` holds the pins, their order and the outline to
-that DEF in its frozen check, which passed, and the two grades'
+pin and supply tables of these notes hold for both. Each grade's floorplan
+places every signal pin from ``flow/pins.tsv``. Sign-off's frozen check
+holds the pins, their order and the outline to the DEF of the 1.0625 GHz
+grade's earlier hand-off (the 1.2 GHz grade's ``8_eco`` through its
+``7_final``), and it passed on all four layouts. The two grades'
 ``tru.lef`` files are identical. Either grade therefore drops into the
 modem top without a change to its floorplan, signal routing or supply
-straps. That is all that "drop-in" means here. The clock, the port
-budgets and the IR share belong to the grade, and the top must set them
-for the grade it carries.
+straps. That is all that "drop-in" means here. The clock, the port budgets
+and the IR share belong to the grade, and the top must set them for the
+grade it carries.
 
 Each interface keeps its share of the period in the 1.2 GHz grade. Its
 budgets are those of the 1.0625 GHz grade scaled by 833/941 and rounded
@@ -183,97 +179,14 @@ Ports                                        Direction  Budget at 941 ps Budget 
 ``scan_in``, ``scan_out`` (func mode)        in, out    470 ps           417 ps
 ============================================ ========== ================ ================
 
-The budgets of the 1.2 GHz grade count from a mean clock arrival of 242 ps
-at SS and 151 ps at FF. The views check records the early and late clock
-arrival, without derates, at the register that the budgets count from (the
-last two columns of ``block_ss.tsv`` and ``block_ff.tsv`` in
-``build/fast/views_check``). On the views of the grade's ``8_eco`` these
-are 232.7 and 251.8 ps at SS and 146.0 and 155.0 ps at FF, and the figures
-above are their midpoints.
-
 The 1.2 GHz grade also leaves the top level less of the IR budget. Its
-static drop inside the block was 1.45% at the workload's power (45.7 mW
-at TT, with the clock at 833 ps), so a top that carries this grade may
-add only 0.55% to stay within 2%, against 0.7% for the 1.0625 GHz grade.
-These figures are run 13's sign-off of ``signoff/tru_fast.toml`` on the
-grade's closed layout ``7_final``, and its Vt recovery ECO reads the same
-1.45%. Like the 1.0625 GHz grade's, they rest on the SRAMs' typical-only
-models.
-
-The 1.2 GHz grade has eight scan chains too, of 1,569 or 1,570 flip-flops
-each as ``build/fast/views/tru_scan_chains.tsv`` lists them for
-``12_live``. Chains 0 and 1 hold 1,570 and do not invert, and chains 2 to 7
-hold 1,569 and invert. The chains run through the flip-flops in a different
-order in each grade, so the top's test patterns must come from the
-``tru.scandef`` of the grade it carries (``build/fast/views/tru.scandef``
-for the 1.2 GHz grade). Shift runs at 10 ns in both grades, and at speed
-the launch and capture pulses of the 1.2 GHz grade may be 833 ps apart.
-
-The other figures in these notes, such as the slacks, the clock
-insertion, the scan-enable tree, the Vt mix and the views check's
-table, are those of the 1.0625 GHz grade.
-
-Power revision (release 1.6)
-============================
-
-The 1.0625 GHz grade's power revision implements release 1.5's function,
-averaged lock detector and LOCKCFG reset value 0xE020 included, cycle for
-cycle at every port: a compare of the two RTLs' ports in every cycle of
-every bench run finds no difference. It was synthesized and laid out anew
-under ``build/power`` from release 1.5's RTL with the patches in
-``eco/power/`` (``make power-TARGET`` runs any make target for it), at
-941 ps, with the grade's constraints, outline, macro places, supply grid
-and pins. Its Vt recovery ECO ``8_eco`` is the grade's database handed over
-from release 1.6, in place of ``12_live``.
-
-======================= =========================================== ===========================
-Item                    Power revision (``build/power/pnr/8_eco``)  ``12_live`` (release 1.5)
-======================= =========================================== ===========================
-Views built by          ``make power-views``                        ``make views``
-Folder of the views     ``build/power/views``                       ``build/views``
-Checks of the views     ``make power-check-views``,                 ``make check-views``,
-                        ``make power-check-pair``                   ``make check-pair``
-Sign-off configurations ``signoff/tru_power.toml`` (``7_final``),   ``signoff/tru_live.toml``
-                        ``signoff/tru_power_eco.toml`` (``8_eco``)
-Standard-cell power     16.71 mW (TT, workload)                     20.76 mW
-Clock insertion, skew   287.3 / 171.7 ps, 39.6 / 25.1 ps (SS / FF)  269.7 / 163.0 ps,
-                                                                    32.0 / 19.5 ps
-Mean clock arrival      241.6 / 148.4 ps (SS / FF)                  232.6 / 142.8 ps
-Static IR drop          1.28%                                       1.28%
-Scan chains             6 of 1,574 and 2 of 1,573 (6 and 7 invert)  2 of 1,570, 6 of 1,569
-Spare cells             640 in the same 40 groups on the same grid  640
-======================= =========================================== ===========================
-
-What stays: the outline, every signal and supply pin (sign-off holds pins,
-pin order and outline to ``12_live``'s DEF, and the two ``tru.lef`` files
-are identical), the port budgets and their constraints, the register map,
-reset values and behaviour at the ports, the loop latency of 101 cycles,
-the IR share (0.7% left to the top), and shift at 10 ns with
-launch-on-capture at speed.
-
-What changes for a top that takes the revision:
-
-* The clock arrives later inside the block: 18 ps more insertion at SS
-  and 9 ps at FF, with 7.6 ps more skew, because the circular delay lines'
-  gates hang on the free clock beside the stream gates. The timing models
-  of ``build/power/views`` carry it. Port budgets still count from the mean
-  arrival, now 241.6 ps at SS and 148.4 ps at FF (sign-off's figures), so
-  a top that timed release 1.5 against its 232.6 and 142.8 ps must take
-  the new models rather than reuse its margins.
-* The scan chains are new, in another order and of other lengths, so test
-  patterns must come from ``build/power/views/tru.scandef``.
-* The spares sit in the same 40 groups on the same grid points, but the
-  legalizer placed each cell near its point with the design, so their sites
-  differ. ``build/power/views/tru_spares.tsv`` gives them, and all 640 are
-  free. The spare ICGs have every input tied low, their test enable
-  included, so a metal fix that uses one must move its test enable to
-  ``scan_en``.
-* Every view (GDS, netlist, LEF, the timing models, SPEF, SDC, SCANDEF,
-  loop latency, spare table) must be taken from ``build/power/views`` as a
-  set. On these views the views check passed at both corners in both
-  modes (within -0.2 and +0.1 ps of the block), and the two-instance top
-  routed, checked clean and timed on the models within -1.9 and +1.1 ps of
-  flat.
+static drop inside the block is 1.45% at the workload's power (45.4 mW at
+TT, with the clock at 833 ps) on its ``8_eco``, so a top that carries
+this grade may add only 0.55% to stay within 2%, against 0.7% for
+the 1.0625 GHz grade. These figures are sign-off's of
+``signoff/tru_mend_fast_eco.toml``, and the grade's ``7_final`` reads the
+same 1.45%. Like the 1.0625 GHz grade's, they rest on the SRAMs'
+typical-only models.
 
 Reset and scan test
 ===================
@@ -283,35 +196,35 @@ clock edges. The block synchronizes its release. ``cfg_ready`` falls with
 ``rst_n`` without a clock edge, within the block's max delay from
 ``rst_n`` (the constraints hold every path from ``rst_n`` to one period),
 so the top sees it low at the second rising edge after ``rst_n`` falls at
-the pin at the latest. The spectra and status outputs are low from the
-first rising edge after the fall. The block takes no configuration word once
-``rst_n`` is low, so the top must not rely on a transfer in the cycle in
-which ``rst_n`` falls.
+the pin at the latest. The path runs through the reset synchronizer's
+clear, which sign-off's timing leaves out, and the timing models carry no
+arc for it. ``make mend-power-reset-ready`` and ``make
+mend-fast-reset-ready`` (``OWN_STAGE=8_eco``) time it on the flow's
+parasitics against the max delay less the status port's budget: at SS
+``rst_n`` reaches ``cfg_ready`` in 395.5 ps with 30.5 ps of slack on the
+1.0625 GHz grade, and in 264.4 ps with 112.6 ps of slack on the 1.2 GHz
+grade. The spectra and status outputs are low from the first rising edge
+after the fall. The block takes no configuration word once ``rst_n`` is
+low, so the top must not rely on a transfer in the cycle in which
+``rst_n`` falls.
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-``make views`` traces them in the layout and writes them as
-``tru.scandef`` (DEF SCANCHAINS syntax, each chain ordered with its
-flip-flops' ``SI`` and ``QN`` pins) and as the table
-``tru_scan_chains.tsv``, which gives each chain's ports, length, polarity
-and flip-flops in shift order. ASAP7's scan flip-flop has only an
-inverted output, so a chain with an odd number of flip-flops inverts the
-shifted data. The lock-detect ECO added 60 flip-flops, each chain taking
-a run of 7 or 8 of them, so the chains of ``9_lock`` differ from those of
-the closed and the Vt-recovered layout, which are the same. The spares
-are on no chain. The averaged detector's ECO adds 40 more, five to each
-chain, on both grades, so the chains of ``12_live`` differ from those of
-``11_metal`` (which equal ``9_lock``'s on the 1.0625 GHz grade) in length
-and in polarity. The 1.2 GHz grade's chains have the same lengths in a
-different order of flip-flops.
+``make mend-power-views`` and ``make mend-fast-views`` trace them in the
+layout and write them as ``tru.scandef`` (DEF SCANCHAINS syntax, each
+chain ordered with its flip-flops' ``SI`` and ``QN`` pins) and as the
+table ``tru_scan_chains.tsv``, which gives each chain's ports, length,
+polarity and flip-flops in shift order. ASAP7's scan flip-flop has only
+an inverted output, so a chain with an odd number of flip-flops inverts
+the shifted data. The spares are on no chain. The chains run through the
+flip-flops in a different order in each grade, so the top's test patterns
+must come from the ``tru.scandef`` of the grade it carries.
 
-======== ============ ========= ================== ========= ============ =========
-Chains   12_live      12_live   9_lock, 11_metal   inverts   8_eco (941   inverts
-         flip-flops   inverts   flip-flops                   ps)
-======== ============ ========= ================== ========= ============ =========
-0, 1     1,570 each   no        1,565 each         yes       1,557 each   yes
-2 to 5   1,569 each   yes       1,564 each         no        1,557 each   yes
-6, 7     1,569 each   yes       1,564 each         no        1,556 each   no
-======== ============ ========= ================== ========= ============ =========
+======== ========================== ==========================
+Chains   1.0625 GHz, ``8_eco``      1.2 GHz, ``8_eco``
+======== ========================== ==========================
+0 to 3   1,574 each, not inverting  1,570 each, not inverting
+4 to 7   1,574 each, not inverting  1,569 each, inverting
+======== ========================== ==========================
 
 A test of the block runs as follows. ``rst_n`` stays high throughout.
 
@@ -330,7 +243,7 @@ tied to ``scan_en``, so every gated clock runs while it is high. The
 first clock edge after a change of ``scan_en`` must come at least one
 shift period (10 ns) after the edge that launched the change, because
 shift mode times ``scan_en`` at the 10 ns period for both edges and
-nothing times it at 941 ps.
+nothing times it at the functional period.
 
 The timing supports these test protocols:
 
@@ -340,30 +253,38 @@ Protocol                   Supported Condition
 Slow shift, slow capture   yes       the table above: every pulse at the shift period
 Launch-on-capture at speed yes       ``scan_en`` falls at least one shift period before the launch
                                      pulse and stays low for both the launch and the capture pulse,
-                                     which may then be 941 ps apart. With ``scan_en`` low every
-                                     path from launch to capture is a func mode path, and sign-off
-                                     times those at 941 ps at SS and FF. The clock gates then follow
-                                     their functional enables, as in func mode.
+                                     which may then be one functional period apart (941 or
+                                     833 ps). With ``scan_en`` low every path from launch to
+                                     capture is a func mode path, and sign-off times those at the
+                                     grade's period at SS and FF. The clock gates then follow their
+                                     functional enables, as in func mode.
 Launch-on-shift at speed   no        the launch would be the last shift pulse, with ``scan_en``
-                                     falling between it and a capture pulse 941 ps later. The
-                                     ``scan_en`` tree is a string of up to 18 buffers and inverters
-                                     (1,286 ps from the port to its latest SE pin at SS), timed at
-                                     10 ns only.
+                                     falling between it and a capture pulse one functional period
+                                     later. The ``scan_en`` tree is a string of up to 17 buffers
+                                     and inverters (1,290 ps from the port to its latest SE pin at
+                                     SS on the 1.0625 GHz grade, 1,298 ps on the 1.2 GHz grade),
+                                     timed at 10 ns only.
 ========================== ========= ==============================================================
 
-The tree from ``scan_en`` reaches the SE pins of 12,514 flip-flops and 88
-clock gates of ``9_lock`` through at most 18 buffers and inverters. The
-figures are ``make timing-paths`` on the flow's parasitics in release run
-12. Sign-off's worst shift setup slack at SS, which is a ``scan_en`` path,
-was +6,595 ps.
+On the 1.0625 GHz grade the tree from ``scan_en`` reaches the SE pins of
+12,592 flip-flops and 345 clock gates through at most 17 buffers and
+inverters, and on the 1.2 GHz grade those of 12,556 flip-flops and 87
+clock gates through at most 16. These and the figures below are ``make
+mend-power-timing-paths`` and ``make mend-fast-timing-paths``
+(``TIMING_STAGE=8_eco``) on the flow's parasitics. Sign-off's worst shift
+setup slack at SS, which is a ``scan_en`` path, is +6,561 ps on the
+1.0625 GHz grade's ``8_eco`` (the views check's block session, whose worst
+slacks are sign-off's), and was not measured on the 1.2 GHz grade's.
 
-=========== =============== ============= ===========================
-Corner      Setup slack     Hold slack    Latest SE arrival after the
-                                          port
-=========== =============== ============= ===========================
-SS          +6,581 ps       +75.1 ps      1,286 ps
-FF          +7,318 ps       +20.0 ps      598 ps
-=========== =============== ============= ===========================
+=========== ====== =============== ============= ===========================
+Grade       Corner Setup slack     Hold slack    Latest SE arrival after the
+                                                 port
+=========== ====== =============== ============= ===========================
+1.0625 GHz  SS     +6,545 ps       +73.4 ps      1,290 ps
+1.0625 GHz  FF     +7,264 ps       +24.9 ps      627 ps
+1.2 GHz     SS     +6,555 ps       +90.0 ps      1,298 ps
+1.2 GHz     FF     +7,279 ps       +30.4 ps      634 ps
+=========== ====== =============== ============= ===========================
 
 Lock indicator
 ==============
@@ -413,23 +334,27 @@ as follows.
 * rst and ``rst_n`` put LOCKCFG back to its reset value, so a top with its
   own value writes it again after every reset.
 * A top that must work with earlier releases can tell them apart by a read
-  of LOCKCFG after reset: release 1.5 answers 0xE020, release 1.4 0xF110,
-  releases 1.2 and 1.3 answer 0x8040, and 1.0 and 1.1 answer with an error
-  status word. Releases 1.2 to 1.4 judge each window's error alone, which
-  says nothing on live traffic.
+  of LOCKCFG after reset: releases 1.5 to 1.8 answer 0xE020, release 1.4
+  0xF110, releases 1.2 and 1.3 answer 0x8040, and 1.0 and 1.1 answer with
+  an error status word. Releases 1.2 to 1.4 judge each window's error
+  alone, which says nothing on live traffic.
 
 Spare cells and metal fixes
 ===========================
 
-From release 1.4 both grades carry 640 spare cells in 40 groups of 16, on
-a grid of 8 columns and 5 rows over the core (every register is within
-about 15 um of a group's point). Each group holds two INVx1, a BUFx2, two
-NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an XOR2x1, an AO22x1 (a 2:1 mux
-with one of the inverters), two SDFHx1, an ICGx1, a TIEHIx1 and a TIELOx1,
-all RVT. The TIELOx1 holds every input of its group, clock and scan enable
-pins included, so the spares load neither the clock tree nor ``scan_en``
-and are on no scan chain. ``tru_spares.tsv`` among the views lists every
-spare with its group, place and whether a fix uses it.
+Both grades carry 640 spare cells in 40 groups of 16, placed with the
+design: each group starts on a point of a grid of 8 columns and 5 rows
+over the core (every register is within about 15 um of a group's point),
+and detailed placement legalizes its cells near that point. Each group
+holds two INVx1, a BUFx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an
+XOR2x1, an AO22x1 (a 2:1 mux with one of the inverters), two SDFHx1, an
+ICGx1, a TIEHIx1 and a TIELOx1, all RVT. The TIELOx1 holds every input of
+its group, clock and scan enable pins included, so the spares load neither
+the clock tree nor ``scan_en`` and are on no scan chain. A metal fix that
+uses a spare ICG must therefore move its test enable to ``scan_en``.
+``tru_spares.tsv`` among the views lists every spare with its group,
+place and whether a fix uses it. On both grades' ``8_eco`` all 640 are
+free.
 
 A later fix in metal alone is made as release 1.4's LOCKCFG fix was
 (``flow/11_metal.tcl``): the new RTL goes into ``eco/metal/`` as a patch,
@@ -437,8 +362,7 @@ the change's logic is written as a small patch between existing nets and
 the changed registers and synthesized onto the spares' types, each gate
 takes the nearest free spare of its type, and only the touched nets are
 routed again on M2 to M7. The base layers, V7 and the M8 and M9 grid
-stay. The first fix used seven spares (five OR2x2, an AND2x2 and an
-INVx1), so 633 remain free.
+stay.
 
 Loop latency
 ============
@@ -447,17 +371,20 @@ The decision-to-ramp loop latency is 101 cycles, against a limit of 110,
 from the cycle in which the last decision of a window is at the ports to
 the first cycle in which the new slope is in the loop filter's slope
 register (plan, section Loop latency). The testbench measures it on the
-RTL and on the final netlist of the ECO'd layout, and ``make views``
-writes both figures into ``loop_latency.txt``.
+RTL and on the final netlist of the ECO'd layout, and the views targets
+write both figures into ``loop_latency.txt``. On the 1.0625 GHz grade's
+``8_eco`` both are 101 cycles. On the 1.2 GHz grade the RTL gives 101
+cycles, and the netlist figure of its ``8_eco`` was not measured.
 
 Vt mix and leakage
 ==================
 
-After the lock-detect ECO the block has 52,509 RVT cells (92.17%), 3,632
-LVT (6.38%) and 826 SLVT (1.45%), taps, fillers and macros left out, and
-its leakage at TT is 0.814 mW, 0.773 mW of it in the six macros. The Vt
-recovery ECO had brought it from 0.829 mW to 0.814 mW, and the 629 new
-cells, all RVT but one LVT, add 0.1 uW.
+On the 1.0625 GHz grade's ``8_eco`` the block has 53,681 RVT cells
+(93.78%), 1,779 LVT (3.11%) and 1,781 SLVT (3.11%), taps, fillers and
+macros left out, and on the 1.2 GHz grade's 49,785 RVT (84.67%), 5,856 LVT
+(9.96%) and 3,160 SLVT (5.37%). Their leakage at TT is 0.840 and 0.842 mW,
+0.773 mW of each in the six macros, and the Vt recovery ECO brought it
+down from ``7_final``'s 0.938 and 0.880 mW.
 
 Estimates
 =========
@@ -466,23 +393,21 @@ The SRAM macros have a typical Liberty view only, which serves both
 corners, and no power model beyond the stated 0.6 mW per 64x21 and 1.8 mW
 per 128x64. The following therefore rest on typical-only SRAM models and
 are estimates: the timing of every path to or from a macro (in the
-block's sign-off and in the Liberty models), the latest clock arrival,
-which is a macro's clock pin, the power, and the IR drop.
+block's sign-off and in the Liberty models), the latest clock arrival
+where that is a macro's clock pin (on the 1.2 GHz grade), the power, and
+the IR drop.
 
 Views
 =====
 
-``make views`` builds the hand-off views of one layout into
-``build/views/``. The layout is the stage named by ``VIEWS_STAGE``, by
-default release 1.5's averaged-detector ECO (``12_live``), and ``make views
-VIEWS_STAGE=9_lock`` builds them from release 1.2's database. ``make
-power-views`` builds the power revision's, the grade's hand-off from
-release 1.6, from its ``8_eco`` into ``build/power/views``, with the spare
-table. Make compares
-the dates of the stage's DEF, netlist and GDS but never reruns the layout
-for a view, and it builds every view again when ``VIEWS_STAGE`` changes.
-The views are built, not committed, and ``manifest.txt`` lists each file
-with its checksum.
+``make mend-power-views`` and ``make mend-fast-views`` build a grade's
+hand-off views, with the spare table, from the stage named by
+``VIEWS_STAGE`` (``8_eco`` for both) into ``build/mend_power/views/`` or
+``build/mend_fast/views/``. Make compares the dates of the stage's DEF,
+netlist and GDS but never reruns the layout for a view, and it builds
+every view again when ``VIEWS_STAGE`` changes. The views are built, not
+committed, and ``manifest.txt`` lists each file with its checksum. A top
+takes every view of its grade from one folder, as a set.
 
 ======================== ================================================
 File                     Content and how it is built
@@ -502,7 +427,8 @@ File                     Content and how it is built
 ``tru_ss.spef``,         Extraction of the stage's DEF with the platform's
 ``tru_ff.spef``          rules and via resistances. ASAP7 has one set of
                          rules, so the FF file is a copy of the SS one.
-                         On both stages the extraction equals sign-off's.
+                         On both grades' ``8_eco`` the extraction equals
+                         sign-off's.
 ``tru_MODE_CORNER_``      Timing models of func and shift mode at SS and
 ``early.lib``,           FF, from ``flow/views_model.tcl``, one OpenROAD
 ``tru_MODE_CORNER_``     session each with only that corner's libraries
@@ -513,9 +439,9 @@ and the ``_ff`` files
 ``loop_latency.txt``     Loop latency on the RTL and on ``tru.v``
                          (``make loop-latency-rtl`` and
                          ``loop-latency-netlist``, with their logs)
-``tru_spares.tsv``       The spare cells of a spare base or metal fix:
-                         instance, cell, group, place and whether a fix
-                         uses them (``flow/spare_table.py``)
+``tru_spares.tsv``       The stage's spare cells: instance, cell, group,
+                         place and whether a fix uses them
+                         (``flow/spare_table.py``)
 ======================== ================================================
 
 Timing models
@@ -571,48 +497,55 @@ A top reads, at each corner and mode it times::
 The top's own derates stay on its cells and wires, and the models, which
 hold the block's derates already, get 1.0. The timer looks up a model's
 derate on the late library's cell, so the override must name that cell
-(``*/tru`` does). Forgetting it reads the outputs 15 to 31 ps worse at
-SS, but where the top derates its checks too, input hold reads up to 8 ps
-better. The two libraries must be read together, because the late one
-alone times output hold at the late clock-to-output time, 59 to 92 ps
-late at SS and 32 to 47 ps at FF.
+(``*/tru`` does). Forgetting it reads the outputs worse at SS, but where
+the top derates its checks too, input hold reads better (neither was
+measured on these databases). The two libraries must be read together,
+because the late one alone times output hold at the late clock-to-output
+time. At 4 fF and a clock slew of 10 ps that lies 64 to 94 ps after the
+early time at SS and 34 to 55 ps at FF on the 1.0625 GHz grade's models,
+and 58 to 81 and 32 to 55 ps on the 1.2 GHz grade's.
 
 The top supplies the clock up to the ``clk`` pin and its uncertainty
 (28 ps setup and 8 ps hold for the block's own figures), which applies to
 the models' checks like to any other. Its tree must reach the block's pin
 earlier than its own registers by the block's insertion, which the
-clock-tree-path arcs give, or about a hundred inputs fail hold by some
-80 ps. A top timed with ideal clocks sets a negative
-``set_clock_latency`` of that size on the pin.
+clock-tree-path arcs give, or inputs fail hold at the top (how many and
+by how much was not measured on these databases). A top timed with ideal
+clocks sets a negative ``set_clock_latency`` of that size on the pin.
 
 A slew or load beyond a model pin's limit is a timing failure at the top,
 because the timer extrapolates there and the models read optimistic. The
 outputs' limit of 24 fF lies inside their tables: each table takes its
 load as lumped at the pin, and behind a longer top wire, which the real
-driver sees partly shielded, output hold at SS reads up to 2.7 ps better
-on the models than flat. A top buffers such wires.
+driver sees partly shielded, output hold at SS reads better on the models
+than flat (by an amount not measured on these databases). A top buffers
+such wires.
 
-The top holds its own ``rst_n`` wire to the pin within the slack that the
-model's comment gives (824.9 ps at SS on ``8_eco``) with a
-``set_max_delay`` of its own, since no timer reads the comment. In shift
-mode the tester holds ``rst_n`` high. A path that leaves an instance and
-comes back into it through top logic reads pessimistic on the models by
-the block trunk's reconvergence credit (about 11 ps at SS).
+The top holds its own ``rst_n`` wire to the pin with a ``set_max_delay``
+of its own, since no timer reads the models' comment. The synchronizer
+leaves the wire the slack that the comment gives (867.8 ps at SS on the
+1.0625 GHz grade, 800.7 ps on the 1.2 GHz grade), but ``cfg_ready``'s fall
+leaves only its own slack (30.5 ps and 112.6 ps, above), so a top that
+needs ``cfg_ready`` low by the second edge holds the wire to that. In shift mode the tester holds ``rst_n`` high. A path
+that leaves an instance and comes back into it through top logic reads
+pessimistic on the models by the block trunk's reconvergence credit,
+which was not measured on these databases.
 
 The budgets above count from the reference register, the register
 nearest the mean clock arrival, at its derated late arrival for setup and
 its derated early arrival for hold, measured from the ``clk`` port with a
-BUFx4 driving it. The arrivals move with the clock's slew (7.4 ps from 10
-to 40 ps at SS), and both modes share the register of a corner. The top
+BUFx4 driving it. The arrivals move with the clock's slew (on the
+1.0625 GHz grade's models at SS, 6.8 ps early and 7.5 ps late from 10 to
+40 ps of slew), and both modes share the register of a corner. The top
 signs off on the models and uses the budgets for planning.
 
 =================== ====== ============================================================ ===============
-Database            Corner Reference register                                           Early / late
+Grade               Corner Reference register                                           Early / late
 =================== ====== ============================================================ ===============
-``8_eco`` (power)   SS     ``u_specbuf.u_write_queue.entries[12][25]``                  220.4 / 262.8 ps
-``8_eco`` (power)   FF     ``u_specbuf.u_write_queue.entries[4][57]``                   136.0 / 160.8 ps
-``12_live`` (fast)  SS     ``u_specbuf.last_tag[1]``                                    223.4 / 262.9 ps
-``12_live`` (fast)  FF     ``u_dec_fft.u_lane1.u_twiddle2...stage[4].sum_stored.sum_q`` 139.1 / 162.9 ps
+1.0625 GHz          SS     ``u_fft.u_stage1.circular.entry[8][27]``                     224.0 / 268.4 ps
+1.0625 GHz          FF     ``u_specbuf.lane1_word0[37]``                                140.2 / 164.1 ps
+1.2 GHz             SS     ``u_dec_fft.u_lane1.u_stage2.line[13][7]``                   not measured
+1.2 GHz             FF     ``u_dec_fft.u_lane1.valid_line[37]``                         not measured
 =================== ====== ============================================================ ===============
 
 The SRAM macros have a typical Liberty view only (``fakeram7_*.lib``),
@@ -623,9 +556,9 @@ sign-off.
 Check of the views
 ------------------
 
-``make check-views`` reads the views as the modem top does and times
-every port against its budget, at each corner and mode. Each takes two
-sessions.
+``make mend-power-check-views`` and ``make mend-fast-check-views`` read a
+grade's views as the modem top does and time every port against its
+budget, at each corner and mode. Each takes two sessions.
 
 * The block session reads ``tru.v``, the corner's SPEF and the mode's
   constraints, the session whose worst slacks are sign-off's, and records
@@ -647,42 +580,45 @@ more than 2 ps above it (each edge of setup and hold apart), or when the
 timer or Yosys warns on a model. ``clk``, ``rst_n`` and, in func mode,
 ``scan_en`` are checked for presence only.
 
-On the power revision's ``8_eco``, the 1.2 GHz grade's ``12_live`` and
-release 1.5's ``12_live`` every port lay within -0.3 and +0.1 ps of the
-block's own timing, at both corners and in both modes (run 22).
-``make check-views-fails`` plants six faults and passes only if the
+On the 1.0625 GHz grade's ``8_eco`` every port lay within -0.2 and +0.1 ps
+of the block's own timing, at both corners and in both modes. The views
+check was not run on the 1.2 GHz grade's ``8_eco``. ``make
+mend-power-check-views-fails`` plants six faults and passes only if the
 check fails on each with its own message: the late model with
 ``sts_ready``'s setup 30 ps later, the LEF without ``dec_valid``, models
 written without the block's derates, the FF early model with
 ``spec_valid``'s late arc, the shift model without ``scan_in[0]``'s setup
-arc, and a late model cut short. ``make views-model-fails`` has the
-generator stop on a netlist whose ``dec_valid`` drives nothing.
+arc, and a late model cut short. ``make mend-power-views-model-fails`` has
+the generator stop on a netlist whose ``dec_valid`` drives nothing.
 
 Two instances at the top
 ========================
 
-``make check-pair`` builds a small top level in the router from the views
-alone, the technology and cell LEFs and ``tru.lef``. It holds two
-instances, ``u_pol0`` and ``u_pol1``, stacked north to south at the same x
-in R0 with 2.16 um channels, on a die of 159.678 x 231.120 um. The
-samples enter from the west, the spectra and decisions leave east, and the
-M9 supply pins of both instances form one set of columns. One ``clk``,
-``rst_n`` and ``scan_en`` feed both instances. The chains run from the
-top's ``scan_in`` through ``u_pol0`` and ``u_pol1`` to the top's
-``scan_out``, and every other port has a top pin on the edge that its
-block pin faces, 437 nets and 429 top pins in all. The top's own M9
-straps, one 1.6 um wide over each of the 28 supply columns and as high as
-the die, lie on the instances' supply pins. Global and detailed routing
-use M2 to M7.
+``make mend-power-check-pair`` and ``make mend-fast-check-pair`` build a
+small top level in the router from a grade's views alone, the technology
+and cell LEFs and ``tru.lef``. It holds two instances, ``u_pol0`` and
+``u_pol1``, stacked north to south at the same x in R0 with 2.16 um
+channels, on a die of 159.678 x 231.120 um. The samples enter from the
+west, the spectra and decisions leave east, and the M9 supply pins of both
+instances form one set of columns. One ``clk``, ``rst_n`` and ``scan_en``
+feed both instances. The chains run from the top's ``scan_in`` through
+``u_pol0`` and ``u_pol1`` to the top's ``scan_out``, and every other port
+has a top pin on the edge that its block pin faces, 437 nets and 429 top
+pins in all. The top's own M9 straps, one 1.6 um wide over each of the 28
+supply columns and as high as the die, lie on the instances' supply pins.
+Global and detailed routing use M2 to M7.
 
 The check passes only when the router's DRC report holds no violation,
 when the wiring of each signal net reaches every instance pin and top pin
 (a geometric test of our own on the routed database), when
 ``check_power_grid`` passes on VDD and VSS, and when every supply pin of
-both instances lies inside a strap of its net. On the views of ``8_eco``
-it read::
+both instances lies inside a strap of its net. On the views of the
+1.0625 GHz grade's ``8_eco`` it read as follows. The 1.2 GHz grade's pair
+was not built from its ``8_eco`` views.
 
-    pair check: router violations: pass, 0 in build/pair/drc.rpt
+::
+
+    pair check: router violations: pass, 0 in build/mend_power/pair/drc.rpt
     pair check: signal connectivity: pass, 437 nets with 877 pins, 0 open
     pair check: VDD grid: pass, check_power_grid -net VDD returned 1
     pair check: VSS grid: pass, check_power_grid -net VSS returned 1
@@ -698,9 +634,9 @@ The trial settles the following for the modem's top level.
   edge nets turn into the west channel.
 * M9 over the block carries the top's supply straps on the pin columns
   and nothing else. The abstract does not block M9, so other M9 metal
-  there would be kept off the pins by spacing rules alone. In release
-  1.0 the abstract blocked M9 as well, and every top strap over a pin was
-  a short for the router (56 for 28 straps on two instances).
+  there would be kept off the pins by spacing rules alone. An abstract
+  that blocks M9 as well makes every top strap over a pin a short for the
+  router.
 * OpenROAD's grid generator joins a strap to other metal only through
   vias. It removed straps that meet the pins on their own layer as
   floating, and as a core grid it kept its M9 clear of the pins. The
@@ -709,8 +645,9 @@ The trial settles the following for the modem's top level.
 * ``check_power_grid`` counts a strap that only touches a pin's edge as
   joined, so the coverage of each pin is checked separately.
 
-``make check-pair-fails`` plants four faults and passes only if the check
-fails on each for the planted reason.
+``make mend-power-check-pair-fails`` plants four faults in the 1.0625 GHz
+grade's views and passes only if the check fails on each for the planted
+reason. On the views of its ``8_eco`` the faults gave these messages.
 
 ================================================== ==========================================================
 Fault                                              Message
@@ -727,7 +664,8 @@ East VDD column blocked over the block             ``router violations: FAIL, 2 
 Timing at the top
 -----------------
 
-``make check-pair-timing`` times the routed pair at SS and FF in both
+``make mend-power-check-pair-timing`` and ``make
+mend-fast-check-pair-timing`` time the routed pair at SS and FF in both
 modes twice, on the models and flat, under one generated SDC, and compares
 every path that both time: each top input into an instance, each instance
 output to a top port, and the eight scan hops from ``u_pol0`` to
@@ -738,37 +676,41 @@ top's wires at the instance pins, since OpenROAD's timer, the one whose
 block slacks are sign-off's, does not join SPEF across a hierarchy. Both
 sessions run in it. The top has no clock tree and no buffers: its clock
 enters through a BUFx24, standing for the last stage of a tree, and takes
-one wire to both instances, so ``u_pol0`` sees it 9.8 ps and ``u_pol1``
-32.4 ps after the top's port at SS (6.8 and 29.0 ps at FF), under the same
-uncertainty of 28 ps setup and 8 ps hold. Each port's delay counts from
-its instance's reference register, that is its budget plus the register's
-derated arrival plus the top's clock arrival at the instance.
+one wire to both instances, so on the 1.0625 GHz grade's pair ``u_pol0``
+sees it 9.8 ps and ``u_pol1`` 32.4 ps after the top's port at SS (6.8 and
+29.0 ps at FF), under the same uncertainty of 28 ps setup and 8 ps hold.
+Each port's delay counts from its instance's reference register, that is
+its budget plus the register's derated arrival plus the top's clock
+arrival at the instance.
 
 ================== ====== ================ ================ ==================== =====================
-Database           Corner Paths compared   Model against    Worst setup, models  Worst hold, models
+Grade              Corner Paths compared   Model against    Worst setup, models  Worst hold, models
                           (beyond limits)  flat             / flat               / flat
 ================== ====== ================ ================ ==================== =====================
-``8_eco`` (power)  SS     738 (65)         -1.5 to +0.7 ps  -80.7 / -80.6 ps     +44.5 / +44.4 ps
-``8_eco`` (power)  FF     756 (56)         -1.9 to +1.1 ps  +144.3 / +144.4 ps   +8.7 / +8.7 ps
-``12_live`` (fast) SS     738 (65)         -1.6 to +0.7 ps  -55.9 / -55.8 ps     +38.7 / +38.6 ps
-``12_live`` (fast) FF     756 (56)         -2.0 to +1.2 ps  +98.7 / +98.8 ps     +7.9 / +7.8 ps
+1.0625 GHz         SS     738 (65)         -2.6 to +1.3 ps  -86.1 / -86.1 ps     +17.0 / +17.0 ps
+1.0625 GHz         FF     756 (56)         -2.2 to +1.0 ps  +131.0 / +131.1 ps   -3.4 / -3.5 ps
+1.2 GHz            SS     not measured
+1.2 GHz            FF     not measured
 ================== ====== ================ ================ ==================== =====================
 
-These are func mode's figures; shift mode's compare the same paths and
-two more and give the same ranges. Both hand-offs pass at both corners
-and in both modes, and so does release 1.5's ``12_live`` (-2.3 to
-+1.1 ps). The widest differences are on the scan hops, which cross two
-models.
+These are func mode's figures. Shift mode's compare the same paths and two
+more and give the same ranges. The widest differences are on the scan
+hops, which cross two models. The 1.0625 GHz grade's pair passes at both
+corners and in both modes.
 
-The negative setup slacks at SS are the top's own, on unbuffered wires
-across the die: on the power revision ``scan_out[5]`` from ``u_pol1``
-(-82.3 ps flat), ``pol0_sts_ready`` (-80.6 ps) and eight
-``pol0_cfg_data`` bits, ``pol0_cfg_valid`` and three more scan outputs,
-and on the 1.2 GHz grade, with 108 ps less of period, most configuration
-inputs of ``u_pol0`` (down to -83.8 ps at ``pol0_cfg_data[27]``). Their
-wires reach 444 ps of slew, beyond the models' 320 ps, and a top buffers
-them. Every model pin beyond its limits (the long configuration inputs
-and the 45 outputs above 24 fF) is reported as a finding, with any
+The negative slacks are the top's own, on unbuffered wires across the die
+and findings of that top, not of the block. At SS on the 1.0625 GHz grade
+they are at ``pol0_sts_ready`` (-86.1 ps), ``pol0_cfg_valid`` (-17.4 ps),
+16 ``pol0_cfg_data`` bits (down to -40.6 ps at ``pol0_cfg_data[27]``) and
+11 ``pol0_sts_data`` bits (down to -32.7 ps at ``pol0_sts_data[25]``), all
+flat. The input wires reach 444 ps of slew, beyond the models' 320 ps, and
+a top buffers them. At FF the 1.0625 GHz grade's pair fails hold at seven
+decision inputs of ``u_pol1`` (``pol1_dec_s0_i[0]`` to ``[3]``,
+``pol1_dec_s0_q[2]`` and ``[3]``, and ``pol1_dec_blk[1]``), by up to
+3.5 ps flat and 3.4 ps on the models. There the block's own hold slack is
+its smallest (+4.2 ps at ``dec_s0_q[2]``), and a top's hold repair must
+cover them. Every model pin beyond its limits (the long configuration
+inputs and the 45 outputs above 24 fF) is reported as a finding, with any
 negative slack through it, and no path through one is compared.
 
 The trial does not check antennas or the top grid's IR drop.

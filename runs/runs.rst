@@ -72,6 +72,11 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
 23    7237ea1  sign-off (PASS)  as runs    0         as runs  0        0 / 0   as runs     ``23_release_1_7.rst``
                all thirteen,    16, 17,              16, 17,                   16, 17,
                release          20                   20                        20
+24    a24347e  mend layouts of  +44.8 /    0         +4.6 /   0        0 / 0   9,611 /     ``24_port_mend.rst``
+               both grades,     +23.4 /              +4.2 /                    9,611 /
+               sign-off (all    +36.3 /              +5.5 /                    9,363 /
+               items but one    +33.0                +5.2                      9,363
+               goal)
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
@@ -102,7 +107,9 @@ release 1.6, all thirteen configurations at the release bars. Run 22 made
 the timing models of release 1.7 and timed the two-instance top on them
 and flat; no layout changed. Run 23 is release 1.7, all thirteen
 configurations at the release bars with the models' checks, every DEF and
-model equal to the development build's.
+model equal to the development build's. Run 24 laid both grades out anew from the mended
+copies of release 1.8 and signed off their ``7_final`` and ``8_eco``; its
+rows give the 1.0625 GHz grade's two layouts first.
 
 Run 2 ran the flow of commit 24d458f without its floorplan change first,
 which stopped in detailed routing with one violation; the table gives the

@@ -373,8 +373,8 @@ the first cycle in which the new slope is in the loop filter's slope
 register (plan, section Loop latency). The testbench measures it on the
 RTL and on the final netlist of the ECO'd layout, and the views targets
 write both figures into ``loop_latency.txt``. On the 1.0625 GHz grade's
-``8_eco`` both are 101 cycles. On the 1.2 GHz grade the RTL gives 101
-cycles, and the netlist figure of its ``8_eco`` was not measured.
+``8_eco`` both are 101 cycles, and so are both on the 1.2 GHz grade's
+(run 24's release run).
 
 Vt mix and leakage
 ==================
@@ -581,8 +581,8 @@ timer or Yosys warns on a model. ``clk``, ``rst_n`` and, in func mode,
 ``scan_en`` are checked for presence only.
 
 On the 1.0625 GHz grade's ``8_eco`` every port lay within -0.2 and +0.1 ps
-of the block's own timing, at both corners and in both modes. The views
-check was not run on the 1.2 GHz grade's ``8_eco``. ``make
+of the block's own timing, at both corners and in both modes, and on the
+1.2 GHz grade's within -0.2 and +0.1 ps (run 24's release run). ``make
 mend-power-check-views-fails`` plants six faults and passes only if the
 check fails on each with its own message: the late model with
 ``sts_ready``'s setup 30 ps later, the LEF without ``dec_valid``, models

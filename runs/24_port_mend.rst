@@ -109,15 +109,25 @@ Release run
 
 ``make signoff`` on a clean clone of 97ba065 (the scripts of a24347e and
 the clock-delay fault's register name) with an empty build folder, from
-16:08. Every DEF that it built (both grades' ``7_final`` and ``8_eco`` and
-release 1.7's 1.0625 GHz hand-off) equals the development build's byte for
-byte. At the release bars::
+16:08 to 18:05, when it was stopped in its last lane. Every DEF that it
+built (both grades' ``7_final`` and ``8_eco`` and release 1.7's 1.0625 GHz
+hand-off) equals the development build's byte for byte. At the release
+bars::
 
+    mend-fast-signoff-command      pass  2316 s  SIGNOFF PASS tru_mend_fast: 31 passed; not applicable: antenna, rebuilt, levels
     mend-fast-signoff-eco          pass  2848 s  SIGNOFF PASS tru_mend_fast_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    mend-power-signoff-command     FAIL  2524 s  SIGNOFF FAIL tru_mend_power (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, levels
     mend-power-signoff-eco         pass  2978 s  SIGNOFF PASS tru_mend_power_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-Every own check on both grades' layouts that had finished by then passed
-(scan shift, clocks, loop latency on the netlist, 101 cycles, Vt share,
-floorplan, timing paths, reset-ready, Vt swap), as did the copies' unit
-benches and four-state runs and the mend checks on the 1.2 GHz grade's
-copy.
+``tru_mend_power`` fails only on its pending item, the 7_final power goal;
+a release run admits nothing open. Every own check passed: on both grades'
+``7_final`` and ``8_eco`` the scan shift, clocks, loop latency on the
+netlist (101 cycles), Vt share, floorplan, timing paths and reset-ready;
+the Vt swap on both ``8_eco``; both grades' views (loop latency 101 cycles
+on RTL and netlist), their check (model against block within -0.2 and
++0.1 ps on both), the two-instance tops and their timing (verdict pass);
+the copies' unit benches, four-state runs and mend checks, and the trace
+compare (14 runs, no difference). ``own-check-faults`` was stopped after
+its first eight planted faults, all caught; the two tied-clock faults that
+follow would have failed to plant at this commit (fixed in 6883094). On the
+development build with that fix every planted fault was caught.

@@ -76,7 +76,8 @@ Run   Commit   Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow DRC     A
                both grades,     +23.4 /              +4.2 /                    9,611 /
                sign-off (all    +36.3 /              +5.5 /                    9,363 /
                items but one    +33.0                +5.2                      9,363
-               goal)
+               goal), release
+               run
 ===== ======== ================ ========== ========= ======== ======== ======= =========== ===============================
 
 (1) synthesized area, before placement.
